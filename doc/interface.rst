@@ -64,13 +64,17 @@ AHB-Lite behaviour
 * An IDLE or BUSY transfer, or one with ``ahb_hsel`` low, gets a zero-wait OKAY.
 * A NONSEQ or SEQ transfer waits from its first data cycle (HREADYOUT low) until the core has performed it, then ends
   with HREADYOUT high and HRESP OKAY; a read's HRDATA is valid in that cycle.
-  In functional mode a transfer takes between 6 and 12 ``hclk`` cycles.
+  In functional mode a transfer waits 11 to 14 ``hclk`` cycles: two synchronizers each way and the eight-cycle
+  register bus.
 * A transfer is answered with ERROR (HRESP high for two cycles, HREADYOUT low then high) and never performed if its
   size is not a word, its address is not word-aligned, or the core domain is in reset when it starts or while it
   waits.
 * During ``hresetn`` low HREADYOUT is high and HRESP low.
-  After ``hresetn`` rises the first transfer waits at least 24 ``hclk`` cycles (see the specification, Reset of one
-  domain alone).
+  ``hresetn`` may fall at any time and rises just after an ``hclk`` edge, as AHB-Lite requires; it is timed as an
+  ``hclk`` input.
+  HREADYOUT and HRESP follow the pin itself, so a transfer that starts in the first cycle after ``hresetn`` rises
+  already waits, while the rest of the bridge leaves reset through its synchronizer.
+  That first transfer waits at least 24 ``hclk`` cycles (see the specification, Reset of one domain alone).
 * Every mapped or unmapped word address accepts a transfer.
   Unmapped addresses read 0; writes to them and to read-only registers are ignored.
 
