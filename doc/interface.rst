@@ -83,7 +83,7 @@ Registers
 
 Addresses are byte addresses.
 Fields not listed read 0 and ignore writes.
-Counters are 32 bits and wrap.
+Counters wrap, except the 8-bit error counters, which saturate.
 Writing any value to a counter clears it; an event in the same cycle as the clear is counted after it (the counter
 reads 1).
 A 48-bit value is read low word first: reading the low word loads a snapshot of the high word, and reading the high
@@ -105,8 +105,9 @@ Address  Name              R/W  Reset      Contents
 0x080    ECHO_VALID        R    0          [15:0] delay valid of ports 0 to 15
 0x084    ECHO_REJECTS      R    0          reserved for the ECO's reject counter, reads 0
 0x088    ECHO_SAMPLES      RW   0          counter: samples retired by the echo engine
-0x100+4p DELAY(p)          R    0          published one-way delay of port p, 32-bit signed, 1/256 ns
-0x140+4p ASYM(p)           RW   0          asymmetry constant of port p, 32-bit signed, 1/256 ns
+0x100+4p DELAY(p)          R    0          published one-way delay of port p, 32-bit signed, 1/256 ns;
+                                           (sum >> 8) - ASYM also while not valid
+0x140+4p ASYM(p)           RW   0          [15:0] asymmetry constant of port p, signed, 1/256 ns
 0x180+4p ECHO_COUNT(p)     R    0          [7:0] samples in port p's window (0 to 128)
 =======  ================  ===  =========  =========================================================
 
@@ -146,18 +147,16 @@ Offset  Name             R/W  Reset      Contents
 0x04    FRAME_INTERVAL   RW   32         [15:0] cycles between frame starts; below 32 acts as 32
 0x08    ECHO_INTERVAL    RW   64         [15:0] least cycles between requests; below 64 acts as 64
 0x0C    STATUS           R    0          [0] aligned, [4:1] offset, [5] reply pending, [7:6] queue depth
-0x10    RX_SYMBOLS       RW   0          counter: symbols decoded while aligned
-0x14    RX_GOOD_FRAMES   RW   0          counter
-0x18    RX_CODE_ERRORS   RW   0          counter: frames dropped for a code error
-0x1C    RX_CRC_ERRORS    RW   0          counter: frames dropped for a CRC error
-0x20    ECHO_DROPS       RW   0          counter: samples dropped at a full queue
-0x24    TX_FRAMES        RW   0          counter
-0x28    RX_STAMP_LO      R    0          marker time M of the last marker [31:0], loads the snapshot
-0x2C    RX_STAMP_HI      R    0          snapshot of M [47:32]
-0x30    RX_CAPTURE_LO    R    0          local time when that stamp became valid [31:0], loads the snapshot
-0x34    RX_CAPTURE_HI    R    0          snapshot [47:32]
-0x38    LAST_SAMPLE      R    0          last round-trip sample formed, 1/256 ns
-0x3C    LOST_ALIGN       RW   0          counter: losses of alignment
+0x10    RX_SYMBOLS       RW   0          16-bit counter: symbols decoded while aligned
+0x14    RX_GOOD_FRAMES   RW   0          16-bit counter
+0x18    RX_ERRORS        RW   0          four 8-bit saturating counters: [7:0] CODE, frames dropped for a code error
+                                         or cut by a marker; [15:8] CRC, frames dropped for a CRC error; [23:16]
+                                         LOST, losses of alignment; [31:24] DROPS, samples dropped at a full queue.
+                                         A write clears all four.
+0x1C    TX_FRAMES        RW   0          16-bit counter
+0x20    RX_STAMP_LO      R    0          marker time M of the last marker [31:0], loads the snapshot
+0x24    RX_STAMP_HI      R    0          snapshot of M [47:32]
+0x28    RX_CAPTURE       R    0          local time [31:0] in the cycle that stamp became valid
 ======  ===============  ===  =========  ===========================================================
 
 Meeting requests

@@ -71,7 +71,7 @@ The CRC of the ASCII bytes "123456789" is 0x29B1.
 Symbols follow the standard 8b/10b code.
 Within a 10-bit symbol, bit 0 is the first bit on the line (the code's bit a), and bit 9 the last (bit j).
 K28.5 is 10'b0101111100 at negative running disparity and 10'b1010000011 at positive.
-K28.0 is 10'b0011110100 and 10'b1100001011; it is neutral, so an idle line keeps its disparity.
+K28.0 is 10'b0010111100 and 10'b1101000011; it is neutral, so an idle line keeps its disparity.
 The transmitter starts at negative running disparity after reset and after its lane is enabled.
 
 Lane receive
@@ -106,8 +106,8 @@ Its pin time is
 
 computed without a multiplier, since both terms are small tables.
 The lane loads M into its stamp register at edge E(n+3), a constant latency of 3 cycles whatever k and p are.
-The stamp register is readable (RX_STAMP), and so is the local time in the cycle the stamp became valid (RX_CAPTURE),
-which is LT(n+3).
+The stamp register is readable (RX_STAMP), and so is the low word of the local time in the cycle the stamp became
+valid (RX_CAPTURE), which is LT(n+3)[31:0].
 Because M is referenced to the pins, t2 and t4 below, and the marker time handed to the DPLL channels, carry no latency.
 
 Decoding and frames
@@ -121,11 +121,13 @@ The next 22 symbols are decoded as data.
   The running disparity is then taken from the symbol's own count of ones (more than five positive, fewer negative,
   five unchanged).
 * A marker inside a frame ends it as bad and starts a new frame.
-* A frame with a code error is dropped and counted in RX_CODE_ERRORS.
-  A frame whose CRC is wrong is dropped and counted in RX_CRC_ERRORS.
+* A frame with a code error, or cut short by a marker, is dropped and counted in RX_ERRORS.CODE.
+  A frame whose CRC is wrong is dropped and counted in RX_ERRORS.CRC.
 * A good frame is counted in RX_GOOD_FRAMES and its fields are kept until the next good frame: marker time M, ToD
   seconds and nanoseconds, ToD valid, sequence and type.
   A 4-bit frame tag is incremented with each good frame.
+* A frame started by a marker that is not consistent is dropped; it is counted only if it also has a code or CRC
+  error.
 * Every decoded symbol of an aligned lane, frame or idle, is counted in RX_SYMBOLS.
   This is the measure of receive throughput.
 
@@ -160,7 +162,7 @@ A good reply received at marker time M gives the round-trip sample
 in 32-bit arithmetic modulo 2^32.
 It holds only the cable and line-card delay, in both directions, since every time is referenced to the pins.
 The sample enters the lane's two-entry queue; a sample that finds the queue full is dropped and counted in
-ECHO_DROPS.
+RX_ERRORS.DROPS.
 
 Echo engine
 -----------
@@ -193,7 +195,7 @@ The port's delay is valid while count = 128, and is
     DELAY = (sum >> 8) - ASYM
 
 in units of 1/256 ns: the window average halved.
-ASYM is a signed per-port register for board asymmetry.
+ASYM is a 16-bit signed per-port register for board asymmetry (up to +-128 ns), sign-extended in the subtraction.
 
 Clear
 ~~~~~
@@ -212,7 +214,7 @@ The reject counter's register address is reserved and reads 0.
 DPLL channels
 -------------
 
-There are DPLL_CHANNELS channels (3 in this revision).
+There are DPLL_CHANNELS channels (2 in this revision, set from the trial synthesis).
 Each has a 48-bit time accumulator that advances every cycle by a step formed from the nominal 7.5 ns, its frequency
 word and any phase correction in progress.
 
@@ -255,8 +257,12 @@ Loop filter
 * If |e| >= 1024 ns (2^26 units) the channel steps its accumulator by e at once and counts a jump.
   The frequency word is unchanged.
 * Otherwise the error is taken as a 32-bit signed value and
-  the frequency word F (32-bit signed, units of 2^-40 ns per cycle) is updated to F + ((e x KI) >>> 8), saturated to
-  32 bits; and a phase correction C = (e x KP) >>> 16 is spread over the next 32 cycles as C >>> 5 a cycle.
+  the frequency word F (32-bit signed, units of 2^-40 ns per cycle) is updated to F + round((e x KI) / 2^8),
+  saturated to 32 bits; and a phase correction of about (e x KP) / 2^16 is spread over the next 32 cycles as
+  round((e x KP) / 2^21) a cycle.
+  Both divisions round to the nearest value, ties upward.
+  Truncation would under-correct every frame by about half a unit and leave F biased upward (about 0.5 ppm with a
+  frame taken every 64 cycles), which holdover would then keep.
 * A monitor channel computes and records e, but changes neither F nor its accumulator.
 
 KP and KI are 16-bit unsigned registers.
@@ -374,16 +380,18 @@ n+4    decoded byte and error flag
 n+5    frame receiver state, CRC
 =====  ==========================================================
 
-Local time reaches each lane and channel two cycles late (a quad register and a lane register) on ungated clock
-branches, and the receiver adds 2 x 7.5 ns back as a constant.
+Local time reaches each lane one cycle late (the quad register) and each channel two cycles late, on ungated clock
+branches, and each adds the lost steps back as a constant.
 ``tbus_tod`` is registered at its pins and reaches the lanes through one more register in each quad.
 
 Register bus
 ~~~~~~~~~~~~
 
 The root in ``stx_regs`` issues one request at a time: valid, write, word address [11:2] and write data.
-Every unit sees it one or two registered stages later (the lanes through their quad), acts on it in that cycle, and
-loads its read-data register with the addressed register's value, or 0 if the address is not its own.
+Every unit sees it one or two registered stages later, acts on it in that cycle, and loads its read-data register
+with the addressed register's value, or 0 if the address is not its own.
+The lanes decode the request registered in their quad and return their read data without a register; the quad
+registers the OR of its four lanes.
 A unit holds its read data until the next request.
 The root ORs the units' read data and captures it eight cycles after issue, then raises acknowledge.
 A register write takes effect at the edge after the unit sees it; a read's side effects (snapshots) happen there too.
@@ -394,7 +402,12 @@ Gather stages
 Each quad has one frame register set that serves the channels in turn, one channel a cycle.
 In its turn a channel's selected lane, if it lies in this quad, is copied with its port number and tag; the channel
 then takes the copy from the quad its select names.
-A lane holds each good frame's fields for at least 32 cycles, so every channel sees every frame.
+A lane keeps one copy of the last good frame's fields, which its receiver also fills.
+They stay unchanged from the cycle the tag changes until the next marker is stamped, at least 7 cycles at the
+32-cycle minimum frame spacing, and a channel's turn comes every DPLL_CHANNELS cycles, so every channel sees every
+tag with its own frame's fields.
+A channel takes a frame only when its tag is new, so a later copy whose fields have moved on under the old tag is
+never taken.
 
 For the echo engine each quad has one sample register.
 The engine names the port of the coming slot two cycles ahead; the quad that holds it copies the lane's oldest

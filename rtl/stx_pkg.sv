@@ -4,7 +4,7 @@ package stx_pkg;
   // SIZES
   localparam int PORTS         = 16;
   localparam int QUADS         = 4;
-  localparam int DPLL_CHANNELS = 3;
+  localparam int DPLL_CHANNELS = 2;
   localparam int MACROS        = 8;
 
   // TIME UNITS

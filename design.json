@@ -1,0 +1,39 @@
+{
+  "top": "stx",
+  "files": [
+    "rtl/stx_pkg.sv",
+    "rtl/stx_code_pkg.sv",
+    "rtl/stx_sync.sv",
+    "rtl/stx_reset_sync.sv",
+    "rtl/stx_clock_gate.sv",
+    "rtl/stx_sram_256x32.sv",
+    "rtl/stx_echo_bank.sv",
+    "rtl/stx_echo.sv",
+    "rtl/stx_lane_rx.sv",
+    "rtl/stx_lane_tx.sv",
+    "rtl/stx_lane.sv",
+    "rtl/stx_dpll.sv",
+    "rtl/stx_quad.sv",
+    "rtl/stx_time.sv",
+    "rtl/stx_regs.sv",
+    "rtl/stx_ahb_bridge.sv",
+    "rtl/stx.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
+    {"port": "hclk", "period_ns": 10, "target_ns": 10}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "hresetn", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/spec.rst",
+  "model": null,
+  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "platform": "ihp-sg13g2",
+  "flow": null,
+  "goal": null,
+  "lineage": {"kind": "own", "documents": []}
+}

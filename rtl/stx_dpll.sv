@@ -1,0 +1,491 @@
+// One DPLL channel: second gather stage, phase detector, PI loop filter and time accumulator.
+module stx_dpll
+  import stx_pkg::*;
+#(
+  parameter int CHANNEL = 0
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        test_en,
+
+  input  logic [47:0] local_time,         // LT(n) in cycle n
+
+  // REGISTER BUS
+  input  logic        rb_valid,
+  input  logic        rb_write,
+  input  logic [11:2] rb_addr,
+  input  logic [31:0] rb_wdata,
+  output logic [31:0] rb_rdata,
+
+  // GATHER
+  output logic [3:0]  port_select,
+  input  logic [QUADS-1:0]        q_fr_valid,
+  input  logic [QUADS-1:0][1:0]   q_fr_chan,
+  input  logic [QUADS-1:0][3:0]   q_fr_port,
+  input  logic [QUADS-1:0][3:0]   q_fr_tag,
+  input  logic [QUADS-1:0]        q_fr_aligned,
+  input  logic [QUADS-1:0][47:0]  q_fr_marker,
+  input  logic [QUADS-1:0][31:0]  q_fr_sec,
+  input  logic [QUADS-1:0][31:0]  q_fr_ns,
+
+  // DELAYS
+  input  logic [PORTS-1:0][31:0]  delay,
+  input  logic [PORTS-1:0]        delay_valid,
+
+  // CHANNEL OUTPUT
+  output logic [47:0] chan_time,
+  output logic [31:0] chan_freq,
+  output logic        chan_enabled,
+  output logic        chan_qualified,
+  output logic        chan_holdover
+);
+
+  // CONSTANTS
+  localparam logic [5:0] BLOCK = 6'(8 + CHANNEL);     // 0x200 + 0x40 c in 64-byte blocks
+
+  localparam logic [3:0] REG_CONTROL        = 4'h0;
+  localparam logic [3:0] REG_KP             = 4'h1;
+  localparam logic [3:0] REG_KI             = 4'h2;
+  localparam logic [3:0] REG_HOLDOVER_LIMIT = 4'h3;
+  localparam logic [3:0] REG_STATUS         = 4'h4;
+  localparam logic [3:0] REG_FREQ           = 4'h5;
+  localparam logic [3:0] REG_TIME_LO        = 4'h6;
+  localparam logic [3:0] REG_TIME_HI        = 4'h7;
+  localparam logic [3:0] REG_PHASE_ERROR    = 4'h8;
+  localparam logic [3:0] REG_ACCEPTED       = 4'h9;
+  localparam logic [3:0] REG_JUMPS          = 4'hA;
+
+  localparam logic [1:0] ROLE_ACTIVE  = 2'd1;
+  localparam logic [1:0] ROLE_STANDBY = 2'd2;
+
+  // Local time arrives two cycles late and the accumulator leads the time bus pins by two cycles.
+  // Both constants are added once, in the seconds step.
+  localparam logic [47:0] TIME_OFFSET = 48'(TIME_PIPE_DEPTH + TBUS_OUT_DEPTH) * TIME_STEP;
+
+  // Steps after the frame is taken (step 0 is the cycle of the decision)
+  localparam int MULT_DIGITS     = 8;                  // radix-4 digits of a 16-bit gain
+  localparam int STEP_OFFSET     = 1;
+  localparam int STEP_MARKER     = 2;
+  localparam int STEP_SECONDS    = 3;
+  localparam int STEP_FILTER     = 4;
+  localparam int STEP_KP         = 5;
+  localparam int STEP_CORRECTION = STEP_KP + MULT_DIGITS;
+  localparam int STEP_KI         = STEP_CORRECTION + 1;
+  localparam int STEP_FREQ       = STEP_KI + MULT_DIGITS;
+  localparam int STEP_SPREAD_END = STEP_CORRECTION + SPREAD_CYCLES;
+  localparam int STEP_LAST       = DPLL_BUSY_CYCLES - 1;
+
+  // REGISTER BUS STAGE
+  logic        bus_valid;
+  logic        bus_hit;
+  logic        bus_write;
+  logic [3:0]  bus_offset;
+  logic [31:0] bus_wdata;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bus_valid <= 1'b0;
+      bus_hit   <= 1'b0;
+      bus_write <= 1'b0;
+    end else begin
+      bus_valid <= rb_valid;
+      bus_hit   <= rb_valid && rb_addr[11:6] == BLOCK;
+      bus_write <= rb_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rb_valid) begin
+      bus_offset <= rb_addr[5:2];
+      bus_wdata  <= rb_wdata;
+    end
+  end
+
+  logic write_strobe;
+  logic read_strobe;
+
+  assign write_strobe = bus_hit && bus_write;
+  assign read_strobe  = bus_hit && !bus_write;
+
+  // CONTROL AND GAINS
+  logic        enable;
+  logic [1:0]  role;
+  logic [15:0] kp;
+  logic [15:0] ki;
+  logic [31:0] holdover_limit;
+  logic        port_change;
+
+  assign port_change = write_strobe && bus_offset == REG_CONTROL && bus_wdata[7:4] != port_select;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable         <= 1'b0;
+      role           <= 2'd0;
+      port_select    <= 4'd0;
+      kp             <= 16'd0;
+      ki             <= 16'd0;
+      holdover_limit <= 32'h0001_0000;
+    end else if (write_strobe) begin
+      case (bus_offset)
+        REG_CONTROL: begin
+          enable      <= bus_wdata[0];
+          role        <= bus_wdata[2:1];
+          port_select <= bus_wdata[7:4];
+        end
+        REG_KP:             kp             <= bus_wdata[15:0];
+        REG_KI:             ki             <= bus_wdata[15:0];
+        REG_HOLDOVER_LIMIT: holdover_limit <= bus_wdata;
+        default: ;
+      endcase
+    end
+  end
+
+  logic steer;
+
+  assign steer = role == ROLE_ACTIVE || role == ROLE_STANDBY;
+
+  // CLOCK GATE
+  logic gclk;
+
+  stx_clock_gate u_clock_gate (
+    .clk     (clk),
+    .enable  (enable),
+    .test_en (test_en),
+    .gclk    (gclk)
+  );
+
+  // LOCAL TIME PIPELINE
+  // Local time is a whole number of 7.5 ns cycles, so its low 15 bits are always zero and are not carried.
+  logic [47:15] time_stage;
+  logic [47:15] time_late;                  // LT(n-2)
+
+  always_ff @(posedge clk) begin
+    time_stage <= local_time[47:15];
+    time_late  <= time_stage;
+  end
+
+  // GATHER STAGE
+  logic [1:0]  quad;
+  logic        turn;
+  logic [5:0]  count;                       // steps since the frame was taken, 0 when idle
+  logic        busy;
+  logic        accept;
+  logic        fields_in_use;
+
+  assign quad = port_select[3:2];
+  assign turn = q_fr_chan[quad] == 2'(CHANNEL);
+
+  // Header, on the ungated clock so that tags are followed while the channel is stopped
+  logic        record_new;
+  logic        record_complete;             // fields loaded with this header
+  logic        record_valid;
+  logic [3:0]  record_port;
+  logic [3:0]  record_tag;
+  logic        record_aligned;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      record_new      <= 1'b0;
+      record_complete <= 1'b0;
+      record_valid    <= 1'b0;
+    end else begin
+      record_new      <= turn;
+      record_complete <= turn && enable && !fields_in_use;
+      if (turn) begin
+        record_valid <= q_fr_valid[quad];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (turn) begin
+      record_port    <= q_fr_port[quad];
+      record_tag     <= q_fr_tag[quad];
+      record_aligned <= q_fr_aligned[quad];
+    end
+  end
+
+  // Fields, held while the phase detector reads them
+  // Only seconds [22:0] reach L, because 10^9 = 5^9 x 2^9. They are multiplied by 125 in place in the
+  // three cycles after the frame is taken, which leaves seconds x 5^9 modulo 2^23.
+  logic [47:0] record_marker;
+  logic [31:0] record_ns;
+  logic [22:0] record_seconds;
+  logic        scale_seconds;
+
+  assign fields_in_use = accept || (busy && count <= 6'(STEP_SECONDS));
+  assign scale_seconds = accept || (busy && count < 6'(STEP_SECONDS));
+
+  always_ff @(posedge gclk) begin
+    if (turn && !fields_in_use) begin
+      record_marker  <= q_fr_marker[quad];
+      record_ns      <= q_fr_ns[quad];
+      record_seconds <= q_fr_sec[quad][22:0];
+    end else if (scale_seconds) begin
+      record_seconds <= (record_seconds << 7) - (record_seconds << 1) - record_seconds;
+    end
+  end
+
+  // FRAME SELECTION
+  logic       seen;
+  logic       fresh;
+  logic       tag_known;
+  logic [3:0] last_tag;
+
+  assign seen   = record_new && record_valid && record_port == port_select;
+  assign fresh  = seen && tag_known && record_tag != last_tag;
+  assign accept = fresh && record_complete && record_aligned && delay_valid[record_port] && enable && !busy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag_known <= 1'b0;
+    end else if (port_change) begin
+      tag_known <= 1'b0;
+    end else if (seen) begin
+      tag_known <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (seen) begin
+      last_tag <= record_tag;
+    end
+  end
+
+  assign chan_qualified = record_valid && record_aligned && record_port == port_select && delay_valid[port_select];
+
+  // SEQUENCER
+  assign busy = count != 6'd0;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= 6'd0;
+    end else if (accept) begin
+      count <= 6'd1;
+    end else if (busy) begin
+      count <= count == 6'(STEP_LAST) ? 6'd0 : count + 6'd1;
+    end
+  end
+
+  logic at_offset;
+  logic at_marker;
+  logic at_seconds;
+  logic at_filter;
+  logic at_correction;
+  logic at_freq;
+  logic at_spread_end;
+  logic mult_kp;
+  logic mult_ki;
+
+  assign at_offset     = count == 6'(STEP_OFFSET);
+  assign at_marker     = count == 6'(STEP_MARKER);
+  assign at_seconds    = count == 6'(STEP_SECONDS);
+  assign at_filter     = count == 6'(STEP_FILTER);
+  assign at_correction = count == 6'(STEP_CORRECTION);
+  assign at_freq       = count == 6'(STEP_FREQ);
+  assign at_spread_end = count == 6'(STEP_SPREAD_END);
+  assign mult_kp       = count >= 6'(STEP_KP) && count < 6'(STEP_KP + MULT_DIGITS);
+  assign mult_ki       = count >= 6'(STEP_KI) && count < 6'(STEP_KI + MULT_DIGITS);
+
+  // PHASE DETECTOR AND MULTIPLIER
+  // One three-input adder serves every step. The error register holds the sum of the phase terms, then
+  // the products e x KP and e x KI, formed two bits of gain a cycle with the most significant first.
+  // The multiplicand is PHASE_ERROR, which equals e whenever the filter runs.
+  logic [47:0] error;
+  logic [31:0] phase_error;
+  logic        filter_on;
+  logic [31:0] delay_selected;
+  logic [47:0] error_multiplicand;
+  logic [2:0]  digit_index;
+  logic [1:0]  digit;
+  logic [47:0] addend_x;
+  logic [47:0] addend_y;
+  logic [47:0] addend_z;
+  logic        addend_carry;
+  logic [47:0] error_sum;
+
+  assign delay_selected     = delay[record_port];
+  assign error_multiplicand = {{16{phase_error[31]}}, phase_error};
+  assign digit_index        = mult_kp ? 3'(6'(STEP_KP + MULT_DIGITS - 1) - count)
+                                      : 3'(6'(STEP_KI + MULT_DIGITS - 1) - count);
+  assign digit              = mult_kp ? kp[2*digit_index +: 2] : ki[2*digit_index +: 2];
+
+  always_comb begin
+    addend_x     = '0;
+    addend_y     = '0;
+    addend_z     = '0;
+    addend_carry = 1'b0;
+    if (!busy) begin
+      addend_x = {record_ns, 16'h0};
+      addend_y = {{8{delay_selected[31]}}, delay_selected, 8'h0};
+    end else if (at_offset) begin
+      addend_x     = error;
+      addend_y     = ~chan_time;
+      addend_z     = {time_late, 15'h0};
+      addend_carry = 1'b1;
+    end else if (at_marker) begin
+      addend_x     = error;
+      addend_y     = ~record_marker;
+      addend_carry = 1'b1;
+    end else if (at_seconds) begin
+      addend_x = error;
+      addend_y = {record_seconds, 25'h0};
+      addend_z = TIME_OFFSET;
+    end else if (mult_kp || mult_ki) begin
+      addend_x = error << 2;
+      addend_y = digit[1] ? error_multiplicand << 1 : '0;
+      addend_z = digit[0] ? error_multiplicand : '0;
+    end
+  end
+
+  assign error_sum = addend_x + addend_y + addend_z + 48'(addend_carry);
+
+  always_ff @(posedge gclk) begin
+    if (accept || at_offset || at_marker || at_seconds || ((mult_kp || mult_ki) && filter_on)) begin
+      error <= error_sum;
+    end else if (at_filter || at_correction) begin
+      error <= '0;
+    end
+  end
+
+  // LOOP FILTER
+  function automatic logic [31:0] saturate(input logic [47:0] value);
+    if (value[47:31] == '0 || value[47:31] == '1) begin
+      return value[31:0];
+    end
+    return value[47] ? 32'h8000_0000 : 32'h7FFF_FFFF;
+  endfunction
+
+  logic        error_small;
+  logic        jump;
+  logic [21:0] correction;                  // e x KP / 2^21, rounded, added every cycle of the spread
+  logic [31:0] freq;
+  logic [47:0] freq_sum;
+
+  assign error_small = error[47:JUMP_LIMIT_LOG2] == '0
+                       || (error[47:JUMP_LIMIT_LOG2] == '1 && error[JUMP_LIMIT_LOG2-1:0] != '0);
+  assign jump        = at_filter && steer && !error_small;
+  assign freq_sum    = {{16{freq[31]}}, freq} + {{8{error[47]}}, error[47:8]} + 48'(error[7]);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_error <= 32'd0;
+      filter_on   <= 1'b0;
+      correction  <= 22'd0;
+      freq        <= 32'd0;
+    end else begin
+      if (at_filter) begin
+        phase_error <= saturate(error);
+        filter_on   <= steer && error_small;
+      end
+      if (at_correction && filter_on) begin
+        correction <= error[42:21] + 22'(error[20]);
+      end else if (at_spread_end) begin
+        correction <= 22'd0;
+      end
+      if (at_freq && filter_on) begin
+        freq <= saturate(freq_sum);
+      end
+    end
+  end
+
+  // TIME ACCUMULATOR
+  logic [47:0] step;
+  logic [23:0] fraction;
+  logic        fraction_carry;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      step           <= TIME_STEP;
+      fraction       <= 24'd0;
+      fraction_carry <= 1'b0;
+      chan_time      <= 48'd0;
+    end else begin
+      step                       <= TIME_STEP + {{40{freq[31]}}, freq[31:24]} + {{26{correction[21]}}, correction}
+                                    + (jump ? error : 48'd0);
+      {fraction_carry, fraction} <= {1'b0, fraction} + {1'b0, freq[23:0]};
+      chan_time                  <= chan_time + step + 48'(fraction_carry);
+    end
+  end
+
+  // HOLDOVER
+  logic [31:0] idle_cycles;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle_cycles <= 32'd0;
+    end else if (accept) begin
+      idle_cycles <= 32'd0;
+    end else if (idle_cycles != '1) begin
+      idle_cycles <= idle_cycles + 32'd1;
+    end
+  end
+
+  assign chan_holdover = idle_cycles >= holdover_limit;
+
+  // COUNTERS
+  // Events from the stopped datapath are masked, because its state is frozen and not idle.
+  logic [31:0] accepted;
+  logic [31:0] jumps;
+  logic        jump_event;
+
+  assign jump_event = jump && enable;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accepted <= 32'd0;
+      jumps    <= 32'd0;
+    end else begin
+      if (write_strobe && bus_offset == REG_ACCEPTED) begin
+        accepted <= 32'(accept);
+      end else if (accept) begin
+        accepted <= accepted + 32'd1;
+      end
+      if (write_strobe && bus_offset == REG_JUMPS) begin
+        jumps <= 32'(jump_event);
+      end else if (jump_event) begin
+        jumps <= jumps + 32'd1;
+      end
+    end
+  end
+
+  // READ DATA
+  logic [15:0] time_high;
+  logic [31:0] read_value;
+
+  always_comb begin
+    case (bus_offset)
+      REG_CONTROL:        read_value = {24'd0, port_select, 1'b0, role, enable};
+      REG_KP:             read_value = {16'd0, kp};
+      REG_KI:             read_value = {16'd0, ki};
+      REG_HOLDOVER_LIMIT: read_value = holdover_limit;
+      REG_STATUS:         read_value = {29'd0, busy, chan_holdover, chan_qualified};
+      REG_FREQ:           read_value = freq;
+      REG_TIME_LO:        read_value = chan_time[31:0];
+      REG_TIME_HI:        read_value = {16'd0, time_high};
+      REG_PHASE_ERROR:    read_value = phase_error;
+      REG_ACCEPTED:       read_value = accepted;
+      REG_JUMPS:          read_value = jumps;
+      default:            read_value = 32'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rb_rdata  <= 32'd0;
+      time_high <= 16'd0;
+    end else begin
+      if (bus_valid) begin
+        rb_rdata <= read_strobe ? read_value : 32'd0;
+      end
+      if (read_strobe && bus_offset == REG_TIME_LO) begin
+        time_high <= chan_time[47:32];
+      end
+    end
+  end
+
+  // OUTPUTS
+  assign chan_freq    = freq;
+  assign chan_enabled = enable;
+
+endmodule
