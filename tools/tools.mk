@@ -1,0 +1,4 @@
+SYNTH = gatesyn
+PNR = laypnr -threads 8 -exit
+SIM = poppy
+EQUIV = eqcheck
