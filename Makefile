@@ -1,0 +1,66 @@
+include tools/tools.mk
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+BUILD_DIR ?= build/stx
+DESIGN_JSON ?= design.json
+FUNC_SDC = constraints/stx_func.sdc
+RTL = $(wildcard rtl/*.sv)
+export BUILD_DIR
+
+.PHONY: synth floorplan scan pdn global place ci-place check-floorplan test-check-floorplan picture clean
+
+synth: $(BUILD_DIR)/synth.v
+floorplan: $(BUILD_DIR)/1_floorplan.odb
+scan: $(BUILD_DIR)/2_scan.odb
+pdn: $(BUILD_DIR)/3_pdn.odb
+global: $(BUILD_DIR)/4_global.odb
+place: $(BUILD_DIR)/5_place.odb
+
+$(BUILD_DIR)/synth.v: $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
+	@mkdir -p $(BUILD_DIR)
+	$(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(BUILD_DIR) $(FUNC_SDC) 2>&1 | tee $(BUILD_DIR)/synth.log
+
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/settings.tcl flow/load.tcl
+	$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/1_floorplan.log; test -f $@
+
+$(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_floorplan.odb flow/scan.tcl
+	$(PNR) flow/scan.tcl 2>&1 | tee $(BUILD_DIR)/2_scan.log; test -f $@
+
+$(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_scan.odb flow/pdn.tcl
+	$(PNR) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log; test -f $@
+
+$(BUILD_DIR)/4_global.odb: $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/port_registers.tcl flow/stitch.tcl $(FUNC_SDC)
+	$(PNR) flow/global_place.tcl 2>&1 | tee $(BUILD_DIR)/4_global.log; test -f $@
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_global.odb flow/detail_place.tcl $(FUNC_SDC)
+	$(PNR) flow/detail_place.tcl 2>&1 | tee $(BUILD_DIR)/5_place.log; test -f $@
+
+# Through global placement, then the checks that CI holds every landing to. A constraint that matches nothing
+# shows as a warning while the constraints are read.
+ci-place: $(BUILD_DIR)/4_global.odb
+	$(PNR) flow/ci_checks.tcl 2>&1 | tee $(BUILD_DIR)/ci_checks.log
+	! awk '/^SDC BEGIN$$/,/^SDC END$$/' $(BUILD_DIR)/ci_checks.log | grep -E 'not found|does nothing|matches nothing'
+	grep -q '^CI CHECKS PASS$$' $(BUILD_DIR)/ci_checks.log
+	$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+	grep -q '^FLOORPLAN CHECK PASS$$' $(BUILD_DIR)/check_floorplan.log
+	CHECK_SETTINGS=tests/cases/routing_above_metal5.tcl $(PNR) flow/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/check_floorplan_case.log || true
+	grep -q '^FAIL signal routing reaches TopMetal1$$' $(BUILD_DIR)/check_floorplan_case.log
+
+check-floorplan: $(BUILD_DIR)/4_global.odb
+	$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
+	grep -q '^FLOORPLAN CHECK PASS$$' $(BUILD_DIR)/check_floorplan.log
+
+# The check must fail on the case kept for it.
+test-check-floorplan: $(BUILD_DIR)/4_global.odb
+	CHECK_SETTINGS=tests/cases/routing_above_metal5.tcl $(PNR) flow/check_floorplan.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/check_floorplan_case.log || true
+	grep -q '^FAIL signal routing reaches TopMetal1$$' $(BUILD_DIR)/check_floorplan_case.log
+	grep -q '^FLOORPLAN CHECK FAIL' $(BUILD_DIR)/check_floorplan_case.log
+
+picture: $(BUILD_DIR)/5_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD_DIR)

@@ -1,0 +1,73 @@
+# PATHS
+set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/stx"}]
+set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
+set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
+set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
+set func_sdc constraints/stx_func.sdc
+set netlist $build_dir/synth.v
+set top stx
+set thread_count 8
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+
+# FLOORPLAN
+set target_utilization 0.52
+set aspect_ratio 1.6               ;# width over height, long side south
+set core_margin_x 4.80
+set core_margin_y 7.56             ;# two rows
+set site CoreSite
+set row_height 3.78
+set site_width 0.48
+set macro_halo 10.0
+set sram_channel 90.0              ;# between the two rows of a cluster
+set sram_gap 10.0                  ;# between the two macros of a row
+set channel_density 40             ;# partial blockage in the SRAM channels, percent
+set lanes 16
+set quads 4
+set south_band_density 0.58        ;# quad regions are sized from the lane and quad area at this density
+set dpll_region_density 0.55
+set echo_region_width 1400.0       ;# at most; the corridor between the clusters bounds it
+set echo_region_density 0.50
+set north_pin_strip 40.0           ;# between the echo region and the north edge, for the time bus registers
+
+# Instance patterns of the units; the first index of a match is the quad, lane, macro or channel.
+set quad_pattern {^g_quad\\?\[([0-9]+)\\?\]}
+set dpll_pattern {^g_dpll\\?\[([0-9]+)\\?\]}
+set echo_pattern {^u_echo[./]}
+
+# PINS
+set vertical_pin_layer Metal2
+set horizontal_pin_layer Metal3
+set west_pin_span {0.30 0.70}      ;# shares of the height, from the south
+set east_pin_span {0.30 0.70}
+set north_pin_span 480.0           ;# centred on the north edge
+
+# POWER GRID
+set followpin_width 0.44
+set topmetal1_strap_width 2.2
+set topmetal1_strap_pitch 75.6
+set topmetal1_strap_offset 13.6
+set macro_metal5_width 1.8
+set macro_metal5_pitch 9.0
+
+# SCAN
+set scan_chains 32
+set scan_twins {
+  sg13g2_dfrbp_1 sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2 sg13g2_sdfrbp_2
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+}
+set scan_enable_port scan_en
+set hclk_chain 0
+# Registers that may not end a chain: the first stage of every synchronizer.
+set sync_first_stage_pattern {*u_*sync*}
+
+# PLACEMENT
+set place_density 0.60
+set port_register_depth 30.0       ;# port registers lie this close to the south edge
+set routing_layers Metal2-Metal5
+set routing_adjustment 0.3
