@@ -70,6 +70,38 @@ module stx
   assign test_en  = scan_en;
   assign scan_out = '0;
 
+  // UNIT RESETS
+  // One synchronizer cannot release every reset pin across the die in one cycle, so each unit has a local stage fed
+  // from the synchronized reset. All units therefore leave reset in the same cycle, two cycles after local time.
+  logic [QUADS-1:0]         quad_rst_n;
+  logic [DPLL_CHANNELS-1:0] dpll_rst_n;
+  logic                     echo_rst_n;
+
+  for (genvar quad = 0; quad < QUADS; quad++) begin : g_quad_rst
+    stx_reset_sync u_rst_sync (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_sync_n),
+      .test_mode (test_mode),
+      .rst_n_out (quad_rst_n[quad])
+    );
+  end
+
+  for (genvar chan = 0; chan < DPLL_CHANNELS; chan++) begin : g_dpll_rst
+    stx_reset_sync u_rst_sync (
+      .clk       (core_clk),
+      .rst_n_in  (core_rst_sync_n),
+      .test_mode (test_mode),
+      .rst_n_out (dpll_rst_n[chan])
+    );
+  end
+
+  stx_reset_sync u_echo_rst_sync (
+    .clk       (core_clk),
+    .rst_n_in  (core_rst_sync_n),
+    .test_mode (test_mode),
+    .rst_n_out (echo_rst_n)
+  );
+
   // TIME BUS INPUT REGISTERS
   logic [79:0] tod_q;
   logic        tod_valid_q;
@@ -155,7 +187,7 @@ module stx
       .QUAD (quad)
     ) u_quad (
       .clk             (core_clk),
-      .rst_n           (core_rst_sync_n),
+      .rst_n           (quad_rst_n[quad]),
       .test_en         (test_en),
       .serdes_rx_data  (serdes_rx_data[40*quad +: 40]),
       .serdes_rx_phase (serdes_rx_phase[32*quad +: 32]),
@@ -192,7 +224,7 @@ module stx
 
   stx_echo u_echo (
     .clk             (core_clk),
-    .rst_n           (core_rst_sync_n),
+    .rst_n           (echo_rst_n),
     .test_en         (test_en),
     .rb_valid        (rb_valid),
     .rb_write        (rb_write),
@@ -221,7 +253,7 @@ module stx
       .CHANNEL (chan)
     ) u_dpll (
       .clk            (core_clk),
-      .rst_n          (core_rst_sync_n),
+      .rst_n          (dpll_rst_n[chan]),
       .test_en        (test_en),
       .local_time     (local_time),
       .rb_valid       (rb_valid),

@@ -119,10 +119,11 @@ module stx_quad
   end
 
   // READ DATA
+  // The lanes answer in the cycle of the request; the answer is held until the next one.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_rdata <= '0;
-    end else begin
+    end else if (lane_rb_valid) begin
       rb_rdata <= lane_rdata[0] | lane_rdata[1] | lane_rdata[2] | lane_rdata[3];
     end
   end

@@ -1,0 +1,374 @@
+// Lane receiver: marker search and stamp, 8b/10b decode, frame check, frame record and echo samples.
+module stx_lane_rx
+  import stx_pkg::*;
+  import stx_code_pkg::*;
+(
+  input  logic        gclk,
+  input  logic        rst_n,
+  input  logic        run,                // enabled, and not the first enabled cycle
+  input  logic        echo_clear,
+
+  // PORT REGISTERS
+  input  logic [9:0]  word,
+  input  logic [7:0]  phase,
+  input  logic [47:15] time_high,        // LT(n-1) in cycle n, whose bits [14:0] are 0
+
+  // ALIGNMENT AND STAMP
+  output logic        aligned,
+  output logic [3:0]  offset,
+  output logic [47:0] stamp,              // also the marker time of the frame record
+  output logic [31:0] capture,
+
+  // FRAME RECORD
+  output logic [3:0]  tag,
+  output logic [31:0] seconds,
+  output logic [31:0] nanoseconds,
+
+  // ECHO
+  output logic        request,
+  output logic [31:0] request_t1,
+  output logic [1:0]  queue_depth,
+  output logic [31:0] queue_head,
+  input  logic        queue_pop,
+
+  // COUNTER EVENTS
+  output logic        symbol_event,
+  output logic        good_event,
+  output logic        code_error_event,
+  output logic        crc_error_event,
+  output logic        drop_event,
+  output logic        lost_event
+);
+
+  // WINDOW
+  logic [9:0]  prev_word;
+  logic [7:0]  prev_phase;
+  logic [19:0] window;
+
+  always_ff @(posedge gclk) begin
+    prev_word <= word;
+    prev_phase <= phase;
+  end
+
+  assign window = {word, prev_word};
+
+  // COMMA SEARCH
+  // The two forms of K28.5 are complements, so a word is either of them when its nine transitions between
+  // neighbouring bits are those of K28.5. The transitions are shared by all ten offsets.
+  localparam logic [8:0] COMMA_EDGES = K28_5_RDN[8:0] ^ K28_5_RDN[9:1];
+
+  logic [18:0] edges;
+  logic [9:0]  comma;
+  logic [3:0]  hit_offset;
+  logic        ready;
+  logic        hit;
+
+  assign edges = window[18:0] ^ window[19:1];
+
+  always_comb begin
+    for (int k = 0; k < 10; k++) begin
+      comma[k] = edges[k +: 9] == COMMA_EDGES;
+    end
+  end
+
+  always_comb begin
+    hit_offset = '0;
+    for (int k = 9; k >= 0; k--) begin
+      if (comma[k]) begin
+        hit_offset = 4'(k);
+      end
+    end
+  end
+
+  // Markers that reach the pins in the first 8 cycles after the enable are not looked at. The silence
+  // counter also times those cycles. It saturates, and a loss fills it, so an unaligned lane takes the
+  // next marker.
+  localparam logic [11:0] HOLDOFF = 12'd9;
+
+  logic [11:0] silence;
+
+  assign ready = aligned || silence >= HOLDOFF;
+  assign hit = run && ready && comma != '0;
+
+  // STAMP
+  // Local time in the search cycle n+2 is LT(n+1), one step after the marker's cycle, so the stamp adds the
+  // fine part less one step. The fine part k x 0.75 ns + p x 0.75/256 ns is 192 x (256k + p) units: bits
+  // [5:0] are always 0, and bits [19:15] never exceed 14, so above bit 15 the sum takes a negative term
+  // whose sign bits are constant.
+  localparam logic [4:0] STEP_HIGH = 5'(TIME_STEP >> 15);
+  localparam logic [5:0] CAPTURE_HIGH = 6'((48'(MARKER_DEPTH) * TIME_STEP) >> 15);
+
+  logic [19:6] fine;
+  logic [32:0] fine_back;
+  logic [47:6] stamp_bits;
+  logic [5:0]  capture_lead;
+
+  assign fine = 14'(hit_offset) * 14'(BIT_TIME >> 6) + 14'(prev_phase) * 14'(PHASE_LSB_TIME >> 6);
+  assign fine_back = {28'hFFF_FFFF, fine[19:15] - STEP_HIGH};
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      stamp_bits <= '0;
+      capture_lead <= '0;
+    end else if (hit) begin
+      stamp_bits <= {time_high + fine_back, fine[14:6]};
+      capture_lead <= CAPTURE_HIGH - 6'(fine[19:15]);
+    end
+  end
+
+  assign stamp = {stamp_bits, 6'd0};
+
+  // The capture time LT(n+3) is rebuilt from the stamp. It reads 0 until the first marker.
+  assign capture = {stamp[31:15] + 17'(capture_lead), 15'd0};
+
+  // ALIGNMENT
+  logic        frame_loss;
+  logic        timeout;
+  logic        consistent;
+  logic        next_aligned;
+  logic [3:0]  next_offset;
+  logic [3:0]  offset_up;
+  logic [3:0]  offset_down;
+
+  assign offset_up = offset == 4'd9 ? 4'd0 : offset + 4'd1;
+  assign offset_down = offset == 4'd0 ? 4'd9 : offset - 4'd1;
+  assign consistent = !aligned || frame_loss || hit_offset == offset || hit_offset == offset_up ||
+                      hit_offset == offset_down;
+  assign timeout = aligned && !hit && silence == '1;
+  assign next_aligned = hit || (aligned && !timeout && !frame_loss);
+  assign next_offset = hit ? hit_offset : offset;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      aligned <= 1'b0;
+      offset <= '0;
+      silence <= '0;
+    end else if (!run) begin
+      aligned <= 1'b0;
+      offset <= '0;
+      silence <= '0;
+    end else begin
+      aligned <= next_aligned;
+      offset <= next_offset;
+      if (hit) begin
+        silence <= '0;
+      end else if (frame_loss) begin
+        silence <= '1;
+      end else if (silence != '1) begin
+        silence <= silence + 12'd1;
+      end
+    end
+  end
+
+  // ALIGNED SYMBOL
+  logic        sym_valid;
+  logic        sym_marker;
+  logic        sym_consistent;
+  logic [9:0]  symbol;
+  logic [9:0]  symbol_next;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_valid <= 1'b0;
+      sym_marker <= 1'b0;
+      sym_consistent <= 1'b0;
+    end else begin
+      sym_valid <= run && next_aligned;
+      sym_marker <= hit;
+      sym_consistent <= consistent;
+    end
+  end
+
+  always_comb begin
+    symbol_next = '0;
+    for (int k = 0; k < 10; k++) begin
+      if (next_offset == 4'(k)) begin
+        symbol_next = window[k +: 10];
+      end
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    symbol <= symbol_next;
+  end
+
+  // DECODE
+  logic        dec_valid;
+  logic        dec_marker;
+  logic        dec_consistent;
+  logic        dec_error;
+  logic [7:0]  dec_byte;
+  logic        disparity;
+  logic [7:0]  decoded;
+
+  assign decoded = decode_data(symbol);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      dec_valid <= 1'b0;
+      dec_marker <= 1'b0;
+      dec_consistent <= 1'b0;
+      disparity <= 1'b0;
+    end else if (!run) begin
+      dec_valid <= 1'b0;
+      dec_marker <= 1'b0;
+      dec_consistent <= 1'b0;
+      disparity <= 1'b0;
+    end else begin
+      dec_valid <= sym_valid && !frame_loss;
+      dec_marker <= sym_marker;
+      dec_consistent <= sym_consistent;
+      disparity <= disparity_after(symbol, disparity);
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    dec_byte <= decoded;
+    dec_error <= data_code_error(symbol, disparity);
+  end
+
+  // FRAME RECEIVER
+  logic        in_frame;
+  logic [4:0]  position;
+  logic        code_error;
+  logic        marker_bad;
+  logic [1:0]  bad_frames;
+  logic [1:0]  kind;
+  logic [15:0] crc;
+  logic [15:0] crc_next;
+  logic [31:0] echo_field;
+  logic        cut;
+  logic        take;
+  logic        last;
+  logic        error_seen;
+  logic        frame_good;
+  logic        frame_bad;
+
+  assign cut = dec_valid && dec_marker && in_frame;
+  assign take = dec_valid && !dec_marker && in_frame;
+  assign last = take && position == 5'd21;
+  assign error_seen = code_error || dec_error;
+  assign crc_next = crc16_byte(crc, dec_byte);
+  assign frame_good = last && !error_seen && crc_next == '0 && !marker_bad;
+  assign frame_bad = cut || (last && !frame_good);
+  assign frame_loss = frame_bad && bad_frames == 2'd3;
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      position <= '0;
+      code_error <= 1'b0;
+      marker_bad <= 1'b0;
+      bad_frames <= '0;
+      kind <= ECHO_NONE;
+      crc <= '0;
+    end else if (!run) begin
+      in_frame <= 1'b0;
+      bad_frames <= '0;
+    end else begin
+      if (frame_loss || !dec_valid) begin
+        in_frame <= 1'b0;
+      end else if (dec_marker) begin
+        in_frame <= 1'b1;
+      end else if (last) begin
+        in_frame <= 1'b0;
+      end
+
+      if (dec_marker) begin
+        position <= '0;
+        code_error <= 1'b0;
+        marker_bad <= !dec_consistent;
+        crc <= 16'hFFFF;
+      end else if (take) begin
+        position <= position + 5'd1;
+        code_error <= error_seen;
+        crc <= crc_next;
+        if (position == 5'd0) begin
+          kind <= dec_byte[1:0];
+        end
+      end
+
+      if (!aligned || frame_good) begin
+        bad_frames <= '0;
+      end else if (frame_bad) begin
+        bad_frames <= bad_frames + 2'd1;
+      end
+    end
+  end
+
+  // FIELDS
+  // The ToD fields are the frame record itself. The next frame refills them only after its marker is stamped.
+  // Both echo kinds subtract their bytes from one register. A reply starts from t4 and ends as the sample
+  // t4 - t1 - turnaround; a request starts from all ones and ends as ~t1.
+  logic echo_byte;
+
+  assign echo_byte = take && (kind == ECHO_REPLY ? position >= 5'd12 && position < 5'd20 :
+                                                   kind == ECHO_REQUEST && position >= 5'd12 && position < 5'd16);
+
+  always_ff @(posedge gclk) begin
+    if (take && position >= 5'd4 && position < 5'd12) begin
+      {seconds, nanoseconds} <= {seconds[23:0], nanoseconds, dec_byte};
+    end
+    if (take && position == 5'd0) begin
+      echo_field <= dec_byte[1:0] == ECHO_REQUEST ? '1 : stamp[39:8];
+    end else if (echo_byte) begin
+      echo_field <= echo_field - ({24'd0, dec_byte} << (5'd24 - {position[1:0], 3'b000}));
+    end
+  end
+
+  // FRAME RECORD
+  // The fields above and the stamp are the record, and the tag announces them.
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      tag <= '0;
+    end else if (run && frame_good) begin
+      tag <= tag + 4'd1;
+    end
+  end
+
+  // ECHO
+  logic        sample;
+  logic        push;
+  logic        pop;
+  logic [31:0] queue_tail;
+
+  assign request = run && frame_good && kind == ECHO_REQUEST;
+  assign request_t1 = ~echo_field;
+  assign sample = run && frame_good && kind == ECHO_REPLY;
+  assign pop = queue_pop && queue_depth != 2'd0;
+  assign push = sample && !echo_clear && (queue_depth != 2'd2 || pop);
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_depth <= '0;
+    end else if (!run || echo_clear) begin
+      queue_depth <= '0;
+    end else if (push && !pop) begin
+      queue_depth <= queue_depth + 2'd1;
+    end else if (pop && !push) begin
+      queue_depth <= queue_depth - 2'd1;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (pop) begin
+      queue_head <= queue_tail;
+    end
+    if (push && (queue_depth == 2'd0 || (queue_depth == 2'd1 && pop))) begin
+      queue_head <= echo_field;
+    end
+    if (push) begin
+      queue_tail <= echo_field;
+    end
+  end
+
+  // COUNTER EVENTS
+  // A frame cut by a marker counts as a code error: the marker stands where a data symbol was due.
+  assign symbol_event = run && dec_valid;
+  assign good_event = run && frame_good;
+  assign code_error_event = run && (cut || (last && error_seen));
+  assign crc_error_event = run && last && !error_seen && crc_next != '0;
+  assign drop_event = sample && !echo_clear && queue_depth == 2'd2 && !pop;
+  assign lost_event = run && (timeout || frame_loss);
+
+endmodule
