@@ -23,7 +23,9 @@ read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit/sg13g2_sram/lef/$sram.lef
 
 # Scan flops are left to the scan swap after the floorplan, and the gating cells come only from stx_clock_gate.
-set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+# a22oi_1 is barred because every register with an enable otherwise takes it and an inverter behind it; a mux2_1
+# does the same in one cell, which takes the block from 92,000 to 87,000 logic cells for under 1% more area.
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_a22oi_1}
 
 # SETTINGS
 set_register_policy keep
