@@ -123,9 +123,11 @@ The next 22 symbols are decoded as data.
 * A marker inside a frame ends it as bad and starts a new frame.
 * A frame with a code error, or cut short by a marker, is dropped and counted in RX_ERRORS.CODE.
   A frame whose CRC is wrong is dropped and counted in RX_ERRORS.CRC.
-* A good frame is counted in RX_GOOD_FRAMES and its fields are kept until the next good frame: marker time M, ToD
-  seconds and nanoseconds, ToD valid, sequence and type.
-  A 4-bit frame tag is incremented with each good frame.
+* A good frame is counted in RX_GOOD_FRAMES.
+  If its ToD is valid, its marker time M, ToD seconds [31:0] and nanoseconds form the lane's frame record, and a
+  4-bit frame tag is incremented to announce it.
+  A good frame whose ToD is not valid leaves the tag alone, so no DPLL channel takes it; its echo field is still used.
+  The sequence number is not checked.
 * A frame started by a marker that is not consistent is dropped; it is counted only if it also has a code or CRC
   error.
 * Every decoded symbol of an aligned lane, frame or idle, is counted in RX_SYMBOLS.

@@ -234,6 +234,7 @@ module stx_lane_rx
   logic        marker_bad;
   logic [1:0]  bad_frames;
   logic [1:0]  kind;
+  logic        tod_valid;                 // frame type bit 2
   logic [15:0] crc;
   logic [15:0] crc_next;
   logic [31:0] echo_field;
@@ -261,6 +262,7 @@ module stx_lane_rx
       marker_bad <= 1'b0;
       bad_frames <= '0;
       kind <= ECHO_NONE;
+      tod_valid <= 1'b0;
       crc <= '0;
     end else if (!run) begin
       in_frame <= 1'b0;
@@ -285,6 +287,7 @@ module stx_lane_rx
         crc <= crc_next;
         if (position == 5'd0) begin
           kind <= dec_byte[1:0];
+          tod_valid <= dec_byte[2];
         end
       end
 
@@ -317,11 +320,12 @@ module stx_lane_rx
   end
 
   // FRAME RECORD
-  // The fields above and the stamp are the record, and the tag announces them.
+  // The fields above and the stamp are the record, and the tag announces them. A frame whose ToD is not valid
+  // leaves the tag alone, so no channel takes it.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       tag <= '0;
-    end else if (run && frame_good) begin
+    end else if (run && frame_good && tod_valid) begin
       tag <= tag + 4'd1;
     end
   end
