@@ -91,27 +91,30 @@ module stx_lane_rx
   assign hit = run && ready && comma != '0;
 
   // STAMP
-  // Local time in the search cycle n+2 is LT(n+1), one step after the marker's cycle, so the stamp adds the
-  // fine part less one step. The fine part k x 0.75 ns + p x 0.75/256 ns is 192 x (256k + p) units: bits
-  // [5:0] are always 0, and bits [19:15] never exceed 14, so above bit 15 the sum takes a negative term
-  // whose sign bits are constant.
-  localparam logic [4:0] STEP_HIGH = 5'(TIME_STEP >> 15);
+  // The fine part k x 0.75 ns + p x 0.75/256 ns is 192 x (256k + p) units, so bits [5:0] of the stamp are
+  // always 0.
   localparam logic [5:0] CAPTURE_HIGH = 6'((48'(MARKER_DEPTH) * TIME_STEP) >> 15);
 
   logic [19:6] fine;
-  logic [32:0] fine_back;
+  logic [47:6] stamp_base;
   logic [47:6] stamp_bits;
   logic [5:0]  capture_lead;
 
   assign fine = 14'(hit_offset) * 14'(BIT_TIME >> 6) + 14'(prev_phase) * 14'(PHASE_LSB_TIME >> 6);
-  assign fine_back = {28'hFFF_FFFF, fine[19:15] - STEP_HIGH};
+
+  // The phase part is added to local time one cycle ahead, while the comma search runs: in cycle n+1 the port
+  // registers hold LT(n) and word n's phase code. The search cycle then adds only the offset part k x 0.75 ns,
+  // which keeps the priority encoder off the long carry.
+  always_ff @(posedge gclk) begin
+    stamp_base <= {time_high, 9'd0} + 42'(phase) * 42'(PHASE_LSB_TIME >> 6);
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       stamp_bits <= '0;
       capture_lead <= '0;
     end else if (hit) begin
-      stamp_bits <= {time_high + fine_back, fine[14:6]};
+      stamp_bits <= stamp_base + 42'(hit_offset) * 42'(BIT_TIME >> 6);
       capture_lead <= CAPTURE_HIGH - 6'(fine[19:15]);
     end
   end
