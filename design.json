@@ -21,19 +21,69 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 7.5, "target_ns": 7.5},
-    {"port": "hclk", "period_ns": 10, "target_ns": 10}
+    {
+      "port": "core_clk",
+      "period_ns": 7.5,
+      "target_ns": 7.5
+    },
+    {
+      "port": "hclk",
+      "period_ns": 10,
+      "target_ns": 10
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": false}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
-  "bench": null,
+  "bench": {
+    "top": "stx_tb",
+    "files": [
+      "tb/stx_model_pkg.sv",
+      "tb/stx_line_card.sv",
+      "tb/stx_ahb_master.sv",
+      "tb/stx_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=ahb",
+      "+test=core_reset",
+      "+test=hclk_reset",
+      "+test=lane_errors",
+      "+test=lane_enable",
+      "+test=dpll",
+      "+test=relink",
+      "+test=tx"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["RM_IHPSG13_1P_256x32_c2_bm_bist"],
+  "model": "tb/stx_model_pkg.sv",
+  "macros": [
+    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/stx_func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,1335 @@
+// COMMON CHECKS
+
+bit     crossing_done = 0;
+int     phase_errors_checked = 0;
+
+int     freq_steps_checked = 0;
+int     predict_port = -1;
+int     dpll_settle_cycles = 20000;
+
+// DELAY(p) against the windows the engine may hold around the read; a window that is not full
+// publishes its partial sum the same way
+function automatic bit delay_matches(input int p, input logic [31:0] v, input longint c0, input longint c1,
+                                     input logic [15:0] asym16, output logic [31:0] nearest);
+  logic [31:0] asym;
+  int n;
+  bit ok;
+  asym = {{16{asym16[15]}}, asym16};
+  n = rx[p].samples.size();
+  ok = 0;
+  nearest = 32'h0 - asym;
+  for (int last = n - 1; last >= -1 && last >= n - 6; last--) begin
+    longint sum;
+    logic [31:0] d;
+    if (last >= 0 && rx[p].sample_cycles[last] > c1) continue;
+    sum = 0;
+    for (int i = (last - 127 < 0 ? 0 : last - 127); i <= last; i++) sum += longint'(rx[p].samples[i]);
+    sum &= 64'h7F_FFFF_FFFF;
+    d = 32'(sum >> 8) - asym;
+    if (last == n - 1) nearest = d;
+    if (d == v) ok = 1;
+  end
+  return ok;
+endfunction
+
+logic [15:0] asym_value [PORTS] = '{default: 16'h0};
+longint echo_samples_base = 0;
+
+task automatic check_delay(input int p, input bit expect_valid);
+  logic [31:0] v, nearest;
+  longint c0, c1;
+  longint cable_256;
+  rd_t(a_delay(p), v, c0, c1);
+  if (!delay_matches(p, v, c0, c1, asym_value[p], nearest))
+    fail($sformatf("DELAY(%0d) %08h, model %08h over the last 128 samples", p, v, nearest));
+  cable_256 = lc[p].cable / 256;
+  if (expect_valid && asym_value[p] == 0 && lc[p].ppm == 0.0 && (longint'(signed'(v)) > cable_256 + 2 || longint'(signed'(v)) < cable_256 - 2))
+    fail($sformatf("DELAY(%0d) %0d/256 ns, cable %0d/256 ns", p, signed'(v), cable_256));
+endtask
+
+task automatic check_echo_counts(input int p);
+  logic [31:0] v;
+  longint c0, c1, lo, hi;
+  rd_t(a_echo_count(p), v, c0, c1);
+  hi = rx[p].samples.size();
+  lo = 0;
+  foreach (rx[p].sample_cycles[i]) if (rx[p].sample_cycles[i] + 140 <= c0) lo++;
+  if (hi > 128) hi = 128;
+  if (lo > 128) lo = 128;
+  if (longint'(v) > hi || longint'(v) < lo) fail($sformatf("ECHO_COUNT(%0d) %0d, expected %0d to %0d", p, v, lo, hi));
+endtask
+
+task automatic check_echo_samples_total(input longint extra_hi);
+  logic [31:0] v;
+  longint c0, c1, lo, hi;
+  rd_t(A_ECHO_SAMPLES, v, c0, c1);
+  lo = 0;
+  hi = extra_hi;
+  for (int l = 0; l < PORTS; l++) begin
+    lo += rx[l].formed.lo_at(c0 - 140);
+    hi += rx[l].formed.hi_at(c1);
+  end
+  if (longint'(v) < lo - echo_samples_base || longint'(v) > hi - echo_samples_base)
+    fail($sformatf("ECHO_SAMPLES %0d, expected %0d to %0d", v, lo - echo_samples_base, hi - echo_samples_base));
+endtask
+
+
+
+task automatic check_tx_frames(input int l);
+  logic [31:0] v;
+  longint c0, c1;
+  rd_t(a_lane(l, L_TX_FRAMES), v, c0, c1);
+  if (longint'(v) < lc[l].txf.lo_at(c0 - 40) - 1 || longint'(v) > lc[l].txf.hi_at(c1) + 1)
+    fail($sformatf("lane %0d TX_FRAMES %0d, transmitted %0d to %0d", l, v, lc[l].txf.lo_at(c0 - 40),
+                   lc[l].txf.hi_at(c1)));
+endtask
+
+// Standard link of the workload: every offset, varied phases, a cable per port
+task automatic start_links(input bit echo, input int dither);
+  for (int l = 0; l < PORTS; l++) begin
+    int ph;
+    ph = (l * 37 + 11) % 256;
+    if (ph < 2) ph = 2;
+    if (ph > 253) ph = 253;
+    lc[l].set_link(l % 10, ph, ns_units(40.0 + 12.8125 * l), 0.0, cycle + 4);
+    lc[l].dither = dither;
+    lc[l].reply_on = 1;
+    lc[l].fi_sym = 32;
+    lc[l].next_frame = lc[l].nsym + 2 * l;
+  end
+  for (int l = 0; l < PORTS; l++) begin
+    set_intervals(l, 32, 64);
+    enable_lane(l, echo);
+  end
+  for (int l = 0; l < PORTS; l++) lc[l].tx_on = 1;
+endtask
+
+// WORKLOAD
+task automatic test_workload();
+  logic [31:0] sym0 [PORTS];
+  logic [31:0] sym1 [PORTS];
+  longint s0a [PORTS], s0b [PORTS], s1a [PORTS], s1b [PORTS];
+  logic [31:0] es0, es1, v;
+  longint e0a, e0b, e1a, e1b;
+  longint fill_start;
+  real words, echo_rate;
+  int nphases;
+
+  for (int l = 0; l < PORTS; l++) drops_zero[l] = 1;
+  start_links(1, 1);
+  fill_start = cycle;
+  wait_cycles(400);
+
+  // throughput windows open
+  for (int l = 0; l < PORTS; l++) rd_t(a_lane(l, L_RX_SYMBOLS), sym0[l], s0a[l], s0b[l]);
+  rd_t(A_ECHO_SAMPLES, es0, e0a, e0b);
+
+  // stamps, counters and status of every lane while the windows fill
+  for (int round = 0; round < 3; round++) begin
+    for (int l = 0; l < PORTS; l++) begin
+      check_lane_stamp(l);
+      check_lane_status(l);
+    end
+    for (int l = 0; l < PORTS; l++) check_lane_counters(l);
+    check_local_time();
+  end
+
+  while (cycle < fill_start + 128 * 64 + 900) begin
+    if (!crossing_done && cycle > env.rst_edge + 8739 - 120) check_lt_crossing();
+    for (int l = 0; l < PORTS; l += 5) check_echo_counts(l);
+    check_lane_stamp(cycle % PORTS);
+    check_local_time();
+  end
+
+  // throughput windows close
+  for (int l = 0; l < PORTS; l++) rd_t(a_lane(l, L_RX_SYMBOLS), sym1[l], s1a[l], s1b[l]);
+  rd_t(A_ECHO_SAMPLES, es1, e1a, e1b);
+  words = 0.0;
+  for (int l = 0; l < PORTS; l++)
+    words += real'(16'(sym1[l] - sym0[l])) / (real'(s1a[l] + s1b[l] - s0a[l] - s0b[l]) / 2.0);
+  echo_rate = (real'(e1a + e1b - e0a - e0b) / 2.0) / real'(es1 - es0);
+
+  // windows are full: published delays, valid flags and drops
+  rd(A_ECHO_VALID, v);
+  if (v !== 32'h0000_FFFF) fail($sformatf("ECHO_VALID %08h, expected 0000ffff", v));
+  for (int p = 0; p < PORTS; p++) check_delay(p, 1);
+  for (int l = 0; l < PORTS; l++) begin
+    check_echo_counts(l);
+    check_tx_frames(l);
+    check_lane_counters(l);
+    if (lc[l].mon_requests < 100) fail($sformatf("lane %0d sent only %0d requests", l, lc[l].mon_requests));
+  end
+  check_echo_samples_total(0);
+
+  // asymmetry moves the published delay at once
+  for (int p = 0; p < PORTS; p += 3) begin
+    asym_value[p] = 16'(p * 1000 - 7000);
+    wr(a_asym(p), {16'hA5A5, asym_value[p]});
+    check_delay(p, 1);
+    expect_reg(a_asym(p), {16'h0, asym_value[p]}, "ASYM");
+  end
+  rd(A_ECHO_REJECTS, v);
+  if (v !== 0) fail($sformatf("ECHO_REJECTS %08h", v));
+
+  for (int k = 0; k < 10; k++) if (!offsets_seen[k]) fail($sformatf("no stamp checked at bit offset %0d", k));
+  nphases = phases_seen.num();
+  if (nphases < 8) fail($sformatf("stamps checked at only %0d phase codes", nphases));
+
+  $display("FIGURE lane_words_per_cycle %0.2f", words);
+  $display("FIGURE echo_cycles_per_sample %0.2f", echo_rate);
+  $display("FIGURE marker_latency_cycles %0d", marker_latency_max);
+  $display("FIGURE marker_latency_spread_cycles %0d", marker_latency_max - marker_latency_min);
+endtask
+
+// AHB-LITE SLAVE
+task automatic test_ahb();
+  logic [31:0] v, w;
+  int ids [8];
+  ahb_result_t r;
+  int id;
+
+  // identity and reset values
+  expect_reg(A_ID, 32'h5354_0001, "ID");
+  expect_reg(A_CONFIG, 32'h0000_1002, "CONFIG");
+  expect_reg(A_ACTIVE, 0, "ACTIVE");
+  expect_reg(A_ECHO_VALID, 0, "ECHO_VALID");
+  expect_reg(A_ECHO_REJECTS, 0, "ECHO_REJECTS");
+  expect_reg(A_ECHO_SAMPLES, 0, "ECHO_SAMPLES");
+  for (int c = 0; c < CHANNELS; c++) begin
+    expect_reg(a_chan(c, C_CONTROL), 0, "channel CONTROL");
+    expect_reg(a_chan(c, C_KP), 0, "KP");
+    expect_reg(a_chan(c, C_KI), 0, "KI");
+    expect_reg(a_chan(c, C_HOLDOVER), 32'h0001_0000, "HOLDOVER_LIMIT");
+    expect_reg(a_chan(c, C_STATUS), 0, "channel STATUS");
+    expect_reg(a_chan(c, C_FREQ), 0, "FREQ");
+    expect_reg(a_chan(c, C_TIME_LO), 0, "TIME_LO");
+    expect_reg(a_chan(c, C_TIME_HI), 0, "TIME_HI");
+    expect_reg(a_chan(c, C_PHASE_ERROR), 0, "PHASE_ERROR");
+    expect_reg(a_chan(c, C_ACCEPTED), 0, "ACCEPTED");
+    expect_reg(a_chan(c, C_JUMPS), 0, "JUMPS");
+  end
+  for (int l = 0; l < PORTS; l += 5) begin
+    expect_reg(a_lane(l, L_CONTROL), 0, "lane CONTROL");
+    expect_reg(a_lane(l, L_FRAME_INTERVAL), 32, "FRAME_INTERVAL");
+    expect_reg(a_lane(l, L_ECHO_INTERVAL), 64, "ECHO_INTERVAL");
+    for (int off = 'h0C; off <= 'h3C; off += 4) expect_reg(a_lane(l, off), 0, "lane register or hole");
+  end
+  for (int p = 0; p < PORTS; p++) begin
+    expect_reg(a_delay(p), 0, "DELAY");
+    expect_reg(a_asym(p), 0, "ASYM");
+    expect_reg(a_echo_count(p), 0, "ECHO_COUNT");
+  end
+
+  // write then read, fields that are not listed read 0
+  for (int p = 0; p < PORTS; p++) begin
+    logic [31:0] w32;
+    w32 = $urandom;
+    asym_value[p] = w32[15:0];
+    wr(a_asym(p), w32);
+  end
+  for (int p = 0; p < PORTS; p++) expect_reg(a_asym(p), {16'h0, asym_value[p]}, "ASYM");
+  for (int p = 0; p < PORTS; p++) begin
+    wr(a_asym(p), 0);
+    asym_value[p] = 0;
+  end
+  for (int c = 0; c < CHANNELS; c++) begin
+    w = $urandom;
+    wr(a_chan(c, C_KP), w);
+    expect_reg(a_chan(c, C_KP), {16'h0, w[15:0]}, "KP");
+    w = $urandom;
+    wr(a_chan(c, C_KI), w);
+    expect_reg(a_chan(c, C_KI), {16'h0, w[15:0]}, "KI");
+    w = $urandom;
+    wr(a_chan(c, C_HOLDOVER), w);
+    expect_reg(a_chan(c, C_HOLDOVER), w, "HOLDOVER_LIMIT");
+    wr(a_chan(c, C_CONTROL), 32'hFFFF_FF06 | (c << 4));
+    expect_reg(a_chan(c, C_CONTROL), 32'h0000_0006 | (c << 4), "channel CONTROL");
+    wr(a_chan(c, C_CONTROL), 0);
+    wr(a_chan(c, C_STATUS), 32'hFFFF_FFFF);
+    wr(a_chan(c, C_FREQ), 32'h1234_5678);
+    wr(a_chan(c, C_TIME_LO), 32'h1234_5678);
+    wr(a_chan(c, C_PHASE_ERROR), 32'h1234_5678);
+    expect_reg(a_chan(c, C_STATUS), 0, "channel STATUS after a write");
+    expect_reg(a_chan(c, C_FREQ), 0, "FREQ after a write");
+    expect_reg(a_chan(c, C_PHASE_ERROR), 0, "PHASE_ERROR after a write");
+    wr(a_chan(c, C_HOLDOVER), 32'h0001_0000);
+  end
+  for (int l = 0; l < PORTS; l += 3) begin
+    wr(a_lane(l, L_FRAME_INTERVAL), 32'hABCD_0123);
+    expect_reg(a_lane(l, L_FRAME_INTERVAL), 32'h0000_0123, "FRAME_INTERVAL");
+    wr(a_lane(l, L_ECHO_INTERVAL), 32'hABCD_0045);
+    expect_reg(a_lane(l, L_ECHO_INTERVAL), 32'h0000_0045, "ECHO_INTERVAL");
+    wr(a_lane(l, L_FRAME_INTERVAL), 32);
+    wr(a_lane(l, L_ECHO_INTERVAL), 64);
+    wr(a_lane(l, L_STATUS), 32'hFFFF_FFFF);
+    wr(a_lane(l, L_RX_STAMP_LO), 32'hFFFF_FFFF);
+    wr(a_lane(l, L_RX_CAPTURE), 32'hFFFF_FFFF);
+    wr(a_lane(l, 'h30), 32'hFFFF_FFFF);
+    expect_reg(a_lane(l, L_STATUS), 0, "lane STATUS after a write");
+    expect_reg(a_lane(l, L_RX_STAMP_LO), 0, "RX_STAMP_LO after a write");
+    expect_reg(a_lane(l, L_RX_CAPTURE), 0, "RX_CAPTURE after a write");
+    expect_reg(a_lane(l, 'h30), 0, "lane hole after a write");
+  end
+  wr(A_ID, 32'hFFFF_FFFF);
+  expect_reg(A_ID, 32'h5354_0001, "ID after a write");
+  wr(A_CONFIG, 0);
+  expect_reg(A_CONFIG, 32'h0000_1002, "CONFIG after a write");
+  wr(A_ECHO_VALID, 32'hFFFF_FFFF);
+  wr(A_ECHO_REJECTS, 32'hFFFF_FFFF);
+  wr(a_delay(4), 32'h1111_1111);
+  wr(a_echo_count(4), 32'h11);
+  expect_reg(A_ECHO_VALID, 0, "ECHO_VALID after a write");
+  expect_reg(A_ECHO_REJECTS, 0, "ECHO_REJECTS after a write");
+  expect_reg(a_delay(4), 0, "DELAY after a write");
+  expect_reg(a_echo_count(4), 0, "ECHO_COUNT after a write");
+
+  // unmapped words read 0 and ignore writes
+  begin
+    int holes [14] = '{'h014, 'h018, 'h07C, 'h08C, 'h0FC, 'h1C0, 'h1FC, 'h22C, 'h280, 'h2A4, 'h2FC, 'h300, 'h3FC,
+                       'h7FC};
+    foreach (holes[i]) begin
+      wr(holes[i], 32'hDEAD_BEEF);
+      expect_reg(holes[i], 0, "unmapped word");
+    end
+  end
+
+  // ACTIVE keeps any value, three selects channel 0
+  for (int a = 0; a < 4; a++) begin
+    wr(A_ACTIVE, 32'hFFFF_FFFC | a);
+    expect_reg(A_ACTIVE, a, "ACTIVE");
+    wait_cycles(4);
+    if (tbus_status_q[1:0] !== (a < CHANNELS ? a : 0))
+      fail($sformatf("tbus_status channel %0d with ACTIVE %0d", tbus_status_q[1:0], a));
+  end
+  wr(A_ACTIVE, 0);
+
+  // back-to-back transfers: reads and writes issued without idle cycles
+  for (int i = 0; i < 8; i++) ids[i] = u_ahb.post(1, 2'b10, 12'(a_asym(i)), 1, 3'b010, 32'hA000_0000 + 7 * i);
+  for (int i = 0; i < 8; i++) u_ahb.wait_done(ids[i], r);
+  for (int i = 0; i < 8; i++) ids[i] = u_ahb.post(1, 2'b10, 12'(a_asym(i)), 0, 3'b010, 0);
+  for (int i = 0; i < 8; i++) begin
+    u_ahb.wait_done(ids[i], r);
+    if (r.error || r.rdata !== 7 * i)
+      fail($sformatf("back-to-back read %0d: %08h error %0d", i, r.rdata, r.error));
+  end
+  for (int i = 0; i < 8; i++) ids[i] = u_ahb.post(1, 2'b10, 12'(a_chan(i % 2, C_HOLDOVER)), i < 4, 3'b010,
+                                                  32'hB000_0000 + i);
+  for (int i = 0; i < 8; i++) begin
+    u_ahb.wait_done(ids[i], r);
+    if (i >= 4 && r.rdata !== 32'hB000_0002 + i % 2)
+      fail($sformatf("back-to-back HOLDOVER_LIMIT read %0d: %08h", i, r.rdata));
+  end
+  // write and read of one register back to back
+  for (int i = 0; i < 4; i++) begin
+    ids[0] = u_ahb.post(1, 2'b10, 12'(a_chan(1, C_HOLDOVER)), 1, 3'b010, 32'h5A5A_0000 + 17 * i);
+    ids[1] = u_ahb.post(1, 2'b10, 12'(a_chan(1, C_HOLDOVER)), 0, 3'b010, 0);
+    u_ahb.wait_done(ids[0], r);
+    u_ahb.wait_done(ids[1], r);
+    if (r.rdata !== 32'h5A5A_0000 + 17 * i) fail($sformatf("read after write gives %08h, expected %08h", r.rdata,
+                                                          32'h5A5A_0000 + 17 * i));
+  end
+  // other slaves' transfers between ours, with wait states
+  u_ahb.other_wait_max = 3;
+  for (int i = 0; i < 8; i++) begin
+    ids[0] = u_ahb.post(0, 2'b10, 12'(a_asym(10)), 1, 3'b010, 32'hFFFF_0000);
+    ids[1] = u_ahb.post(1, 2'b10, 12'(a_asym(10)), 1, 3'b010, 32'h0BAD_0000 + 3 * i);
+    ids[2] = u_ahb.post(0, 2'b10, 12'(a_asym(10)), 1, 3'b010, 32'hFFFF_0001);
+    ids[3] = u_ahb.post(1, 2'b10, 12'(a_asym(10)), 0, 3'b010, 0);
+    for (int k = 0; k < 3; k++) u_ahb.wait_done(ids[k], r);
+    u_ahb.wait_done(ids[3], r);
+    if (r.rdata !== 3 * i) fail($sformatf("ASYM(10) %08h after transfers to another slave", r.rdata));
+  end
+
+  // byte, halfword and unaligned transfers: ERROR, never performed
+  wr(a_asym(11), 32'h0000_9BDF);
+  begin
+    logic [2:0]  sizes [6] = '{3'b000, 3'b001, 3'b010, 3'b010, 3'b011, 3'b000};
+    logic [11:0] addrs [6] = '{12'h16C, 12'h16C, 12'h16E, 12'h16D, 12'h16C, 12'h16F};
+    for (int i = 0; i < 6; i++) begin
+      id = u_ahb.post(1, 2'b10, addrs[i], 1, sizes[i], 32'hFFFF_FFFF);
+      u_ahb.wait_done(id, r);
+      if (!r.error) fail($sformatf("write of size %0d at 0x%03h not answered with ERROR", sizes[i], addrs[i]));
+      id = u_ahb.post(1, 2'b10, addrs[i], 0, sizes[i], 0);
+      u_ahb.wait_done(id, r);
+      if (!r.error) fail($sformatf("read of size %0d at 0x%03h not answered with ERROR", sizes[i], addrs[i]));
+    end
+  end
+  wait_cycles(30);
+  expect_reg(a_asym(11), 32'h0000_9BDF, "ASYM after refused writes");
+  // a SEQ beat is a transfer of its own
+  id = u_ahb.post(1, 2'b11, 12'(a_asym(12)), 1, 3'b010, 32'h2468_ACE0);
+  u_ahb.wait_done(id, r);
+  expect_reg(a_asym(12), 32'h0000_ACE0, "ASYM written by a SEQ beat");
+  for (int p = 0; p < PORTS; p++) begin
+    wr(a_asym(p), 0);
+    asym_value[p] = 0;
+  end
+
+  // an enabled channel with no frame runs at exactly 7.5 ns a cycle from zero
+  begin
+    logic [31:0] lo, hi;
+    set_channel(1, 1, 1, 7);
+    set_active(1);
+    enabled_expected = 1;
+    step_tolerance = 0;
+    watch_steps = 1;
+    wait_cycles(300);
+    rd(a_chan(1, C_TIME_LO), lo);
+    rd(a_chan(1, C_TIME_HI), hi);
+    if ({hi[15:0], lo} % TIME_STEP != 0 || {hi, lo} == 0)
+      fail($sformatf("free-running channel TIME %04h_%08h is not a whole number of cycles", hi, lo));
+    check_channel_time(1);
+    watch_steps = 0;
+    step_tolerance = 256;
+    expect_reg(a_chan(1, C_FREQ), 0, "FREQ of a channel with no frame");
+    expect_reg(a_chan(1, C_JUMPS), 0, "JUMPS of a channel with no frame");
+    rd(a_chan(1, C_STATUS), v);
+    if (v[0] || v[2]) fail($sformatf("channel 1 STATUS %02h with an unqualified port", v));
+    enabled_expected = -1;
+    set_channel(1, 0, 1, 7);
+    set_active(0);
+    enabled_expected = 0;
+    wait_cycles(20);
+    enabled_expected = -1;
+    active_expected = -1;
+  end
+
+  // snapshots of local time
+  for (int i = 0; i < 4; i++) check_local_time();
+  test_snapshots();
+
+  // counters cleared while counting
+  test_counter_clears();
+endtask
+
+// LOCAL_TIME_LO read just before local time reaches 2^32 units, its HI just after
+
+task automatic check_lt_crossing();
+  logic [31:0] lo, hi, x;
+  longint c0, c1, t, edge_cycle;
+  bit hit;
+  crossing_done = 1;
+  edge_cycle = env.rst_edge + 1 + 8739;     // first cycle with LT[47:32] = 1
+  while (cycle < edge_cycle - 18) @(posedge core_clk);
+  rd_t(A_LOCAL_TIME_LO, lo, c0, c1);
+  rd(a_lane(3, L_RX_STAMP_LO), x);
+  rd(A_LOCAL_TIME_HI, hi);
+  t = {hi[15:0], lo};
+  hit = 0;
+  for (longint c = c0; c <= c1; c++) if (env.lt(c) == t) hit = 1;
+  if (!hit) fail($sformatf("LOCAL_TIME %04h_%08h read across the high word's change is no local time in %0d..%0d",
+                           hi, lo, c0, c1));
+  check_local_time();
+endtask
+
+// A snapshot belongs to its unit: another unit's low word does not disturb it
+task automatic test_snapshots();
+  logic [31:0] lo, hi, lo2, hi2, x;
+  longint c0, c1;
+  rd_t(A_LOCAL_TIME_LO, lo, c0, c1);
+  rd(a_lane(0, L_RX_STAMP_LO), x);
+  rd(a_chan(1, C_TIME_LO), x);
+  rd(A_LOCAL_TIME_HI, hi);
+  begin
+    bit hit;
+    hit = 0;
+    for (longint c = c0; c <= c1; c++) if (env.lt(c) == {hi[15:0], lo}) hit = 1;
+    if (!hit) fail($sformatf("LOCAL_TIME snapshot %04h_%08h disturbed by other units' reads", hi, lo));
+  end
+  rd(A_LOCAL_TIME_LO, lo2);
+  rd(A_LOCAL_TIME_HI, hi2);
+  if ({hi2, lo2} <= {hi, lo}) fail("second LOCAL_TIME_LO read did not take a new snapshot");
+endtask
+
+task automatic test_counter_clears();
+  logic [31:0] v;
+  longint c0, c1, w0, w1;
+  // two lanes with traffic
+  for (int l = 0; l < 2; l++) begin
+    lc[l].set_link(3 + l, 100, ns_units(40.0), 0.0, cycle + 4);
+    lc[l].fi_sym = 32;
+    lc[l].next_frame = lc[l].nsym;
+  end
+  for (int l = 0; l < 2; l++) enable_lane(l, 1);
+  for (int l = 0; l < 2; l++) lc[l].tx_on = 1;
+  wait_cycles(300);
+  for (int l = 0; l < 2; l++) check_lane_counters(l);
+  for (int rep = 0; rep < 4; rep++) begin
+    for (int l = 0; l < 2; l++) begin
+      wr_t(a_lane(l, L_RX_SYMBOLS), 32'hFFFF_FFFF, w0, w1);
+      rx[l].symbols.clear(w0, w1, cycle, 4);
+      rd_t(a_lane(l, L_RX_SYMBOLS), v, c0, c1);
+      if (longint'(v) > c1 - w0 + 4 || longint'(v) < c0 - w1 - 4 || v == 0 || v[31:16] != 0)
+        fail($sformatf("lane %0d RX_SYMBOLS %0d after a clear in %0d..%0d read in %0d..%0d", l, v, w0, w1, c0, c1));
+      wr_t(a_lane(l, L_RX_GOOD), 0, w0, w1);
+      rx[l].good.clear(w0, w1, cycle, FRAME_LAG);
+      wr_t(a_lane(l, L_TX_FRAMES), 0, w0, w1);
+      lc[l].txf.clear(w0, w1, cycle, 40);
+      if (rep == 2) begin
+        lc[l].inject = 1;
+        wait_cycles(40);
+        wr_t(a_lane(l, L_RX_ERRORS), 0, w0, w1);
+        rx[l].code_errors.clear(w0, w1, cycle, FRAME_LAG);
+        rx[l].crc_errors.clear(w0, w1, cycle, FRAME_LAG);
+        rx[l].lost.clear(w0, w1, cycle, FRAME_LAG);
+      end
+      wait_cycles(20 + rep * 7);
+      check_lane_counters(l);
+      check_tx_frames(l);
+    end
+  end
+  // ECHO_SAMPLES cleared while samples are retired
+  wait_cycles(600);
+  wr_t(A_ECHO_SAMPLES, 0, w0, w1);
+  begin
+    longint lo;
+    lo = 0;
+    for (int l = 0; l < PORTS; l++) lo += rx[l].formed.lo_at(w0 - 140);
+    echo_samples_base = lo;
+  end
+  wait_cycles(300);
+  rd(A_ECHO_SAMPLES, v);
+  if (v < 2 || v > 20) fail($sformatf("ECHO_SAMPLES %0d 300 cycles after a clear with two lanes echoing", v));
+  for (int l = 0; l < 2; l++) begin
+    check_lane_stamp(l);
+    check_lane_status(l);
+  end
+endtask
+
+// RESET OF THE CORE DOMAIN ALONE
+task automatic start_few_links(input int n);
+  for (int l = 0; l < n; l++) begin
+    lc[l].set_link((l * 3) % 10, 40 + 20 * l, ns_units(40.0 + 5.0 * l), 0.0, cycle + 4);
+    lc[l].fi_sym = 32;
+    lc[l].reply_on = 1;
+    lc[l].next_frame = lc[l].nsym + 2 * l;
+  end
+  for (int l = 0; l < n; l++) enable_lane(l, 1);
+  for (int l = 0; l < n; l++) lc[l].tx_on = 1;
+endtask
+
+// Wait until a posted transfer is in its address phase, then a number of hclk cycles more
+task automatic wait_started(input int id, input int hclks);
+  while (u_ahb.results[id].start_cycle < 0 && !u_ahb.results[id].done) @(posedge hclk);
+  repeat (hclks) @(posedge hclk);
+endtask
+
+task automatic test_core_reset();
+  ahb_result_t r;
+  int id, id2;
+  logic [31:0] v;
+  for (int round = 0; round < 8; round++) begin
+    int offset;
+    offset = round % 4;
+    start_few_links(3);
+    wait_cycles(200 + 37 * round);
+    for (int l = 0; l < 3; l++) check_lane_counters(l);
+
+    // a write caught by the core reset, 0 to 3 hclk cycles into it
+    id = u_ahb.post(1, 2'b10, 12'(round < 4 ? a_asym(2) : a_lane(1, L_FRAME_INTERVAL)), round >= 4 ? 1 : 1,
+                    3'b010, 32'h0000_0077 + round);
+    wait_started(id, offset);
+    #(1.3 + 0.9 * round);
+    core_rst_n = 0;
+    repeat (6 + round) @(posedge core_clk);
+    u_ahb.wait_done(id, r);
+    if (!r.error) fail($sformatf("write caught by a core reset %0d hclk cycles in ended OKAY", offset));
+    repeat (2 + round % 3) @(posedge core_clk);
+
+    // an access in the first hclk cycle after the reset ends
+    @(negedge hclk);
+    #(0.4 * round);
+    core_rst_n = 1;
+    id2 = u_ahb.post(1, 2'b10, 12'(a_asym(3)), 1, 3'b010, 32'h0000_0055 + round);
+    u_ahb.wait_done(id2, r);
+    if (!r.error) fail("write in the first cycle after a core reset ended OKAY; the flag is still set then");
+    wait_cycles(20);
+    rd(a_asym(3), v);
+    if (r.error && v !== 0) fail($sformatf("write refused after the core reset was performed: ASYM(3) %08h", v));
+    if (!r.error && v !== 32'h0000_0055 + round) fail($sformatf("write accepted after the core reset reads %08h", v));
+    expect_reg(a_asym(2), 0, "ASYM(2) after a write caught by the core reset");
+    expect_reg(a_lane(1, L_FRAME_INTERVAL), 32, "FRAME_INTERVAL after a write caught by the core reset");
+    expect_reg(a_lane(0, L_CONTROL), 0, "lane CONTROL after the core reset");
+    expect_reg(A_ECHO_SAMPLES, 0, "ECHO_SAMPLES after the core reset");
+    for (int l = 0; l < 3; l++) begin
+      lc[l].tx_on = 0;
+      lc[l].dut_fi = 32;
+      lc[l].dut_ei = 64;
+      check_lane_counters(l);
+    end
+    check_local_time();
+    wait_cycles(40);
+  end
+  // short pulses: the core leaves reset while the request may still be high
+  for (int round = 0; round < 6; round++) begin
+    wr(a_chan(1, C_KP), 32'h11);
+    id = u_ahb.post(1, 2'b10, 12'(a_chan(1, C_KP)), 1, 3'b010, 32'h0000_2200 + round);
+    wait_started(id, round % 4);
+    #(0.7 + 1.1 * round);
+    core_rst_n = 0;
+    repeat (1 + round % 3) @(posedge core_clk);
+    #(1.9);
+    core_rst_n = 1;
+    u_ahb.wait_done(id, r);
+    wait_cycles(30);
+    rd(a_chan(1, C_KP), v);
+    if (r.error && v !== 0) fail($sformatf("KP %08h after a write that ended with ERROR in a short core reset", v));
+    if (!r.error && v !== 32'h0000_2200 + round)
+      fail($sformatf("KP %08h after a write that ended OKAY across a short core reset", v));
+  end
+  // transfers that start while the core is held in reset
+  core_rst_n = 0;
+  wait_cycles(3);
+  for (int i = 0; i < 3; i++) begin
+    id = u_ahb.post(1, 2'b10, 12'(i == 1 ? A_ID : a_asym(4)), i != 1, 3'b010, 32'h44);
+    u_ahb.wait_done(id, r);
+    if (!r.error) fail($sformatf("transfer %0d started in core reset ended OKAY", i));
+  end
+  @(negedge core_clk);
+  core_rst_n = 1;
+  wait_cycles(30);
+  expect_reg(a_asym(4), 0, "ASYM(4) after writes refused in core reset");
+
+  // a read caught by the core reset, then normal traffic again
+  wr(a_asym(6), 32'hCAFE_0006);
+  id = u_ahb.post(1, 2'b10, 12'(a_asym(6)), 0, 3'b010, 0);
+  wait_started(id, 2);
+  core_rst_n = 0;
+  u_ahb.wait_done(id, r);
+  if (!r.error) fail("read caught by a core reset ended OKAY");
+  wait_cycles(5);
+  @(negedge core_clk);
+  core_rst_n = 1;
+  wait_cycles(30);
+  expect_reg(a_asym(6), 0, "ASYM(6) after the core reset");
+  start_few_links(3);
+  wait_cycles(400);
+  for (int l = 0; l < 3; l++) begin
+    check_lane_counters(l);
+    check_lane_stamp(l);
+    check_lane_status(l);
+  end
+  check_local_time();
+endtask
+
+// RESET OF THE FABRIC DOMAIN ALONE
+task automatic test_hclk_reset();
+  ahb_result_t r;
+  int id;
+  logic [31:0] v, previous;
+  int offsets [10] = '{0, 1, 2, 3, 5, 7, 9, 10, 11, 12};
+  start_few_links(2);
+  wait_cycles(200);
+  previous = 32'h0001_0000;
+  for (int i = 0; i < 10; i++) begin
+    logic [31:0] caught, fresh;
+    caught = 32'hC0C0_0000 + 32'h101 * i;
+    fresh = 32'hF0F0_0000 + 32'h10101 * (i + 1);
+    id = u_ahb.post(1, 2'b10, 12'(a_chan(0, C_HOLDOVER)), 1, 3'b010, caught);
+    wait_started(id, offsets[i]);
+    #(2.1);
+    hresetn = 0;
+    repeat (1 + i % 3) @(posedge hclk);
+    #0.3;
+    hresetn = 1;
+    // a new write in the first cycle after the reset: performed, and read back
+    if (i % 3 == 1) begin
+      rd(a_chan(0, C_HOLDOVER), v);
+      if (v !== caught && v !== previous)
+        fail($sformatf("HOLDOVER_LIMIT %08h after a write caught by hresetn, expected %08h or %08h", v, previous, caught));
+    end
+    wr(a_chan(0, C_HOLDOVER), fresh);
+    rd(a_chan(0, C_HOLDOVER), v);
+    if (v !== fresh) fail($sformatf("write after hresetn at offset %0d reads back %08h, expected %08h", offsets[i],
+                                    v, fresh));
+    wait_cycles(40);
+    rd(a_chan(0, C_HOLDOVER), v);
+    if (v !== fresh) fail($sformatf("HOLDOVER_LIMIT changed to %08h after the write that followed hresetn", v));
+    // a read caught by the reset, then a read right after it
+    if (i % 2 == 0) begin
+      id = u_ahb.post(1, 2'b10, 12'(a_chan(0, C_HOLDOVER)), 0, 3'b010, 0);
+      wait_started(id, offsets[i]);
+      hresetn = 0;
+      @(posedge hclk);
+      #0.3;
+      hresetn = 1;
+      rd(a_asym(7), v);
+      if (v !== 0) fail($sformatf("read after hresetn returns %08h from ASYM(7), expected 0", v));
+      rd(a_chan(0, C_HOLDOVER), v);
+      if (v !== fresh) fail($sformatf("read after hresetn returns %08h from HOLDOVER_LIMIT, expected %08h", v,
+                                      fresh));
+    end
+    previous = fresh;
+  end
+  // the core ran on through every fabric reset
+  for (int l = 0; l < 2; l++) begin
+    check_lane_counters(l);
+    check_lane_stamp(l);
+  end
+  check_local_time();
+endtask
+
+// LINE ERRORS AND ALIGNMENT
+task automatic test_lane_errors();
+  logic [31:0] v;
+  logic [31:0] count7, count8;
+  int offsets7 [$];
+  // lanes 0 to 6 at 0 ppm, lane 7 at +20 ppm, lane 8 at -20 ppm
+  for (int l = 0; l < 7; l++) begin
+    lc[l].set_link((l * 7) % 10, 30 + 31 * l, ns_units(60.0 + 3.0 * l), 0.0, cycle + 4);
+    lc[l].fi_sym = 32;
+    lc[l].next_frame = lc[l].nsym + 2 * l;
+  end
+  lc[7].set_link(0, 12, ns_units(55.0), 20.0, cycle + 4);
+  lc[8].set_link(9, 243, ns_units(35.0), -20.0, cycle + 4);
+  for (int l = 7; l < 9; l++) begin
+    lc[l].fi_sym = 34;
+    lc[l].next_frame = lc[l].nsym;
+  end
+  for (int l = 0; l < 9; l++) enable_lane(l, 1);
+  for (int l = 0; l < 9; l++) lc[l].tx_on = 1;
+  wait_cycles(300);
+
+  // single faults: code error, CRC error, marker inside a frame, wrong disparity
+  for (int rep = 0; rep < 3; rep++) begin
+    lc[0].inject = 1;
+    lc[0].inject_byte = 3 + 7 * rep;
+    lc[1].inject = 2;
+    lc[2].inject = 3;
+    lc[2].inject_byte = 6 + 4 * rep;
+    lc[6].inject = 4;
+    lc[6].inject_byte = 1 + 5 * rep;
+    wait_cycles(150);
+    for (int l = 0; l < 3; l++) check_lane_counters(l);
+    check_lane_counters(6);
+  end
+  for (int l = 0; l < 7; l++) begin
+    check_lane_status(l);
+    check_lane_stamp(l);
+  end
+  if (rx[0].code_errors.lo < 3) fail("lane 0: the model saw fewer than three code errors");
+  if (rx[1].crc_errors.lo < 3) fail("lane 1: the model saw fewer than three CRC errors");
+
+  // four bad frames in a row lose alignment; the lane aligns again at the next marker
+  for (int rep = 0; rep < 4; rep++) begin
+    lc[3].inject = rep % 2 == 0 ? 1 : 2;
+    while (lc[3].inject != 0) @(posedge core_clk);
+  end
+  wait_cycles(100);
+  check_lane_counters(3);
+  check_lane_status(3);
+  if (rx[3].lost.lo != 1) fail($sformatf("lane 3: model lost alignment %0d times after four bad frames",
+                                         rx[3].lost.lo));
+  check_echo_counts(3);
+
+  // markers that jump by three bits: inconsistent, four of them lose alignment
+  for (int rep = 0; rep < 5; rep++) begin
+    while (lc[5].cur_pos >= 0) @(posedge core_clk);
+    wait_cycles(2);
+    lc[5].shift_bits(3);
+    wait_cycles(40);
+  end
+  check_lane_counters(5);
+  check_lane_status(5);
+
+  // 4096 cycles without a marker
+  lc[4].tx_on = 0;
+  for (int i = 0; i < 9; i++) begin
+    wait_cycles(500);
+    rd(a_lane(7, L_STATUS), v);
+    if (v[0]) offsets7.push_back(v[4:1]);
+    rd(a_echo_count(7), v);
+    if (i > 0 && v < count7) fail($sformatf("ECHO_COUNT(7) fell from %0d to %0d at +20 ppm", count7, v));
+    count7 = v;
+    rd(a_echo_count(8), v);
+    if (i > 0 && v < count8) fail($sformatf("ECHO_COUNT(8) fell from %0d to %0d at -20 ppm", count8, v));
+    count8 = v;
+    check_lane_status(7);
+    check_lane_status(8);
+  end
+  check_lane_counters(4);
+  check_lane_status(4);
+  if (rx[4].lost.lo != 1) fail("lane 4: the model did not lose alignment after 4096 cycles");
+  lc[4].tx_on = 1;
+  wait_cycles(150);
+  check_lane_status(4);
+  check_lane_stamp(4);
+
+  // the slots off frequency kept alignment while their offsets moved
+  for (int l = 7; l < 9; l++) begin
+    check_lane_counters(l);
+    check_lane_stamp(l);
+    rd(a_lane(l, L_RX_ERRORS), v);
+    if (v[23:16] != 0) fail($sformatf("lane %0d lost alignment %0d times at 20 ppm", l, v[23:16]));
+    if (rx[l].lost.hi != 0) fail($sformatf("lane %0d: model lost alignment at 20 ppm", l));
+  end
+  if (offsets7.size() < 2 || offsets7[0] == offsets7[offsets7.size() - 1])
+    fail("lane 7: marker offset did not move during the run");
+  if (count7 < 60 || count8 < 60) fail($sformatf("ECHO_COUNT at 20 ppm only %0d and %0d", count7, count8));
+  for (int l = 0; l < 9; l++) begin
+    check_tx_frames(l);
+  end
+endtask
+
+// LANE DISABLE AND ENABLE
+task automatic test_lane_enable();
+  logic [31:0] v, s0, s1;
+  int id;
+  ahb_result_t r;
+  longint latency;
+  int deltas [8] = '{-2, 0, 1, 2, 4, 8, 9, 12};
+  // one lane, replies twice to each request so its queue fills
+  lc[3].set_link(6, 77, ns_units(45.0), 0.0, cycle + 4);
+  lc[3].fi_sym = 32;
+  lc[3].next_frame = lc[3].nsym;
+  lc[3].replies_twice = 1;
+  enable_lane(3, 1);
+  lc[3].tx_on = 1;
+  wait_cycles(700);
+  check_lane_counters(3);
+  begin
+    int depth_max;
+    depth_max = 0;
+    for (int i = 0; i < 6; i++) begin
+      rd(a_lane(3, L_STATUS), v);
+      if (v[7:6] > depth_max) depth_max = v[7:6];
+    end
+    if (depth_max < 1) fail("lane 3: sample queue never seen holding a sample");
+  end
+  rd(a_lane(3, L_RX_ERRORS), v);
+  if (v[31:24] == 0) fail("lane 3: no sample dropped while replies came twice as fast as slots");
+
+  latency = -1;
+  for (int i = 0; i < 8; i++) begin
+    // disable in the middle of a transmitted frame, with samples queued
+    while (!(lc[3].mon_in_frame && lc[3].mon_pos == 2)) @(posedge core_clk);
+    lc[3].tx_cut_seen = -1;
+    disable_lane(3);
+    if (lc[3].tx_cut_seen >= 0) latency = lc[3].tx_cut_seen - lc[3].tx_cut_c0;
+    wait_cycles(30);
+    rd(A_ECHO_SAMPLES, s0);
+    rd(a_lane(3, L_STATUS), v);
+    if (v[7:0] != 0) fail($sformatf("lane 3 STATUS %02h after the disable, expected idle", v[7:0]));
+    expect_reg(a_echo_count(3), 0, "ECHO_COUNT of a disabled lane");
+    rd(A_ECHO_VALID, v);
+    if (v[3]) fail("ECHO_VALID(3) set after the disable");
+    wait_cycles(150);
+    rd(A_ECHO_SAMPLES, s1);
+    if (s1 != s0) fail($sformatf("%0d stale samples retired after the lane was disabled", s1 - s0));
+
+    // enable with a marker near the first cycle
+    lc[3].dut_enabled = 1;
+    lc[3].dut_echo_enable = 1;
+    lc[3].mon_enable();
+    rx[3].enable_lane(cycle, cycle + 64);
+    id = u_ahb.post(1, 2'b10, 12'(a_lane(3, L_CONTROL)), 1, 3'b010, 32'h3);
+    wait_started(id, 0);
+    if (latency > 0) begin
+      longint target;
+      target = u_ahb.results[id].start_cycle + latency + deltas[i];
+      lc[3].next_frame = lc[3].nsym + (target - cycle) - 1;
+      if (lc[3].next_frame % 2) lc[3].next_frame++;
+    end
+    u_ahb.wait_done(id, r);
+    rx[3].enable_c0 = r.start_cycle;
+    rx[3].enable_c1 = r.end_cycle;
+    wait_cycles(120);
+    check_lane_stamp(3);
+    check_lane_counters(3);
+    check_lane_status(3);
+    check_echo_counts(3);
+  end
+  if (latency < 0) fail("no transmitted frame was seen cut by the disable");
+  wait_cycles(300);
+  check_lane_counters(3);
+  check_tx_frames(3);
+endtask
+
+// DPLL CHANNELS
+localparam int DPLL_PORT = 5;
+localparam int DPLL_PORT2 = 9;
+localparam int DEAD_PORT = 12;
+localparam int OFFSET_PORT = 10;
+
+task automatic set_channel(input int c, input bit enable, input int role, input int port);
+  wr(a_chan(c, C_CONTROL), {24'h0, 4'(port), 1'b0, 2'(role), enable});
+endtask
+
+task automatic set_active(input int a);
+  active_expected = -1;
+  wr(A_ACTIVE, a);
+  wait_cycles(3);
+  active_expected = a >= CHANNELS ? 0 : a;
+endtask
+
+// TIME_LO/HI of the channel on the time bus: its accumulator appears on tbus_time two cycles later
+task automatic check_channel_time(input int c);
+  logic [31:0] lo, hi;
+  longint c0, c1, t;
+  bit hit;
+  rd_t(a_chan(c, C_TIME_LO), lo, c0, c1);
+  rd(a_chan(c, C_TIME_HI), hi);
+  t = {hi[15:0], lo};
+  hit = 0;
+  for (longint k = c0; k <= c1; k++) if (longint'(tbus_hist[(k + 2) & 255]) == t) hit = 1;
+  if (!hit || hi[31:16] != 0)
+    fail($sformatf("channel %0d TIME %04h_%08h is not on tbus_time two cycles after any cycle in %0d..%0d", c, hi, lo,
+                   c0, c1));
+endtask
+
+// Phase error of the last frame taken, from the frame's fields, its port's delay and tbus_time
+task automatic check_phase_error(input int c, input int port, input longint taken_cycle, input logic [31:0] pe,
+                                 input logic [31:0] dly);
+  bit hit;
+  longint best;
+  hit = 0;
+  best = 64'h7FFF_FFFF_FFFF;
+  for (int i = rx[port].good_frames.size() - 1; i >= 0; i--) begin
+    longint r, am, e, n, d;
+    if (rx[port].good_cycles[i] >= taken_cycle) continue;
+    n = rx[port].good_cycles[i] + 4;
+    r = ({16'h0, tod_linear(rx[port].good_frames[i].seconds, rx[port].good_frames[i].nanoseconds), 16'h0} +
+         (longint'(signed'(dly)) <<< 8)) & MASK48;
+    am = (rx[port].good_stamps[i] + longint'(tbus_hist[(n + 2) & 255]) - env.lt(n)) & MASK48;
+    e = sext48((r + 2 * TIME_STEP - am) & MASK48);
+    if (e > 64'sh7FFF_FFFF) e = 64'sh7FFF_FFFF;
+    if (e < -64'sh8000_0000) e = -64'sh8000_0000;
+    d = e - longint'(signed'(pe));
+    if (d < 0) d = -d;
+    if (d < best) best = d;
+    if (d <= 64) hit = 1;
+  end
+  if (!hit) fail($sformatf("channel %0d PHASE_ERROR %0d units, no recent frame of port %0d predicts it (closest %0d off)",
+                           c, signed'(pe), port, best));
+  phase_errors_checked++;
+endtask
+
+
+// The phase correction and the frequency word's share, summed over the steps of tbus_time around a frame
+logic [15:0] kp_now = 0;
+int          corrections_checked = 0;
+
+task automatic check_correction(input longint change, input logic [31:0] pe, input logic [31:0] f0,
+                                input logic [31:0] f1);
+  longint total, expected, corr, frac, d;
+  while (cycle < change + 50) @(posedge core_clk);
+  total = sext48((longint'(tbus_hist[(change + 48) & 255]) - longint'(tbus_hist[(change - 8) & 255])) & MASK48) -
+          56 * TIME_STEP;
+  corr = (longint'(signed'(pe)) * longint'(kp_now) + (64'sd1 <<< 20)) >>> 21;
+  frac = (8 * longint'(signed'(f0)) + 48 * longint'(signed'(f1))) >>> 24;
+  expected = 32 * corr + frac;
+  d = total - expected;
+  if (d > 3 || d < -3)
+    fail($sformatf("tbus_time advanced %0d units beyond 56 x 7.5 ns around a frame; correction %0d x 32 and frequency %0d expected",
+                   total, corr, frac));
+  corrections_checked++;
+endtask
+
+// Every change of tbus_freq must be the integral step of the phase error just recorded
+
+task automatic check_freq_steps(input int c, input int frames, input logic [15:0] ki);
+  logic [31:0] f_before, f_after, pe;
+  longint expected;
+  logic [31:0] dly;
+  if (predict_port >= 0) rd(a_delay(predict_port), dly);
+  for (int i = 0; i < frames; i++) begin
+    f_before = tbus_freq_q;
+    while (tbus_freq_q == f_before) @(posedge core_clk);
+    f_after = tbus_freq_q;
+    rd(a_chan(c, C_PHASE_ERROR), pe);
+    if (predict_port >= 0) check_phase_error(c, predict_port, cycle, pe, dly);
+    if (kp_now != 0) check_correction(freq_change_cycle, pe, f_before, f_after);
+    expected = longint'(signed'(f_before)) + ((longint'(signed'(pe)) * longint'(ki) + 128) >>> 8);
+    if (expected > 64'sh7FFF_FFFF) expected = 64'sh7FFF_FFFF;
+    if (expected < -64'sh8000_0000) expected = -64'sh8000_0000;
+    if (f_after !== expected[31:0])
+      fail($sformatf("channel %0d FREQ %08h after %08h and phase error %08h, expected %08h", c, f_after, f_before,
+                     pe, expected[31:0]));
+    freq_steps_checked++;
+  end
+endtask
+
+
+task automatic test_dpll();
+  logic [31:0] v, freq, pe, acc0, acc1, jumps;
+  longint c0, c1;
+  longint f_true;
+  real ppm_seen;
+  logic [15:0] kp, ki;
+  kp = 16'd8192;
+  ki = 16'd65535;
+  kp_now = kp;
+  f_true = longint'(1.0e-6 * 7.5 * 1099511627776.0);
+
+  // slot 5 runs +1 ppm; slot 9 is another cable from the same card clock; slot 12 has no link
+  lc[DPLL_PORT].set_link(3, 50, ns_units(40.0), 1.0, cycle + 4);
+  lc[DPLL_PORT2].share_clock(lc[DPLL_PORT], ns_units(97.25));
+  lc[OFFSET_PORT].share_clock(lc[DPLL_PORT], ns_units(71.5), 300);
+  lc[DEAD_PORT].link_up = 0;
+  foreach (lc[l]) if (l == DPLL_PORT || l == DPLL_PORT2 || l == OFFSET_PORT) begin
+    lc[l].fi_sym = 32;
+    lc[l].next_frame = (lc[l].nsym + 8) & ~64'd1;
+  end
+  ref_base48 = longint'({tod_linear(lc[DPLL_PORT].sec0, lc[DPLL_PORT].ns0), 16'h0});
+  enable_lane(DPLL_PORT, 1);
+  enable_lane(DPLL_PORT2, 1);
+  enable_lane(DEAD_PORT, 1);
+  enable_lane(OFFSET_PORT, 1);
+  lc[DPLL_PORT].tx_on = 1;
+  lc[DPLL_PORT2].tx_on = 1;
+  lc[OFFSET_PORT].tx_on = 1;
+
+  for (int c = 0; c < CHANNELS; c++) begin
+    wr(a_chan(c, C_KP), kp);
+    wr(a_chan(c, C_KI), ki);
+    wr(a_chan(c, C_HOLDOVER), 600);
+  end
+  set_channel(0, 1, 1, DPLL_PORT);
+  set_channel(1, 1, 2, DPLL_PORT);
+  set_active(0);
+  enabled_expected = 1;
+
+  // no frame is taken before the port's delay is valid
+  wait_cycles(2000);
+  expect_reg(a_chan(0, C_ACCEPTED), 0, "ACCEPTED before the delay is valid");
+  rd(a_chan(0, C_STATUS), v);
+  if (v[0]) fail("channel 0 qualified before the delay is valid");
+  while (cycle < 9600) begin
+    check_local_time();
+    wait_cycles(200);
+  end
+  rd(A_ECHO_VALID, v);
+  if (v[DPLL_PORT] !== 1'b1 || v[DPLL_PORT2] !== 1'b1) fail($sformatf("ECHO_VALID %04h before locking", v));
+  check_delay(DPLL_PORT, 1);
+  check_delay(DPLL_PORT2, 1);
+
+  // lock: first a step, then the loop; FREQ steps follow the phase errors exactly
+  wait_cycles(300);
+  rd(a_chan(0, C_JUMPS), jumps);
+  if (jumps != 1) fail($sformatf("channel 0 stepped %0d times onto the reference, expected once", jumps));
+  rd(a_chan(0, C_STATUS), v);
+  if (v[0] !== 1'b1) fail($sformatf("channel 0 STATUS %02h, expected qualified", v));
+  if (tbus_status_q !== 8'b0000_1100) fail($sformatf("tbus_status %02h while channel 0 runs", tbus_status_q));
+  predict_port = DPLL_PORT;
+  check_freq_steps(0, 6, ki);
+  for (int i = 0; i < 4; i++) check_channel_time(0);
+  wait_cycles(dpll_settle_cycles);
+  check_freq_steps(0, 6, ki);
+  predict_port = -1;
+  // frames taken every other one, busy in between
+  begin
+    logic [31:0] a0v, a1v;
+    longint w0, w1, w2, w3;
+    int busy_seen [2];
+    busy_seen = '{0, 0};
+    rd_t(a_chan(0, C_ACCEPTED), a0v, w0, w1);
+    for (int i = 0; i < 14; i++) begin
+      rd(a_chan(0, C_STATUS), v);
+      busy_seen[v[2]]++;
+      wait_cycles(3 + i % 5);
+    end
+    rd_t(a_chan(0, C_ACCEPTED), a1v, w2, w3);
+    if (longint'(a1v - a0v) > (w3 - w0) / 64 + 1 || longint'(a1v - a0v) < (w2 - w1) / 64 - 1)
+      fail($sformatf("channel 0 took %0d frames in %0d to %0d cycles, one every 64 expected", a1v - a0v, w2 - w1,
+                     w3 - w0));
+    if (busy_seen[0] == 0 || busy_seen[1] == 0)
+      fail($sformatf("channel 0 STATUS busy seen %0d times clear and %0d set", busy_seen[0], busy_seen[1]));
+  end
+
+  // settled: frequency, phase error and the time bus against the reference
+  begin
+    real mean;
+    mean = 0.0;
+    for (int i = 0; i < 8; i++) begin
+      rd(a_chan(0, C_FREQ), freq);
+      ppm_seen = real'(longint'(signed'(freq))) / (7.5 * 1099511627776.0) * 1.0e6;
+      mean += ppm_seen / 8.0;
+      if (ppm_seen < 0.9 || ppm_seen > 1.1) fail($sformatf("channel 0 FREQ %0.4f ppm, expected 1.0 +- 0.1", ppm_seen));
+      wait_cycles(400);
+    end
+    $display("channel 0 FREQ %0.4f ppm on average", mean);
+    if (mean < 0.95 || mean > 1.05) fail($sformatf("channel 0 FREQ %0.4f ppm on average, expected 1.0 +- 0.05", mean));
+  end
+  rd(a_chan(0, C_PHASE_ERROR), pe);
+  if (longint'(signed'(pe)) > 655 || longint'(signed'(pe)) < -655)
+    fail($sformatf("channel 0 phase error %0d units after lock", signed'(pe)));
+  rd(a_chan(1, C_FREQ), v);
+  if (v !== freq && (longint'(signed'(v)) - longint'(signed'(freq)) > f_true / 10 ||
+                     longint'(signed'(freq)) - longint'(signed'(v)) > f_true / 10))
+    fail($sformatf("standby channel FREQ %08h far from the active one's %08h", v, freq));
+  ref_card = DPLL_PORT;
+  watch_steps = 1;
+  wait_cycles(400);
+  $display("tbus_time within %0d units of the reference", ref_worst);
+
+  // port changes: to another cable of the same clock, to a dead port, back
+  set_channel(0, 1, 1, DPLL_PORT2);
+  wait_cycles(300);
+  rd(a_chan(0, C_ACCEPTED), acc0);
+  set_channel(0, 1, 1, DEAD_PORT);
+  wait_cycles(600);
+  rd(a_chan(0, C_ACCEPTED), acc1);
+  if (acc1 > acc0 + 1) fail($sformatf("channel 0 took %0d frames from a port with no link", acc1 - acc0));
+  rd(a_chan(0, C_STATUS), v);
+  if (v[0]) fail("channel 0 qualified on a port with no link");
+  if (tbus_status_q[3]) fail("tbus_status qualified on a port with no link");
+  // right after a taken frame
+  for (int i = 0; i < 4; i++) begin
+    logic [31:0] f0;
+    set_channel(0, 1, 1, i % 2 ? DPLL_PORT : DPLL_PORT2);
+    f0 = tbus_freq_q;
+    while (tbus_freq_q == f0) @(posedge core_clk);
+    repeat (1 + i) @(posedge core_clk);
+    set_channel(0, 1, 1, i % 2 ? DPLL_PORT2 : DPLL_PORT);
+    wait_cycles(150);
+  end
+  rd(a_chan(0, C_PHASE_ERROR), pe);
+  if (longint'(signed'(pe)) > 655 || longint'(signed'(pe)) < -655)
+    fail($sformatf("channel 0 phase error %0d units after port changes", signed'(pe)));
+  rd(a_chan(0, C_JUMPS), v);
+  if (v != jumps) fail($sformatf("channel 0 stepped %0d times during port changes", v - jumps));
+
+  // holdover: the frames stop, FREQ stays
+  lc[DPLL_PORT].tx_on = 0;
+  lc[DPLL_PORT2].tx_on = 0;
+  wait_cycles(200);
+  rd(a_chan(0, C_FREQ), freq);
+  while (cycle < freq_change_cycle + 600 - 120) @(posedge core_clk);
+  rd(a_chan(0, C_STATUS), v);
+  if (v[1]) fail("channel 0 in holdover before HOLDOVER_LIMIT cycles without a frame");
+  if (tbus_status_q[4]) fail("tbus_status shows holdover too early");
+  while (cycle < freq_change_cycle + 600 + 100) @(posedge core_clk);
+  rd(a_chan(0, C_STATUS), v);
+  if (!v[1]) fail("channel 0 not in holdover after HOLDOVER_LIMIT cycles without frames");
+  if (!tbus_status_q[4]) fail("tbus_status does not show holdover");
+  rd(a_chan(0, C_FREQ), v);
+  if (v !== freq) fail($sformatf("FREQ moved in holdover: %08h to %08h", freq, v));
+  if (tbus_freq_q !== freq) fail("tbus_freq differs from FREQ in holdover");
+  ref_tolerance = 6554;
+  step_sum = 0;
+  step_count = 0;
+  wait_cycles(400);
+  begin
+    longint expect_sum;
+    expect_sum = (step_count * longint'(signed'(freq))) >>> 24;
+    if (step_sum - expect_sum > 1 || step_sum - expect_sum < -1)
+      fail($sformatf("in holdover tbus_time gained %0d units over %0d cycles, FREQ %08h gives %0d", step_sum,
+                     step_count, freq, expect_sum));
+  end
+  lc[DPLL_PORT].tx_on = 1;
+  lc[DPLL_PORT2].tx_on = 1;
+  wait_cycles(300);
+  rd(a_chan(0, C_STATUS), v);
+  if (v[1]) fail("channel 0 still in holdover with frames back");
+
+  // ACTIVE: the time bus changes channel between two cycles
+  ref_card = -1;
+  watch_steps = 0;
+  for (int a = 1; a <= 3; a++) begin
+    set_active(a);
+    wait_cycles(10);
+    if (tbus_status_q[1:0] !== (a >= CHANNELS ? 0 : a))
+      fail($sformatf("tbus_status %02h with ACTIVE %0d", tbus_status_q, a));
+  end
+  set_active(1);
+  wait_cycles(10);
+  ref_card = DPLL_PORT;
+  wait_cycles(200);
+  ref_card = -1;
+  check_channel_time(1);
+
+  // a monitor records phase errors and takes frames, but neither steers nor changes FREQ
+  begin
+    logic [31:0] f1, a1, p1, a2;
+    set_channel(1, 1, 3, DPLL_PORT);
+    wait_cycles(100);
+    rd(a_chan(1, C_FREQ), f1);
+    rd(a_chan(1, C_ACCEPTED), a1);
+    lc[DPLL_PORT].shift_bits(0);
+    step_tolerance = 1;
+    watch_steps = 1;
+    wait_cycles(700);
+    watch_steps = 0;
+    step_tolerance = 256;
+    rd(a_chan(1, C_FREQ), v);
+    if (v !== f1) fail($sformatf("monitor channel FREQ moved from %08h to %08h", f1, v));
+    rd(a_chan(1, C_ACCEPTED), a2);
+    if (a2 <= a1) fail("monitor channel took no frame");
+    rd(a_chan(1, C_PHASE_ERROR), p1);
+    if (p1 == 0) fail("monitor channel records no phase error");
+    set_channel(1, 1, 2, DPLL_PORT);
+  end
+  // a 300 ns offset inside the loop's range saturates the standby channel's frequency word
+  set_channel(1, 1, 2, OFFSET_PORT);
+  wait_cycles(400);
+  rd(a_chan(1, C_FREQ), v);
+  if (v !== 32'h7FFF_FFFF) fail($sformatf("standby channel FREQ %08h after a +300 ns error, expected saturation", v));
+  rd(a_chan(1, C_PHASE_ERROR), v);
+  if (longint'(signed'(v)) < 64'sd3000000 || longint'(signed'(v)) > 64'sd25000000)
+    fail($sformatf("standby channel phase error %0d units for a reference 300 ns ahead", signed'(v)));
+  // after a select change the frame the lane already holds is only recorded; the next new one is taken
+  begin
+    logic [31:0] a0v, a1v, a2v;
+    int n0;
+    lc[DPLL_PORT].fi_sym = 80;
+    set_channel(1, 1, 2, DEAD_PORT);
+    wait_cycles(300);
+    rd(a_chan(1, C_ACCEPTED), a0v);
+    n0 = rx[DPLL_PORT].good_cycles.size();
+    while (rx[DPLL_PORT].good_cycles[rx[DPLL_PORT].good_cycles.size() - 1] < cycle - 1) @(posedge core_clk);
+    set_channel(1, 1, 2, DPLL_PORT);
+    rd(a_chan(1, C_ACCEPTED), a1v);
+    if (a1v != a0v) fail($sformatf("channel 1 took the frame its new port held before the select changed (%0d to %0d)",
+                                   a0v, a1v));
+    wait_cycles(100);
+    rd(a_chan(1, C_ACCEPTED), a2v);
+    if (a2v != a0v + 1) fail($sformatf("channel 1 took %0d frames after its select changed, expected 1", a2v - a0v));
+    lc[DPLL_PORT].fi_sym = 32;
+    // counters clear on a write
+    wr(a_chan(1, C_ACCEPTED), 0);
+    wr(a_chan(1, C_JUMPS), 32'hFFFF_FFFF);
+    rd(a_chan(1, C_ACCEPTED), v);
+    if (v > 1) fail($sformatf("channel 1 ACCEPTED %0d after a clear", v));
+    expect_reg(a_chan(1, C_JUMPS), 0, "JUMPS after a clear");
+    // role 0 acts as a monitor
+    rd(a_chan(1, C_FREQ), a0v);
+    set_channel(1, 1, 0, DPLL_PORT);
+    wait_cycles(300);
+    rd(a_chan(1, C_FREQ), a1v);
+    if (a1v !== a0v) fail($sformatf("channel 1 with role 0 changed FREQ from %08h to %08h", a0v, a1v));
+    rd(a_chan(1, C_ACCEPTED), v);
+    if (v < 3) fail($sformatf("channel 1 with role 0 took only %0d frames", v));
+    set_channel(1, 1, 2, DPLL_PORT);
+  end
+
+  // a disabled channel stops and keeps its state
+  enabled_expected = -1;
+  set_channel(1, 0, 2, DPLL_PORT);
+  enabled_expected = 0;
+  wait_cycles(10);
+  begin
+    logic [47:0] t0;
+    t0 = tbus_time_q[0];
+    wait_cycles(20);
+    if (tbus_time_q[0] !== t0) fail("tbus_time of a disabled channel still runs");
+    if (tbus_status_q[2]) fail("tbus_status shows a disabled channel enabled");
+  end
+  enabled_expected = -1;
+  set_active(0);
+  enabled_expected = 1;
+  check_channel_time(0);
+
+  check_local_time();
+  $display("%0d frequency steps, %0d phase errors and %0d corrections checked, %0d tbus_time steps",
+           freq_steps_checked, phase_errors_checked, corrections_checked, steps_checked);
+endtask
+
+// RELINK AND ECHO_CLEAR
+task automatic test_relink();
+  logic [31:0] v;
+  longint old_cable;
+  for (int l = 0; l < 4; l++) begin
+    lc[l].set_link(2 * l + 1, 60 + 40 * l, ns_units(33.0 + 10.0 * l), 0.0, cycle + 4);
+    lc[l].fi_sym = 32;
+    lc[l].next_frame = lc[l].nsym + 2 * l;
+  end
+  for (int l = 0; l < 4; l++) enable_lane(l, 1);
+  for (int l = 0; l < 4; l++) lc[l].tx_on = 1;
+  while (cycle < 128 * 64 + 1200) wait_cycles(200);
+  rd(A_ECHO_VALID, v);
+  if (v[3:0] !== 4'hF) fail($sformatf("ECHO_VALID %04h before the relink", v));
+  for (int p = 0; p < 4; p++) check_delay(p, 1);
+
+  // port 1 relinks one word later: the line goes quiet, then returns 7.5 ns further away
+  old_cable = lc[1].cable;
+  lc[1].link_up = 0;
+  wait_cycles(4096 + 200);
+  rd(A_ECHO_VALID, v);
+  if (v[1]) fail("ECHO_VALID(1) still set after the lane lost alignment");
+  check_delay(1, 0);
+  check_lane_counters(1);
+  lc[1].set_link(3, 100, old_cable + TIME_STEP, 0.0, cycle + 4);
+  lc[1].next_frame = lc[1].nsym + 4;
+  lc[1].link_up = 1;
+
+  // ECHO_CLEAR on port 2 during its traffic, several times
+  for (int i = 0; i < 6; i++) begin
+    longint c0, c1;
+    wait_cycles(97 + 13 * i);
+    wr_t(a_lane(2, L_CONTROL), 32'h7, c0, c1);
+    rx[2].window_clear();
+    expect_reg(a_lane(2, L_CONTROL), 32'h3, "lane CONTROL after ECHO_CLEAR");
+    rd(a_echo_count(2), v);
+    if (v > 2) fail($sformatf("ECHO_COUNT(2) %0d right after ECHO_CLEAR", v));
+  end
+  while (rx[1].samples.size() < 134 || rx[2].samples.size() < 134) begin
+    check_echo_counts(1);
+    check_echo_counts(2);
+    wait_cycles(300);
+  end
+  rd(A_ECHO_VALID, v);
+  if (v[3:0] !== 4'hF) fail($sformatf("ECHO_VALID %04h after the relink", v));
+  for (int p = 0; p < 4; p++) check_delay(p, 1);
+  for (int p = 0; p < 4; p++) begin
+    check_lane_counters(p);
+  end
+endtask
+
+// TRANSMITTER: REPLIES, REQUEST RULES, INTERVAL CHANGES, TOD VALID
+task automatic test_tx();
+  logic [31:0] v;
+  int pending_seen;
+  for (int l = 0; l < 6; l++) begin
+    lc[l].set_link((l * 3 + 1) % 10, 20 + 37 * l, ns_units(25.0 + 9.0 * l), 0.0, cycle + 4);
+    lc[l].fi_sym = 32 + 2 * l;
+    lc[l].next_frame = lc[l].nsym + 2 * l;
+    lc[l].request_every = l < 4 ? 2 : 0;
+    lc[l].reply_on = 1;
+    lc[l].tod_valid = l % 2;
+  end
+  for (int l = 0; l < 6; l++) enable_lane(l, l != 2 && l != 3);
+  for (int l = 0; l < 6; l++) lc[l].tx_on = 1;
+  wait_cycles(500);
+
+  // interval changes while frames are sent
+  set_intervals(0, 40, 64);
+  set_intervals(1, 32, 100);
+  set_intervals(2, 10, 10);
+  set_intervals(4, 33, 200);
+  pending_seen = 0;
+  for (int i = 0; i < 30; i++) begin
+    if (i == 10) tod_valid_now = 0;
+    if (i == 20) tod_valid_now = 1;
+    for (int l = 0; l < 6; l++) begin
+      rd(a_lane(l, L_STATUS), v);
+      if (v[5]) pending_seen++;
+    end
+    if (i % 6 == 5) begin
+      for (int l = 0; l < 6; l++) begin
+        check_lane_counters(l);
+        check_tx_frames(l);
+      end
+    end
+  end
+  set_intervals(0, 32, 64);
+  set_intervals(4, 64, 64);
+  wait_cycles(600);
+  // echo enable switched off and on again
+  lc[1].dut_echo_enable = 0;
+  lc[1].relax_until = cycle + 200;
+  wr(a_lane(1, L_CONTROL), 32'h1);
+  wait_cycles(500);
+  lc[1].relax_until = cycle + 200;
+  wr(a_lane(1, L_CONTROL), 32'h3);
+  lc[1].dut_echo_enable = 1;
+  wait_cycles(500);
+  for (int l = 0; l < 6; l++) begin
+    check_lane_counters(l);
+    check_tx_frames(l);
+    check_lane_stamp(l);
+    if (lc[l].mon_frames < 50) fail($sformatf("lane %0d: only %0d frames checked", l, lc[l].mon_frames));
+    if (l < 4 && lc[l].mon_replies < 10) fail($sformatf("lane %0d: only %0d replies sent", l, lc[l].mon_replies));
+    if ((l == 2 || l == 3) && lc[l].mon_requests != 0) fail($sformatf("lane %0d: requests with echo disabled", l));
+  end
+  if (pending_seen == 0) fail("STATUS never showed a reply pending");
+endtask
