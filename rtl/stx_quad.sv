@@ -130,12 +130,18 @@ module stx_quad
 
   // DPLL GATHER
   // One register set serves the channels in turn, one channel a cycle.
-  logic [1:0] turn;
-  logic [3:0] turn_port;
-  logic [1:0] turn_lane;
-  logic       turn_hit;
+  logic [1:0]      turn;
+  logic [3:0][3:0] turn_ports;             // the channels' selects, padded to four turns
+  logic [3:0]      turn_port;
+  logic [1:0]      turn_lane;
+  logic            turn_hit;
 
-  assign turn_port = chan_port[turn];
+  always_comb begin
+    turn_ports = '0;
+    turn_ports[DPLL_CHANNELS-1:0] = chan_port;
+  end
+
+  assign turn_port = turn_ports[turn];
   assign turn_lane = turn_port[1:0];
   assign turn_hit  = turn_port[3:2] == QUAD_ID;
 

@@ -649,6 +649,8 @@ task automatic test_hclk_reset();
     if (i % 2 == 0) begin
       id = u_ahb.post(1, 2'b10, 12'(a_chan(0, C_HOLDOVER)), 0, 3'b010, 0);
       wait_started(id, offsets[i]);
+      // off the edge: a change at the edge itself races the design's flops
+      #(2.1);
       hresetn = 0;
       @(posedge hclk);
       #0.3;
