@@ -44,7 +44,8 @@ if {[llength $gates]} {
   set_dont_touch $gates
 }
 
-synthesize
+# The inner stages guide the equivalence check.
+synthesize -stages $out_dir/stages
 write_netlist -flat -paths $out_dir/synth.v
 report_results > $out_dir/synth_results.txt
 report_checks -path_count 10 > $out_dir/synth_paths.txt
