@@ -8,7 +8,8 @@ FUNC_SDC = constraints/stx_func.sdc
 RTL = $(wildcard rtl/*.sv)
 export BUILD_DIR
 
-.PHONY: synth floorplan scan pdn global place ci-place check-floorplan test-check-floorplan picture clean
+.PHONY: synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv check-floorplan \
+  test-check-floorplan picture clean
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
@@ -16,6 +17,7 @@ scan: $(BUILD_DIR)/2_scan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global: $(BUILD_DIR)/4_global.odb
 place: $(BUILD_DIR)/5_place.odb
+route: $(BUILD_DIR)/6_groute.odb
 
 $(BUILD_DIR)/synth.v: $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(BUILD_DIR)
@@ -36,6 +38,14 @@ $(BUILD_DIR)/4_global.odb: $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/por
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_global.odb flow/detail_place.tcl $(FUNC_SDC)
 	$(PNR) flow/detail_place.tcl 2>&1 | tee $(BUILD_DIR)/5_place.log; test -f $@
 
+$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_place.odb flow/global_route.tcl
+	$(PNR) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/6_groute.log; test -f $@
+
+# Grid connectivity and the static drop on the placed cells.
+power-grid: $(BUILD_DIR)/5_place.odb
+	$(PNR) flow/power_grid.tcl 2>&1 | tee $(BUILD_DIR)/power_grid.log
+	! grep -E '^\[ERROR' $(BUILD_DIR)/power_grid.log
+
 # Through global placement, then the checks that CI holds every landing to. A constraint that matches nothing
 # shows as a warning while the constraints are read.
 ci-place: $(BUILD_DIR)/4_global.odb
@@ -48,6 +58,15 @@ ci-place: $(BUILD_DIR)/4_global.odb
 	  | tee $(BUILD_DIR)/check_floorplan_case.log || true
 	grep -q '^FAIL signal routing reaches TopMetal1$$' $(BUILD_DIR)/check_floorplan_case.log
 
+# Constraints and taps by the sign-off's early run, on the layout after scan stitching.
+ci-early: $(BUILD_DIR)/4_global.odb
+	signoff run signoff/stx.toml --early $(BUILD_DIR)/4_global.def 2>&1 | tee $(BUILD_DIR)/ci_early.log
+	tail -n 1 $(BUILD_DIR)/ci_early.log | grep -q '^SIGNOFF PARTIAL'
+
+# The netlist after scan stitching against the RTL, in functional mode.
+ci-equiv: $(BUILD_DIR)/4_global.odb
+	$(EQUIV_RUN) $(DESIGN_JSON) $(BUILD_DIR)/4_global.v $(BUILD_DIR)/equiv $(BUILD_DIR)/stages
+
 check-floorplan: $(BUILD_DIR)/4_global.odb
 	$(PNR) flow/check_floorplan.tcl 2>&1 | tee $(BUILD_DIR)/check_floorplan.log
 	grep -q '^FLOORPLAN CHECK PASS$$' $(BUILD_DIR)/check_floorplan.log
@@ -59,8 +78,9 @@ test-check-floorplan: $(BUILD_DIR)/4_global.odb
 	grep -q '^FAIL signal routing reaches TopMetal1$$' $(BUILD_DIR)/check_floorplan_case.log
 	grep -q '^FLOORPLAN CHECK FAIL' $(BUILD_DIR)/check_floorplan_case.log
 
-picture: $(BUILD_DIR)/5_place.odb
-	QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+picture: $(BUILD_DIR)/6_groute.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 8 -exit flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/picture.log
+	test -s $(BUILD_DIR)/6_groute_congestion.png
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -60,43 +60,42 @@ set_output_delay {*}$fabric_outside -max 4.5 $ahb_outputs
 set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
 
 # SCAN CHAINS
-# Chain 0 holds the hclk registers and chains 1 to 31 the core_clk registers. The chain ends carry no function here,
-# so they get the time bus budget of their own clock.
-set_input_delay {*}$fabric_outside -max 3.0 [get_ports {scan_in[0]}]
-set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$fabric_outside -max 3.0 [get_ports {scan_out[0]}]
-set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[0]}]
-set core_scan_inputs {}
-set core_scan_outputs {}
-for {set chain 1} {$chain < 32} {incr chain} {
-  lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
-  lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
-}
-set_input_delay {*}$core_outside -max 3.0 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 3.0 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+# The chain ends carry no function here, and the specification gives them no budget, so their wires are only bounded,
+# by the shorter period.
+set_max_delay -ignore_clock_latency 7.5 -from [get_ports {scan_in[*]}]
+# The chain outputs are bounded like the chain inputs.
+set_max_delay -ignore_clock_latency 7.5 -to [get_ports {scan_out[*]}]
 
 # RESETS
-# Both resets are asynchronous to either clock: their pins get an arrival without a clock, and the bounds below.
-set_input_delay 0.0 [get_ports {core_rst_n hresetn}]
-# Both resets assert asynchronously and are released through their own synchronizer, so only a bound of one
-# period of their clock is kept on the way to the synchronizers.
+# hresetn is released on an hclk edge as AHB-Lite requires, and HREADYOUT and HRESP load it as a synchronous input,
+# so it is timed like the AHB-Lite inputs.
+set_input_delay {*}$fabric_outside -max 4.5 [get_ports hresetn]
+set_input_delay {*}$fabric_outside -min 0.0 [get_ports hresetn]
+# core_rst_n is asynchronous to both clocks and released through its synchronizer, so only its wire to the
+# synchronizers and the bridge's core-reset flag is bounded, by one core period.
 set_max_delay -ignore_clock_latency 7.5 -from [get_ports core_rst_n]
-# The release is retimed by the synchronizer, so removal at its first stage is not checked.
+# The release of core_rst_n is retimed by its synchronizer, so removal is not checked from the pin.
 set_false_path -hold -from [get_ports core_rst_n]
-# hresetn is bounded like core_rst_n, by one hclk period.
-set_max_delay -ignore_clock_latency 10.0 -from [get_ports hresetn]
-# The release of hresetn is retimed by its synchronizer.
-set_false_path -hold -from [get_ports hresetn]
 
 # REGISTER HANDSHAKE
-# Requests and acknowledges cross through stx_sync, and the held address, data and read data are stable for two
-# synchronizer stages before they are read. One core period bounds every crossing wire in both directions.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks hclk] -to [get_clocks core_clk]
-# The crossing from hclk is bounded above; a hold check between unrelated clocks has no meaning.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# The crossing back to hclk is bounded like the forward one.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks hclk]
-# The crossing to hclk is bounded above; a hold check between unrelated clocks has no meaning.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set request_launch [get_pins {u_bridge.req*/CLK}]
+set request_capture [get_pins {u_regs.u_req_sync.meta*/D u_regs.rb_write*/D u_regs.rb_addr*/D u_regs.rb_wdata*/D}]
+set answer_launch [get_pins {u_regs.ack*/CLK}]
+set answer_capture [get_pins {u_bridge.u_ack_sync.meta*/D u_bridge.ahb_hrdata*/D}]
+set flag_launch [get_pins {u_core_rst_sync.u_release.q*/CLK}]
+set flag_clear [get_pins {u_bridge.u_core_release.*/RESET_B}]
+# The request and the held address, write flag and data cross to core_clk. The request passes a two-flop
+# synchronizer, and the held registers are stable for its two stages before the core loads them, so these wires are
+# bounded by one core period.
+set_max_delay -ignore_clock_latency 7.5 -from $request_launch -to $request_capture
+# Hold between unrelated clocks has no meaning on the forward crossing, which is bounded above.
+set_false_path -hold -from $request_launch -to $request_capture
+# The acknowledge and the read data cross back to hclk under the same scheme and bound.
+set_max_delay -ignore_clock_latency 7.5 -from $answer_launch -to $answer_capture
+# Hold between unrelated clocks has no meaning on the return crossing, which is bounded above.
+set_false_path -hold -from $answer_launch -to $answer_capture
+# The synchronized core reset clears the bridge's core-reset flag asynchronously, and the flag's release is retimed
+# by two hclk stages, so this wire is bounded like the handshake.
+set_max_delay -ignore_clock_latency 7.5 -from $flag_launch -to $flag_clear
+# Removal against an unrelated clock has no meaning on the core-reset flag, whose release is retimed.
+set_false_path -hold -from $flag_launch -to $flag_clear

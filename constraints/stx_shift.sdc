@@ -29,60 +29,28 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# PORT BUDGETS
-source /opt/signoff/sdc.tcl
-set core_outside [at_mean_arrival core_clk]
-set fabric_outside [at_mean_arrival hclk]
-
 # SCAN CHAINS
-# The tester drives and strobes the chain ends a quarter of the shift period from the clock edge.
-set_input_delay {*}$fabric_outside -max 10.0 [get_ports {scan_in[0]}]
-set_input_delay {*}$fabric_outside -min 0.0 [get_ports {scan_in[0]}]
-set_output_delay {*}$fabric_outside -max 10.0 [get_ports {scan_out[0]}]
-set_output_delay {*}$fabric_outside -min 0.0 [get_ports {scan_out[0]}]
-set core_scan_inputs {}
-set core_scan_outputs {}
-for {set chain 1} {$chain < 32} {incr chain} {
-  lappend core_scan_inputs {*}[get_ports "scan_in\[$chain\]"]
-  lappend core_scan_outputs {*}[get_ports "scan_out\[$chain\]"]
-}
-set_input_delay {*}$core_outside -max 10.0 $core_scan_inputs
-set_input_delay {*}$core_outside -min 0.0 $core_scan_inputs
-set_output_delay {*}$core_outside -max 10.0 $core_scan_outputs
-set_output_delay {*}$core_outside -min 0.0 $core_scan_outputs
+# The tester drives and strobes the chain ends a quarter of the shift period from the clock edge. The specification
+# gives these pins no budget, so the three quarters left are a bound on their wires.
+set_max_delay -ignore_clock_latency 30.0 -from [get_ports {scan_in[*]}]
+# The chain outputs are bounded like the chain inputs.
+set_max_delay -ignore_clock_latency 30.0 -to [get_ports {scan_out[*]}]
 
-# SERDES BANK
-set serdes_inputs [get_ports {serdes_rx_data[*] serdes_rx_phase[*]}]
-set serdes_outputs [get_ports {serdes_tx_data[*]}]
-set_input_delay {*}$core_outside -max 4.9 $serdes_inputs
-set_input_delay {*}$core_outside -min 0.0 $serdes_inputs
-set_output_delay {*}$core_outside -max 4.9 $serdes_outputs
-set_output_delay {*}$core_outside -min 0.0 $serdes_outputs
-
-# TIME BUS
-set tbus_inputs [get_ports {tbus_tod[*] tbus_tod_valid}]
-set tbus_outputs [get_ports {tbus_time[*] tbus_freq[*] tbus_status[*]}]
-set_input_delay {*}$core_outside -max 3.0 $tbus_inputs
-set_input_delay {*}$core_outside -min 0.0 $tbus_inputs
-set_output_delay {*}$core_outside -max 3.0 $tbus_outputs
-set_output_delay {*}$core_outside -min 0.0 $tbus_outputs
-
-# AHB-LITE
-set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*]
-  ahb_hmastlock ahb_hwdata[*] ahb_hready}]
-set ahb_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$fabric_outside -max 4.5 $ahb_inputs
-set_input_delay {*}$fabric_outside -min 0.0 $ahb_inputs
-set_output_delay {*}$fabric_outside -max 4.5 $ahb_outputs
-set_output_delay {*}$fabric_outside -min 0.0 $ahb_outputs
+# FUNCTIONAL PINS
+# Every flop loads its scan input in a shift and the tester does not strobe the functional outputs, so these pins carry
+# nothing here. They are bounded by the shift period, since the specification gives them no budget in this mode.
+set_max_delay -ignore_clock_latency 40.0 -from [get_ports {serdes_rx_data[*] serdes_rx_phase[*] tbus_tod[*] tbus_tod_valid
+  ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*] ahb_hprot[*] ahb_hmastlock ahb_hwdata[*]
+  ahb_hready}]
+# The functional outputs are bounded like the functional inputs.
+set_max_delay -ignore_clock_latency 40.0 -to [get_ports {serdes_tx_data[*] tbus_time[*] tbus_freq[*] tbus_status[*]
+  ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
 
 # RESETS
-# Both resets are asynchronous to either clock: their pins get an arrival without a clock, and the bounds below.
-set_input_delay 0.0 [get_ports {core_rst_n hresetn}]
-# With the synchronizers bypassed each reset pin reaches the reset pins of its whole domain, so it is bounded
-# by the shift period instead of one functional period.
+# With the synchronizers bypassed each reset pin reaches the reset pins of its whole domain, so it is bounded by the
+# shift period instead of one functional period.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports core_rst_n]
-# Resets are held inactive through a shift, so removal is not checked from the pin.
+# core_rst_n is held inactive through a shift, so removal is not checked from the pin.
 set_false_path -hold -from [get_ports core_rst_n]
 # hresetn is bounded like core_rst_n.
 set_max_delay -ignore_clock_latency 40.0 -from [get_ports hresetn]
@@ -90,12 +58,16 @@ set_max_delay -ignore_clock_latency 40.0 -from [get_ports hresetn]
 set_false_path -hold -from [get_ports hresetn]
 
 # REGISTER HANDSHAKE
-# The two clocks shift apart on their own chains, and the handshake wires between them keep the functional
-# bound of one core period.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks hclk] -to [get_clocks core_clk]
-# The crossing from hclk is bounded above; a hold check between unrelated clocks has no meaning.
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-# The crossing back to hclk is bounded like the forward one.
-set_max_delay -ignore_clock_latency 7.5 -from [get_clocks core_clk] -to [get_clocks hclk]
-# The crossing to hclk is bounded above; a hold check between unrelated clocks has no meaning.
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+set request_launch [get_pins {u_bridge.req*/CLK}]
+set request_capture [get_pins {u_regs.u_req_sync.meta*/D u_regs.rb_write*/D u_regs.rb_addr*/D u_regs.rb_wdata*/D}]
+set answer_launch [get_pins {u_regs.ack*/CLK}]
+set answer_capture [get_pins {u_bridge.u_ack_sync.meta*/D u_bridge.ahb_hrdata*/D}]
+# The two clocks shift apart on their own chains, and the handshake wires between them keep the functional bound of
+# one core period in both directions.
+set_max_delay -ignore_clock_latency 7.5 -from $request_launch -to $request_capture
+# Hold between unrelated clocks has no meaning on the forward crossing, which is bounded above.
+set_false_path -hold -from $request_launch -to $request_capture
+# The return crossing keeps the same bound.
+set_max_delay -ignore_clock_latency 7.5 -from $answer_launch -to $answer_capture
+# Hold between unrelated clocks has no meaning on the return crossing, which is bounded above.
+set_false_path -hold -from $answer_launch -to $answer_capture

@@ -10,20 +10,31 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_ly [[$block getCoreArea] yMin]
 
-# REPAIR
+# ELECTRICAL REPAIR
 # The scan enable is held by case analysis in functional mode, and repair buffers only nets that it times, so the
 # case is lifted while the enable's fanout tree is built.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $scan_enable_port]
-repair_design
+repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports $scan_enable_port]
 
-# DETAILED PLACEMENT
 detailed_placement
+
+# SETUP REPAIR AT THE SLOW CORNER
+# Setup repair also moves cells along late paths, so the SerDes port registers are held where legalization put them.
+set placed [lmap name [split [string trim [read [set channel [open $build_dir/port_registers.txt]]][close $channel]] \n] { $block findInst $name }]
+foreach inst $placed {
+  $inst setPlacementStatus FIRM
+}
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+foreach inst $placed {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 set far 0
-set placed [lmap name [split [string trim [read [set channel [open $build_dir/port_registers.txt]]][close $channel]] \n] { $block findInst $name }]
 foreach inst $placed {
   if {[lindex [$inst getLocation] 1] - $core_ly + [[$inst getMaster] getHeight] > $port_register_depth * $dbu} {
     incr far
@@ -42,7 +53,7 @@ foreach path [find_timing_paths -path_delay max -group_path_count 10 -sort_by_sl
     [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
 }
 close $report
-report_checks -path_delay max -fields {slew cap fanout} -digits 3 > $build_dir/place_worst.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build_dir/place_worst.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place_electrical.txt
 
 global_connect

@@ -15,3 +15,4 @@ source flow/stitch.tcl
 global_connect
 write_db $build_dir/4_global.odb
 write_def $build_dir/4_global.def
+write_verilog $build_dir/4_global.v

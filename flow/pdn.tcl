@@ -12,14 +12,18 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
-# Metal1 follow-pins and TopMetal1 straps, which carry the block's supply pins. Metal5 runs across like Metal1, so
-# core straps on it would sit over the follow-pins and block their via stacks (PDN-0178), and Metal5 is kept for the
-# SRAM grid.
+# Metal1 follow-pins, Metal5 straps along the rows and TopMetal1 straps across them, which carry the block's supply
+# pins. Metal5 runs the same way as Metal1, so the two are not joined directly. The follow-pins reach TopMetal1 by via
+# stacks where the TopMetal1 straps cross them, and the Metal5 straps lie between two follow-pins to keep those
+# stacks free.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width $followpin_width -followpins
+add_pdn_stripe -grid core -layer Metal5 -width $metal5_strap_width -pitch $metal5_strap_pitch \
+  -offset $metal5_strap_offset
 add_pdn_stripe -grid core -layer TopMetal1 -width $topmetal1_strap_width -pitch $topmetal1_strap_pitch \
   -offset $topmetal1_strap_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM GRID
 # The macros bring their supplies up on Metal4 rails. Dense Metal5 straps cross them and reach the TopMetal1

@@ -1,16 +1,19 @@
 # PATHS
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/stx"}]
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_master RM_IHPSG13_1P_256x32_c2_bm_bist
-set tech_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+# The layout is read back at sign-off with the platform's technology LEF, whose via rules have other names than the
+# kit's, so the flow takes the same LEF to keep its DEF readable there.
+set tech_lef $platform/lef/sg13g2_tech.lef
+set cell_lef $platform/lef/sg13g2_stdcell.lef
 set sram_lef $kit/sg13g2_sram/lef/$sram_master.lef
 set slow_libs [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $kit/sg13g2_sram/lib/${sram_master}_slow_1p08V_125C.lib]
 set func_sdc constraints/stx_func.sdc
 set netlist $build_dir/synth.v
 set top stx
-set thread_count 8
+set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
@@ -47,6 +50,10 @@ set north_pin_span 480.0           ;# centred on the north edge
 
 # POWER GRID
 set followpin_width 0.44
+# Metal5 straps stay narrower than 1.4 um: wider ones break the via stacks of the VSS follow-pins (PDN-0179).
+set metal5_strap_width 1.2
+set metal5_strap_pitch 30.24         ;# eight rows, VDD and VSS four rows apart
+set metal5_strap_offset 1.89         ;# centred between two follow-pins, clear of their via stacks
 set topmetal1_strap_width 2.2
 set topmetal1_strap_pitch 75.6
 set topmetal1_strap_offset 13.6
@@ -69,5 +76,7 @@ set sync_first_stage_pattern {*u_*sync*}
 # PLACEMENT
 set place_density 0.60
 set port_register_depth 30.0       ;# port registers lie this close to the south edge
-set routing_layers Metal2-Metal5
+set max_wire_length 1500.0          ;# about where a repeater starts to pay for itself at the slow corner (RSZ-0065)
+set setup_margin 0.0
+set routing_layers Metal2-Metal5   ;# Metal1 carries the follow-pins and the cells' pins
 set routing_adjustment 0.3
