@@ -8,8 +8,15 @@ FUNC_SDC = constraints/stx_func.sdc
 RTL = $(wildcard rtl/*.sv)
 export BUILD_DIR
 
-.PHONY: synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv check-floorplan \
-  test-check-floorplan picture clean
+.PHONY: ci ci-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
+  check-floorplan test-check-floorplan picture clean
+
+# The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
+# its constraint, floorplan and equivalence checks.
+ci: ci-function ci-place ci-early ci-equiv
+
+ci-function:
+	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
 
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
