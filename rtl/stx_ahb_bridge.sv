@@ -166,8 +166,10 @@ module stx_ahb_bridge (
   end
 
   // READ DATA
-  always_ff @(posedge hclk) begin
-    if (waiting && !fail && done) begin
+  always_ff @(posedge hclk or negedge hrst_n) begin
+    if (!hrst_n) begin
+      ahb_hrdata <= '0;
+    end else if (waiting && !fail && done) begin
       ahb_hrdata <= ack_rdata;
     end
   end
