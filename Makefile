@@ -13,7 +13,7 @@ export BUILD_DIR
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
 # its constraint, floorplan and equivalence checks.
-ci: ci-function ci-place ci-early ci-equiv
+ci: ci-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift reset-x-gate
 
 ci-function:
 	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
@@ -39,7 +39,7 @@ $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_floorplan.odb flow/scan.tcl
 $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_scan.odb flow/pdn.tcl
 	$(PNR) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/3_pdn.log; test -f $@
 
-$(BUILD_DIR)/4_global.odb: $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/port_registers.tcl flow/stitch.tcl $(FUNC_SDC)
+$(BUILD_DIR)/4_global.odb: $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/sram_registers.tcl flow/port_registers.tcl flow/stitch.tcl $(FUNC_SDC)
 	$(PNR) flow/global_place.tcl 2>&1 | tee $(BUILD_DIR)/4_global.log; test -f $@
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_global.odb flow/detail_place.tcl $(FUNC_SDC)
@@ -91,3 +91,35 @@ picture: $(BUILD_DIR)/6_groute.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
+
+# PROJECT CHECKS
+CHECK_DIR = build/checks
+
+.PHONY: scan-shift test-scan-shift reset-x reset-x-gate test-reset-x
+
+# Every chain flushed in shift mode on the stitched netlist, with lengths traced from it against the chain report.
+scan-shift: $(BUILD_DIR)/4_global.odb
+	$(SIM_SCAN) $(BUILD_DIR)/4_global.v $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_shift
+
+# The check must fail on both cases kept for it.
+test-scan-shift: $(BUILD_DIR)/4_global.odb
+	! $(SIM_SCAN) $(BUILD_DIR)/4_global.v $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_shift_enable_low \
+	  tests/cases/scan_enable_low.txt
+	grep -q '^FAIL chain 0: cycle' $(CHECK_DIR)/scan_shift_enable_low/sim.log
+	! $(SIM_SCAN) $(BUILD_DIR)/4_global.v $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_shift_chain_open \
+	  tests/cases/scan_chain_open.txt
+	grep -q '^FAIL chain 0: net .* reaches 0 scan inputs' $(CHECK_DIR)/scan_shift_chain_open/chains.log
+
+# No output unknown after both resets, from an all-X start with idle inputs.
+reset-x: $(DESIGN_JSON) $(RTL)
+	$(SIM_RESET_X) $(DESIGN_JSON) $(CHECK_DIR)/reset_x
+
+# The same on the stitched netlist. In functional mode each scan output shows its chain's last register, which may
+# have no reset.
+reset-x-gate: $(BUILD_DIR)/4_global.odb
+	$(SIM_RESET_X) -n $(BUILD_DIR)/4_global.v -a scan_out $(DESIGN_JSON) $(CHECK_DIR)/reset_x_gate
+
+# The check must fail on the case kept for it.
+test-reset-x: $(DESIGN_JSON) $(RTL)
+	! $(SIM_RESET_X) -p tests/cases/active_no_reset.patch $(DESIGN_JSON) $(CHECK_DIR)/reset_x_case
+	grep -q '^FAIL tbus_status unknown' $(CHECK_DIR)/reset_x_case/sim.log
