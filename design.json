@@ -66,7 +66,8 @@
       "+test=lane_enable",
       "+test=dpll",
       "+test=relink",
-      "+test=tx"
+      "+test=tx",
+      "+test=ports"
     ]
   },
   "spec": "doc/spec.rst",

@@ -180,6 +180,7 @@ package stx_line_card_pkg;
     request_t    requests [$];           // good echo requests received
     logic [31:0] samples [$];           // round-trip samples formed since the last clear
     longint      sample_cycles [$];
+    int          clear_maybe;           // leading samples that the last clear may have discarded
     hist_counter formed;                 // samples formed, never cleared by the window
     frame_t      last_good;
     frame_t      good_frames [$];
@@ -221,6 +222,7 @@ package stx_line_card_pkg;
       requests.delete();
       samples.delete();
       sample_cycles.delete();
+      clear_maybe = 0;
     endfunction
 
     // Core reset: every register to its reset value
@@ -240,6 +242,17 @@ package stx_line_card_pkg;
     function void window_clear();
       samples.delete();
       sample_cycles.delete();
+      clear_maybe = 0;
+    endfunction
+
+    // ECHO_CLEAR by a write seen by the lane somewhere in [c0, c1]. A sample enters the lane queue a few cycles after
+    // the model forms it, so only those formed before c0 - 4 are surely discarded; the later ones may be kept.
+    function void window_clear_between(input longint c0, input longint c1);
+      while (sample_cycles.size() > 0 && sample_cycles[0] < c0 - 4) begin
+        void'(samples.pop_front());
+        void'(sample_cycles.pop_front());
+      end
+      clear_maybe = samples.size();
     endfunction
 
     function void lose_alignment();
@@ -303,6 +316,7 @@ package stx_line_card_pkg;
         if (samples.size() > 400) begin
           void'(samples.pop_front());
           void'(sample_cycles.pop_front());
+          if (clear_maybe > 0) clear_maybe--;
         end
         formed.inc();
       end

@@ -19,9 +19,21 @@ module stx_tb;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
+  // With a fixed phase a register write never lands on one core cycle in four. A test sets hclk_shift to stretch
+  // the next low phase of hclk once, which moves it against core_clk.
+  real    hclk_shift = 0.0;
+  longint hclk_count = 0;
+
   initial begin
     #3.37;
-    forever #5.0 hclk = ~hclk;
+    forever begin
+      #5.0 hclk = ~hclk;
+      if (hclk) hclk_count++;
+      else if (hclk_shift != 0.0) begin
+        #(hclk_shift);
+        hclk_shift = 0.0;
+      end
+    end
   end
 
   // DUT PORTS
@@ -508,6 +520,7 @@ module stx_tb;
       "dpll":        test_dpll();
       "relink":      test_relink();
       "tx":          test_tx();
+      "ports":       test_ports();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finish();

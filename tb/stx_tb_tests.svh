@@ -22,12 +22,15 @@ function automatic bit delay_matches(input int p, input logic [31:0] v, input lo
     longint sum;
     logic [31:0] d;
     if (last >= 0 && rx[p].sample_cycles[last] > c1) continue;
-    sum = 0;
-    for (int i = (last - 127 < 0 ? 0 : last - 127); i <= last; i++) sum += longint'(rx[p].samples[i]);
-    sum &= 64'h7F_FFFF_FFFF;
-    d = 32'(sum >> 8) - asym;
-    if (last == n - 1) nearest = d;
-    if (d == v) ok = 1;
+    // the samples that a clear may have discarded
+    for (int skip = 0; skip <= rx[p].clear_maybe; skip++) begin
+      sum = 0;
+      for (int i = (last - 127 < skip ? skip : last - 127); i <= last; i++) sum += longint'(rx[p].samples[i]);
+      sum &= 64'h7F_FFFF_FFFF;
+      d = 32'(sum >> 8) - asym;
+      if (last == n - 1 && skip == 0) nearest = d;
+      if (d == v) ok = 1;
+    end
   end
   return ok;
 endfunction
@@ -53,7 +56,7 @@ task automatic check_echo_counts(input int p);
   rd_t(a_echo_count(p), v, c0, c1);
   hi = rx[p].samples.size();
   lo = 0;
-  foreach (rx[p].sample_cycles[i]) if (rx[p].sample_cycles[i] + 140 <= c0) lo++;
+  foreach (rx[p].sample_cycles[i]) if (i >= rx[p].clear_maybe && rx[p].sample_cycles[i] + 140 <= c0) lo++;
   if (hi > 128) hi = 128;
   if (lo > 128) lo = 128;
   if (longint'(v) > hi || longint'(v) < lo) fail($sformatf("ECHO_COUNT(%0d) %0d, expected %0d to %0d", p, v, lo, hi));
@@ -609,6 +612,88 @@ task automatic test_core_reset();
     check_lane_stamp(l);
     check_lane_status(l);
   end
+  check_local_time();
+  test_mode_resets();
+endtask
+
+// RESET BYPASS OF TEST MODE
+// With test_mode high and scan_en low the reset synchronizers are bypassed, so both resets act on every unit straight
+// from their pins. Local time is only bounded here, since the bench counts it from a synchronized release.
+task automatic test_mode_resets();
+  logic [31:0] lo, hi;
+  longint c0, c1, release_cycle;
+  for (int l = 0; l < 3; l++) begin
+    disable_lane(l);
+    lc[l].tx_on = 0;
+  end
+  test_mode = 1;
+  wait_cycles(8);
+
+  // a register in every unit
+  wr(A_ACTIVE, 1);
+  for (int p = 0; p < PORTS; p += 5) wr(a_asym(p), 16'h0A00 + p);
+  for (int c = 0; c < CHANNELS; c++) begin
+    wr(a_chan(c, C_KP), 16'h0100 + c);
+    wr(a_chan(c, C_KI), 16'h0200 + c);
+    wr(a_chan(c, C_HOLDOVER), 32'h0003_0000 + c);
+  end
+  for (int l = 0; l < PORTS; l++) begin
+    wr(a_lane(l, L_FRAME_INTERVAL), 100 + l);
+    wr(a_lane(l, L_ECHO_INTERVAL), 200 + l);
+  end
+  expect_reg(A_ACTIVE, 1, "ACTIVE in test mode");
+  for (int p = 0; p < PORTS; p += 5) expect_reg(a_asym(p), 16'h0A00 + p, "ASYM in test mode");
+  for (int c = 0; c < CHANNELS; c++) expect_reg(a_chan(c, C_KP), 16'h0100 + c, "KP in test mode");
+  for (int l = 0; l < PORTS; l++) expect_reg(a_lane(l, L_FRAME_INTERVAL), 100 + l, "FRAME_INTERVAL in test mode");
+
+  // core reset straight from the pin
+  @(negedge core_clk);
+  core_rst_n = 0;
+  wait_cycles(2);
+  @(negedge core_clk);
+  core_rst_n = 1;
+  release_cycle = cycle;
+  wait_cycles(40);
+  expect_reg(A_ACTIVE, 0, "ACTIVE after a core reset in test mode");
+  for (int p = 0; p < PORTS; p += 5) expect_reg(a_asym(p), 0, "ASYM after a core reset in test mode");
+  for (int c = 0; c < CHANNELS; c++) begin
+    expect_reg(a_chan(c, C_KP), 0, "KP after a core reset in test mode");
+    expect_reg(a_chan(c, C_KI), 0, "KI after a core reset in test mode");
+    expect_reg(a_chan(c, C_HOLDOVER), 32'h0001_0000, "HOLDOVER_LIMIT after a core reset in test mode");
+  end
+  for (int l = 0; l < PORTS; l++) begin
+    expect_reg(a_lane(l, L_FRAME_INTERVAL), 32, "FRAME_INTERVAL after a core reset in test mode");
+    expect_reg(a_lane(l, L_ECHO_INTERVAL), 64, "ECHO_INTERVAL after a core reset in test mode");
+  end
+  rd_t(A_LOCAL_TIME_LO, lo, c0, c1);
+  rd(A_LOCAL_TIME_HI, hi);
+  if (hi != 0 || longint'(lo) > (c1 - release_cycle + 2) * TIME_STEP ||
+      longint'(lo) < (c0 - release_cycle - 4) * TIME_STEP)
+    fail($sformatf("LOCAL_TIME %04h_%08h read %0d to %0d cycles after a core reset in test mode", hi, lo,
+                   c0 - release_cycle, c1 - release_cycle));
+
+  // fabric reset straight from the pin: the core keeps its registers, the first transfer waits 24 cycles or more
+  wr(a_chan(1, C_KP), 32'h4321);
+  wr(a_lane(9, L_FRAME_INTERVAL), 77);
+  @(posedge hclk);
+  #2.1;
+  hresetn = 0;
+  repeat (2) @(posedge hclk);
+  #0.3;
+  hresetn = 1;
+  expect_reg(a_chan(1, C_KP), 32'h4321, "KP after hresetn in test mode");
+  expect_reg(a_lane(9, L_FRAME_INTERVAL), 77, "FRAME_INTERVAL after hresetn in test mode");
+
+  // functional mode again, after a reset the bench counts from
+  test_mode = 0;
+  wait_cycles(4);
+  @(negedge core_clk);
+  core_rst_n = 0;
+  wait_cycles(3);
+  @(negedge core_clk);
+  core_rst_n = 1;
+  wait_cycles(30);
+  expect_reg(a_chan(1, C_KP), 0, "KP after a core reset in functional mode");
   check_local_time();
 endtask
 
@@ -1226,6 +1311,69 @@ task automatic test_dpll();
            freq_steps_checked, phase_errors_checked, corrections_checked, steps_checked);
 endtask
 
+// ECHO_CLEAR AND LANE DISABLE AT EVERY OFFSET OF A SLOT
+// Trials on one port are 265 hclk cycles apart, which walks the 48 hclk edges of a 64-cycle slot period. A write
+// lands only on a core cycle that follows an hclk edge, so a second round runs with hclk moved by 2.5 ns.
+int sweep_ports [5] = '{0, 2, 3, 4, 5};     // the last is disabled and enabled again
+localparam int SWEEP_SPACING = 53;      // hclk cycles between trials
+
+function automatic bit sweep_refilled();
+  foreach (sweep_ports[i]) if (rx[sweep_ports[i]].samples.size() < 134) return 0;
+  return 1;
+endfunction
+
+task automatic echo_clear_sweep();
+  logic [31:0] v;
+  longint c0, c1, base;
+  int late, full_before;
+  for (int l = 4; l < 6; l++) begin
+    lc[l].set_link(l + 2, 30 + 50 * l, ns_units(51.0 + 7.5 * l), 0.0, cycle + 4);
+    lc[l].fi_sym = 32;
+    lc[l].reply_on = 1;
+    lc[l].next_frame = lc[l].nsym + 2 * l;
+  end
+  for (int l = 4; l < 6; l++) enable_lane(l, 1);
+  for (int l = 4; l < 6; l++) lc[l].tx_on = 1;
+  wait_cycles(500);
+  late = 0;
+  full_before = 0;
+  for (int round = 0; round < 2; round++) begin
+    if (round == 1) begin
+      hclk_shift = 2.5;
+      repeat (4) @(posedge hclk);
+    end
+    base = hclk_count + 2;
+    for (int i = 0; i < 5 * 48; i++) begin
+      int p;
+      p = sweep_ports[i % 5];
+      if (hclk_count >= base + SWEEP_SPACING * i) late++;
+      while (hclk_count < base + SWEEP_SPACING * i) @(posedge hclk);
+      #1;
+      if (p == 5) begin
+        disable_lane(p);
+        rd(a_echo_count(p), v);
+        if (v != 0) fail($sformatf("ECHO_COUNT(%0d) %0d right after the lane was disabled", p, v));
+        enable_lane(p, 1);
+      end else begin
+        rd(a_echo_count(p), v);
+        if (v >= 2) full_before++;
+        wr_t(a_lane(p, L_CONTROL), 32'h7, c0, c1);
+        rx[p].window_clear_between(c0, c1);
+        // one slot of the port at most can write back before the read
+        rd(a_echo_count(p), v);
+        if (v > 1)
+          fail($sformatf("ECHO_COUNT(%0d) %0d right after ECHO_CLEAR in round %0d, trial %0d", p, v, round, i));
+      end
+    end
+  end
+  // back to the first phase against core_clk
+  hclk_shift = 27.5;
+  if (late != 0) fail($sformatf("%0d clear trials started late, so some slot offsets were missed", late));
+  if (full_before < 4 * 2 * 48 - 8)
+    fail($sformatf("only %0d of %0d cleared windows held two samples or more", full_before, 4 * 2 * 48));
+  $display("clear sweep: %0d trials, %0d windows held two samples or more when cleared", 5 * 2 * 48, full_before);
+endtask
+
 // RELINK AND ECHO_CLEAR
 task automatic test_relink();
   logic [31:0] v;
@@ -1264,15 +1412,21 @@ task automatic test_relink();
     rd(a_echo_count(2), v);
     if (v > 2) fail($sformatf("ECHO_COUNT(2) %0d right after ECHO_CLEAR", v));
   end
-  while (rx[1].samples.size() < 134 || rx[2].samples.size() < 134) begin
+
+  echo_clear_sweep();
+
+  while (rx[1].samples.size() < 134 || rx[2].samples.size() < 134 || !sweep_refilled()) begin
     check_echo_counts(1);
     check_echo_counts(2);
+    foreach (sweep_ports[i]) check_echo_counts(sweep_ports[i]);
     wait_cycles(300);
   end
   rd(A_ECHO_VALID, v);
   if (v[3:0] !== 4'hF) fail($sformatf("ECHO_VALID %04h after the relink", v));
+  foreach (sweep_ports[i]) if (!v[sweep_ports[i]]) fail($sformatf("ECHO_VALID %04h after the clear sweep", v));
   for (int p = 0; p < 4; p++) check_delay(p, 1);
-  for (int p = 0; p < 4; p++) begin
+  foreach (sweep_ports[i]) if (sweep_ports[i] >= 4) check_delay(sweep_ports[i], 1);
+  for (int p = 0; p < 6; p++) begin
     check_lane_counters(p);
   end
 endtask
@@ -1334,4 +1488,174 @@ task automatic test_tx();
     if ((l == 2 || l == 3) && lc[l].mon_requests != 0) fail($sformatf("lane %0d: requests with echo disabled", l));
   end
   if (pending_seen == 0) fail("STATUS never showed a reply pending");
+
+  // long frame intervals on every lane: the cards send frames without a request between a request and its reply,
+  // and every reply must carry the turnaround from the request's own marker
+  begin
+    int replies [PORTS];
+    for (int l = 0; l < PORTS; l++) begin
+      if (l >= 6) begin
+        lc[l].set_link((l * 7 + 3) % 10, 15 + 14 * l, ns_units(22.0 + 6.5 * l), 0.0, cycle + 4);
+        lc[l].next_frame = lc[l].nsym + 2 * l;
+      end
+      lc[l].fi_sym = 32;
+      lc[l].reply_on = 1;
+    end
+    for (int l = 6; l < PORTS; l++) enable_lane(l, l % 3 != 0);
+    for (int l = 6; l < PORTS; l++) lc[l].tx_on = 1;
+    for (int l = 0; l < PORTS; l++) set_intervals(l, 150 + 10 * l, 64);
+    // requests only once the new lanes are aligned, since a marker right after the enable may or may not be taken
+    for (int l = 0; l < PORTS; l++) lc[l].request_every = 3;
+    for (int l = 0; l < PORTS; l++) replies[l] = lc[l].mon_replies;
+    wait_cycles(2700);
+    for (int l = 0; l < PORTS; l++) begin
+      check_lane_counters(l);
+      check_tx_frames(l);
+      if (lc[l].mon_replies - replies[l] < 5)
+        fail($sformatf("lane %0d: only %0d replies at FRAME_INTERVAL %0d", l, lc[l].mon_replies - replies[l],
+                       150 + 10 * l));
+    end
+  end
+endtask
+
+// EVERY PORT: FRAME RECORDS, COUNTER CLEARS, MARKER TIME-OUT
+// Phase error of a monitor channel's last frame, for any delay the port published around it
+task automatic check_monitor_phase_error(input int c, input int port, input logic [31:0] pe, input logic [31:0] d0,
+                                         input logic [31:0] d1);
+  longint dly_lo, dly_hi, best;
+  bit hit;
+  dly_lo = longint'(signed'(d0));
+  dly_hi = longint'(signed'(d1));
+  if (dly_lo > dly_hi) begin
+    longint t;
+    t = dly_lo;
+    dly_lo = dly_hi;
+    dly_hi = t;
+  end
+  hit = 0;
+  best = 64'h7FFF_FFFF_FFFF;
+  for (int i = rx[port].good_frames.size() - 1; i >= 0; i--) begin
+    longint n, am, e, d;
+    if (rx[port].good_cycles[i] >= cycle) continue;
+    n = rx[port].good_cycles[i] + 4;
+    am = (rx[port].good_stamps[i] + longint'(tbus_hist[(n + 2) & 255]) - env.lt(n)) & MASK48;
+    for (longint dly = dly_lo - 1; dly <= dly_hi + 1; dly++) begin
+      longint r;
+      r = ({16'h0, tod_linear(rx[port].good_frames[i].seconds, rx[port].good_frames[i].nanoseconds), 16'h0} +
+           (dly <<< 8)) & MASK48;
+      e = sext48((r + 2 * TIME_STEP - am) & MASK48);
+      if (e > 64'sh7FFF_FFFF) e = 64'sh7FFF_FFFF;
+      if (e < -64'sh8000_0000) e = -64'sh8000_0000;
+      d = e - longint'(signed'(pe));
+      if (d < 0) d = -d;
+      if (d < best) best = d;
+      if (d <= 64) hit = 1;
+    end
+  end
+  if (!hit)
+    fail($sformatf("channel %0d PHASE_ERROR %0d units on port %0d, no recent frame predicts it (closest %0d off)", c,
+                   signed'(pe), port, best));
+  if (pe == 32'h7FFF_FFFF || pe == 32'h8000_0000)
+    fail($sformatf("channel %0d PHASE_ERROR on port %0d saturated, the sweep judges nothing", c, port));
+  phase_errors_checked++;
+endtask
+
+task automatic test_ports();
+  logic [31:0] v, pe, d0, d1, a0, a1;
+  longint fill_start, w0, w1;
+  int tries;
+  longint lost_before [PORTS];
+
+  for (int l = 0; l < PORTS; l++) drops_zero[l] = 1;
+  start_links(1, 1);
+  fill_start = cycle;
+  while (cycle < fill_start + 128 * 64 + 900) begin
+    check_lane_stamp(cycle % PORTS);
+    wait_cycles(300);
+  end
+  rd(A_ECHO_VALID, v);
+  if (v !== 32'h0000_FFFF) fail($sformatf("ECHO_VALID %08h, expected 0000ffff", v));
+
+  // a channel steps onto port 0, then monitors every port in turn; KP and KI are 0, so it runs at 7.5 ns a cycle
+  set_channel(0, 1, 1, 0);
+  tries = 0;
+  do begin
+    wait_cycles(40);
+    rd(a_chan(0, C_ACCEPTED), a0);
+    tries++;
+  end while (a0 < 2 && tries < 40);
+  expect_reg(a_chan(0, C_JUMPS), 1, "JUMPS after the first frames of port 0");
+  for (int p = 0; p < PORTS; p++) begin
+    set_channel(0, 1, 3, p);
+    // past the busy time of the old port's frame; the new port's first frame is only recorded
+    wait_cycles(60);
+    rd(a_delay(p), d0);
+    rd(a_chan(0, C_ACCEPTED), a0);
+    tries = 0;
+    do begin
+      rd(a_chan(0, C_ACCEPTED), a1);
+      tries++;
+    end while (a1 == a0 && tries < 20);
+    if (a1 == a0) fail($sformatf("monitor channel took no frame of port %0d", p));
+    wait_cycles(8);
+    rd(a_chan(0, C_PHASE_ERROR), pe);
+    rd(a_delay(p), d1);
+    check_monitor_phase_error(0, p, pe, d0, d1);
+  end
+  expect_reg(a_chan(0, C_JUMPS), 1, "JUMPS of the monitor channel");
+
+  // faults on every lane, then every lane's counters cleared while it counts
+  for (int l = 0; l < PORTS; l++) begin
+    lc[l].inject = l % 2 ? 2 : 1;
+    lc[l].inject_byte = 2 + l;
+  end
+  wait_cycles(150);
+  for (int l = 0; l < PORTS; l++) begin
+    check_lane_counters(l);
+    if (rx[l].code_errors.lo + rx[l].crc_errors.lo == 0) fail($sformatf("lane %0d: the model saw no fault", l));
+  end
+  for (int l = 0; l < PORTS; l++) begin
+    wr_t(a_lane(l, L_RX_ERRORS), 32'hFFFF_FFFF, w0, w1);
+    rx[l].code_errors.clear(w0, w1, cycle, FRAME_LAG);
+    rx[l].crc_errors.clear(w0, w1, cycle, FRAME_LAG);
+    rx[l].lost.clear(w0, w1, cycle, FRAME_LAG);
+    wr_t(a_lane(l, L_RX_SYMBOLS), 0, w0, w1);
+    rx[l].symbols.clear(w0, w1, cycle, 4);
+    wr_t(a_lane(l, L_RX_GOOD), 0, w0, w1);
+    rx[l].good.clear(w0, w1, cycle, FRAME_LAG);
+    wr_t(a_lane(l, L_TX_FRAMES), 0, w0, w1);
+    lc[l].txf.clear(w0, w1, cycle, 40);
+  end
+  wait_cycles(40);
+  for (int l = 0; l < PORTS; l++) begin
+    check_lane_counters(l);
+    check_tx_frames(l);
+    rd(a_lane(l, L_RX_ERRORS), v);
+    if (v != 0) fail($sformatf("lane %0d RX_ERRORS %08h after its clear", l, v));
+  end
+
+  // every lane silent at once: each loses alignment 4096 cycles after its last marker, and its window with it
+  for (int l = 0; l < PORTS; l++) begin
+    lc[l].tx_on = 0;
+    lost_before[l] = rx[l].lost.lo;
+  end
+  wait_cycles(4096 + 300);
+  for (int l = 0; l < PORTS; l++) begin
+    check_lane_status(l);
+    check_lane_counters(l);
+    if (rx[l].lost.lo != lost_before[l] + 1) fail($sformatf("lane %0d: the model did not lose alignment", l));
+  end
+  rd(A_ECHO_VALID, v);
+  if (v != 0) fail($sformatf("ECHO_VALID %08h after every lane lost alignment", v));
+  for (int p = 0; p < PORTS; p++) expect_reg(a_echo_count(p), 0, "ECHO_COUNT after the lane lost alignment");
+  rd(a_chan(0, C_STATUS), v);
+  if (v[0]) fail("monitor channel qualified on a lane that lost alignment");
+  for (int l = 0; l < PORTS; l++) lc[l].tx_on = 1;
+  wait_cycles(300);
+  for (int l = 0; l < PORTS; l++) begin
+    check_lane_status(l);
+    check_lane_stamp(l);
+    check_lane_counters(l);
+  end
+  $display("%0d phase errors checked", phase_errors_checked);
 endtask
