@@ -9,7 +9,8 @@ RTL = $(wildcard rtl/*.sv)
 export BUILD_DIR
 
 .PHONY: ci ci-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
-  check-floorplan test-check-floorplan picture clean
+  check-floorplan test-check-floorplan picture clean cts droute gds final-report \
+  layout-picture clock-check test-clock-check views signoff
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
 # its constraint, floorplan and equivalence checks.
@@ -24,7 +25,12 @@ scan: $(BUILD_DIR)/2_scan.odb
 pdn: $(BUILD_DIR)/3_pdn.odb
 global: $(BUILD_DIR)/4_global.odb
 place: $(BUILD_DIR)/5_place.odb
-route: $(BUILD_DIR)/6_groute.odb
+cts: $(BUILD_DIR)/6_cts.odb
+route: $(BUILD_DIR)/7_groute.odb
+droute: $(BUILD_DIR)/final.odb
+gds: $(BUILD_DIR)/final.gds
+final-report: $(BUILD_DIR)/final_timing.txt
+layout-picture: $(BUILD_DIR)/layout.png
 
 $(BUILD_DIR)/synth.v: $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(BUILD_DIR)
@@ -42,11 +48,62 @@ $(BUILD_DIR)/3_pdn.odb: $(BUILD_DIR)/2_scan.odb flow/pdn.tcl
 $(BUILD_DIR)/4_global.odb: $(BUILD_DIR)/3_pdn.odb flow/global_place.tcl flow/sram_registers.tcl flow/port_registers.tcl flow/stitch.tcl $(FUNC_SDC)
 	$(PNR) flow/global_place.tcl 2>&1 | tee $(BUILD_DIR)/4_global.log; test -f $@
 
-$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_global.odb flow/detail_place.tcl $(FUNC_SDC)
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/4_global.odb flow/detail_place.tcl flow/channel_cells.tcl $(FUNC_SDC)
 	$(PNR) flow/detail_place.tcl 2>&1 | tee $(BUILD_DIR)/5_place.log; test -f $@
 
-$(BUILD_DIR)/6_groute.odb: $(BUILD_DIR)/5_place.odb flow/global_route.tcl
-	$(PNR) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/6_groute.log; test -f $@
+$(BUILD_DIR)/6_cts.odb: $(BUILD_DIR)/5_place.odb flow/clock_tree.tcl flow/clock_report.tcl flow/channel_cells.tcl \
+  $(FUNC_SDC)
+	$(PNR) flow/clock_tree.tcl 2>&1 | tee $(BUILD_DIR)/6_cts.log; test -f $@
+
+$(BUILD_DIR)/7_groute.odb: $(BUILD_DIR)/6_cts.odb flow/global_route.tcl flow/channel_cells.tcl
+	$(PNR) flow/global_route.tcl 2>&1 | tee $(BUILD_DIR)/7_groute.log; test -f $@
+
+$(BUILD_DIR)/final.odb: $(BUILD_DIR)/7_groute.odb flow/detail_route.tcl
+	$(PNR) flow/detail_route.tcl 2>&1 | tee $(BUILD_DIR)/8_route.log; test -f $@
+
+# The routed block streamed with the layouts of the cells and the SRAMs.
+$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
+	klayout -zz -rd source=$(BUILD_DIR)/final.def -rd target=$@ -r flow/stream.py 2>&1 | tee $(BUILD_DIR)/stream.log
+	test -f $@
+
+# Timing of the routed block on extracted wires, at both corners.
+$(BUILD_DIR)/final_timing.txt: $(BUILD_DIR)/final.odb flow/final_report.tcl
+	$(PNR) flow/final_report.tcl 2>&1 | tee $(BUILD_DIR)/final_report.log; test -s $@
+
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.odb flow/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 8 -exit flow/layout_picture.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/layout_picture.log
+	test -s $@
+
+# Clock arrival at the registers on port paths, at both corners, and the case that must fail.
+clock-check: $(BUILD_DIR)/6_cts.odb
+	for corner in slow fast; do \
+	  CORNER=$$corner $(PNR) flow/clock_report.tcl 2>&1 | tee $(BUILD_DIR)/clock_check_$$corner.log; \
+	  grep -q '^CLOCK CHECK PASS$$' $(BUILD_DIR)/clock_check_$$corner.log || exit 1; \
+	done
+
+test-clock-check: $(BUILD_DIR)/6_cts.odb
+	CHECK_CASE=tests/cases/port_register_late_clock.tcl $(PNR) flow/clock_report.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/clock_check_case.log || true
+	grep -q '^FAIL core_clk: .* from the mean arrival' $(BUILD_DIR)/clock_check_case.log
+	grep -q '^CLOCK CHECK FAIL' $(BUILD_DIR)/clock_check_case.log
+
+# Hand-off views. Each corner's timing model is written in a session of its own, since a model written with several
+# corners loaded takes the slow clock-to-output.
+views: $(BUILD_DIR)/final.gds
+	@mkdir -p $(BUILD_DIR)/views
+	$(PNR) flow/views.tcl 2>&1 | tee $(BUILD_DIR)/views.log
+	for corner in slow typ fast; do \
+	  CORNER=$$corner $(PNR) flow/timing_model.tcl 2>&1 | tee $(BUILD_DIR)/views_$$corner.log; \
+	  test -s $(BUILD_DIR)/views/stx_$$corner.lib || exit 1; \
+	done
+	cp $(BUILD_DIR)/final.gds $(BUILD_DIR)/views/stx.gds
+
+# From a clean checkout to the GDS, then the whole sign-off and the project's own checks of the layout.
+signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan clock-check \
+  test-clock-check
+	signoff run signoff/stx.toml -j 4 2>&1 | tee $(BUILD_DIR)/signoff.log
+	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 
 # Grid connectivity and the static drop on the placed cells.
 power-grid: $(BUILD_DIR)/5_place.odb
@@ -85,9 +142,9 @@ test-check-floorplan: $(BUILD_DIR)/4_global.odb
 	grep -q '^FAIL signal routing reaches TopMetal1$$' $(BUILD_DIR)/check_floorplan_case.log
 	grep -q '^FLOORPLAN CHECK FAIL' $(BUILD_DIR)/check_floorplan_case.log
 
-picture: $(BUILD_DIR)/6_groute.odb
+picture: $(BUILD_DIR)/7_groute.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_splash -threads 8 -exit flow/picture.tcl 2>&1 | tee $(BUILD_DIR)/picture.log
-	test -s $(BUILD_DIR)/6_groute_congestion.png
+	test -s $(BUILD_DIR)/7_groute_congestion.png
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -10,6 +10,15 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set core_ly [[$block getCoreArea] yMin]
 
+# PORT BUFFERS
+# Every switching port meets a buffer of its own. buffer_ports leaves out the test pins, which case analysis holds
+# constant here, so they get theirs by hand.
+buffer_ports -inputs -outputs
+foreach port $test_ports {
+  insert_buffer -net [get_nets -of_objects [get_ports $port]] -buffer_cell $port_buffer_cell \
+    -buffer_name ${port}_buffer -net_name ${port}_buffered
+}
+
 # ELECTRICAL REPAIR
 # The scan enable is held by case analysis in functional mode, and repair buffers only nets that it times, so the
 # case is lifted while the enable's fanout tree is built.
@@ -18,6 +27,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 repair_design -max_wire_length $max_wire_length
 set_case_analysis 0 [get_ports $scan_enable_port]
 
+source flow/channel_cells.tcl
 detailed_placement
 
 # SETUP REPAIR AT THE SLOW CORNER
@@ -28,6 +38,7 @@ foreach inst $placed {
 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
+source flow/channel_cells.tcl
 detailed_placement
 foreach inst $placed {
   $inst setPlacementStatus PLACED

@@ -3,6 +3,11 @@ read_verilog $netlist
 link_design $top
 read_sdc $func_sdc
 
+# TIE CELLS
+# Every load of a constant gets a tie cell of its own, which the placer puts beside it, instead of a net of thousands
+# of pins across the block that repairs would buffer.
+repair_tie_fanout
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 proc dbu {microns} {
@@ -88,18 +93,26 @@ foreach entry $macros index {0 1 2 3 4 5 6 7} {
     [expr {($index % 4) < 2 ? $upper_y : $lower_y}] [expr {($index % 4) < 2 ? "R0" : "MX"}]]
 }
 
+set west_macros [lmap entry [lrange $macros 0 3] { lindex $entry 1 }]
+set east_macros [lmap entry [lrange $macros 4 7] { lindex $entry 1 }]
+
 # Rows are cut a halo's width around every macro.
 cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # SRAM CHANNELS
-# The capture flops and the hold buffers of the SRAM inputs belong in the channels, so other logic is kept to
-# a low density there.
+# The channels hold the capture flops and the cluster registers, placed by script, and the tie cells and buffers of
+# the macros' pins, which repairs place. Soft blockages keep the placer's other cells out of each channel and out of
+# a strip in front of its mouth, which every wire between the macros and the echo engine passes.
 set channel_ly [expr {$lower_y + $macro_height + $macro_halo}]
 set channel_uy [expr {$upper_y - $macro_halo}]
-create_blockage -region [list $core_lx $channel_ly [expr {$core_lx + $cluster_width}] $channel_uy] \
-  -max_density $channel_density
-create_blockage -region [list [expr {$core_ux - $cluster_width}] $channel_ly $core_ux $channel_uy] \
-  -max_density $channel_density
+set mouth_ly [expr {$channel_ly - $macro_halo}]
+set mouth_uy [expr {$channel_uy + $macro_halo}]
+set west_mouth [expr {[tcl::mathfunc::max {*}[lmap inst $west_macros { [$inst getBBox] xMax }]] / double($dbu)}]
+set east_mouth [expr {[tcl::mathfunc::min {*}[lmap inst $east_macros { [$inst getBBox] xMin }]] / double($dbu)}]
+create_blockage -region [list $core_lx $channel_ly $west_mouth $channel_uy] -soft
+create_blockage -region [list $west_mouth $mouth_ly [expr {$west_mouth + $mouth_width}] $mouth_uy] -soft
+create_blockage -region [list $east_mouth $channel_ly $core_ux $channel_uy] -soft
+create_blockage -region [list [expr {$east_mouth - $mouth_width}] $mouth_ly $east_mouth $mouth_uy] -soft
 puts $report [format "channel_um %.2f to %.2f" $channel_ly $channel_uy]
 
 # REGIONS
@@ -184,19 +197,13 @@ if {$echo_needed <= $corridor * $corridor_depth} {
 }
 make_region_boxes echo $echo_boxes $echo_cells
 
-# DPLL channels sit side by side in the middle band, between the quads and the echo engine.
-set dpll_cells [unit_area $dpll_pattern]
+# The DPLL channels have no region of their own. Fenced side by side, they piled their delay selects up where both
+# fences met the echo region, and global routing overflowed there. Placed freely, they spread over the middle band
+# between the quads' gather stages and the echo engine, which must hold them.
 set middle_ly [expr {$core_ly + $south_depth}]
-set dpll_height [expr {floor(($echo_ly - $middle_ly) / $row_height) * $row_height}]
-if {$dpll_height < 10 * $row_height} {
-  error "the echo region reaches down to the quads; no room is left for the DPLL channels"
-}
-set widths [dict map {channel insts} $dpll_cells { expr {[instances_area $insts] / ($dpll_region_density * $dpll_height)} }]
-set dpll_lx [expr {$centre_x - [tcl::mathop::+ 0 {*}[dict values $widths]] / 2}]
-dict for {channel insts} $dpll_cells {
-  set width [expr {ceil([dict get $widths $channel] / $site_width) * $site_width}]
-  make_region dpll$channel [list $dpll_lx $middle_ly [expr {$dpll_lx + $width}] [expr {$middle_ly + $dpll_height}]] $insts
-  set dpll_lx [expr {$dpll_lx + $width}]
+set dpll_area [instances_area [concat {*}[dict values [unit_area $dpll_pattern]]]]
+if {$dpll_area > $dpll_density * ($echo_ly - $middle_ly) * $core_width} {
+  error "the middle band cannot hold the DPLL channels at a density of $dpll_density"
 }
 puts $report [format "south_band_depth_um %.2f" $south_depth]
 

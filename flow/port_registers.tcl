@@ -54,8 +54,8 @@ foreach bterm [lsort -dictionary -command {apply {{a b} {expr {[[$a getBBox] xMi
     }
   }
   foreach cell [concat $inst $between] {
-    $cell setLocation [expr {max($core_lx, $x)}] $y
     $cell setOrient [expr {$row % 2 ? "MX" : "R0"}]
+    $cell setLocation [expr {max($core_lx, $x)}] $y
     $cell setPlacementStatus FIRM
   }
   lappend placed $inst

@@ -102,15 +102,13 @@ proc net_of {iterm name} {
 
 set report [open $build_dir/scan_chains.txt w]
 dict for {chain insts} $chains {
-  # A synchronizer's first stage may not drive the scan output, so it trades places with its predecessor.
-  set last [expr {[llength $insts] - 1}]
-  while {$last > 0 && [first_stage [lindex $insts $last]]} {
-    set insts [lreplace $insts $last-1 $last [lindex $insts $last] [lindex $insts $last-1]]
-    incr last -1
+  # A synchronizer's first stage may not drive the scan output, so the chain's last other flop moves to its end.
+  set last [llength $insts]
+  while {[incr last -1] >= 0 && [first_stage [lindex $insts $last]]} {}
+  if {$last < 0} {
+    error "chain $chain holds only synchronizers' first stages"
   }
-  if {[first_stage [lindex $insts end]]} {
-    error "chain $chain can only end on a synchronizer's first stage"
-  }
+  set insts [concat [lreplace $insts $last $last] [list [lindex $insts $last]]]
 
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
   set scan_out [$block findBTerm "scan_out\[$chain\]"]

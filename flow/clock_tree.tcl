@@ -1,0 +1,129 @@
+set corners {slow fast}
+source flow/load.tcl
+read_db $build_dir/5_place.odb
+read_sdc $func_sdc
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $routing_layers
+set_global_routing_layer_adjustment $routing_layers $routing_adjustment
+
+set block [ord::get_db_block]
+set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] getName] eq $sram_master ? $inst : [continue]} }]
+
+# SRAM CLOCK PINS
+# The tree builder would give the macros a tree of their own, balanced apart from the registers, so their clock pins
+# leave the clock net while the tree is built.
+foreach macro $macros {
+  set pin [$macro findITerm A_CLK]
+  dict set sram_clock $macro [$pin getNet]
+  $pin disconnect
+}
+
+# CLOCK GATES
+# A gating cell drives weakly, so each one moves to the middle of the registers behind it, where their tree starts.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $clock_gate_cells} continue
+  set nets [list [[$inst findITerm GCLK] getNet]]
+  set xs {}
+  set ys {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set load [$iterm getInst]
+      set output [lsearch -inline -not [lmap pin [$load getITerms] { expr {[$pin isOutputSignal] ? $pin : "NULL"} }] NULL]
+      if {[regexp {_buf_|_inv_} [[$load getMaster] getName]] && $output ne ""} {
+        lappend nets [$output getNet]
+      } else {
+        lassign [$load getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+  }
+  if {[llength $xs]} {
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  }
+}
+detailed_placement
+
+# CLOCK TREE
+# Leaves stop at six sinks, two under the kit's fanout limit, so that new flops of an ECO can join them.
+clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
+  -max_skew $clock_max_skew
+
+# Each macro then joins the branch of its capture flops one buffer ahead of them, where the kit's fanout limit
+# allows, else the emptiest leaf of its capture flops. The earlier edge adds to the DOUT path and to the hold of the
+# macro's inputs.
+proc loads {net} {
+  expr {[llength [$net getITerms]] - 1}
+}
+foreach macro $macros {
+  set leaves {}
+  foreach iterm [$macro getITerms] {
+    if {![string match A_DOUT* [[$iterm getMTerm] getName]]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[[$load getMTerm] getName] eq "D"} {
+        dict incr leaves [[[$load getInst] findITerm CLK] getNet]
+      }
+    }
+  }
+  set branch ""
+  foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
+    foreach iterm [$leaf getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [regexp {_buf_|_inv_} [[$inst getMaster] getName]]} {
+        set parent [[$inst findITerm A] getNet]
+        if {[loads $parent] < $clock_max_fanout} {
+          set branch $parent
+        }
+      }
+    }
+    if {$branch ne ""} break
+  }
+  if {$branch eq ""} {
+    set emptiest [lindex [lsort -command {apply {{a b} {expr {[loads $a] - [loads $b]}}}} [dict keys $leaves]] 0]
+    if {[loads $emptiest] < $clock_leaf_sinks} {
+      set branch $emptiest
+    }
+  }
+  if {$branch eq "" || $branch eq [dict get $sram_clock $macro]} {
+    error "[$macro getName]: no branch of its capture flops can take its clock pin"
+  }
+  [$macro findITerm A_CLK] connect $branch
+  puts "[$macro getName] clocked from [$branch getName], [loads $branch] loads"
+}
+
+# TIMING BEHIND THE TREE
+# Port delays count from the mean clock arrival, which the constraints read again now that it is known.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+source flow/clock_report.tcl
+
+# REPAIR AT BOTH CORNERS
+# The SerDes port registers keep their places, which setup repair would otherwise move along late paths.
+set held [lmap name [split [string trim [read [set channel [open $build_dir/port_registers.txt]]][close $channel]] \n] { $block findInst $name }]
+foreach inst $held {
+  $inst setPlacementStatus FIRM
+}
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+source flow/channel_cells.tcl
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts_electrical.txt
+report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 3 > $build_dir/cts_worst.txt
+report_checks -path_delay min -group_path_count 10 -digits 3 > $build_dir/cts_hold.txt
+
+global_connect
+write_db $build_dir/6_cts.odb
+write_def $build_dir/6_cts.def
