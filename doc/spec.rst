@@ -268,6 +268,9 @@ Loop filter
 * A monitor channel computes and records e, but changes neither F nor its accumulator.
 
 KP and KI are 16-bit unsigned registers.
+Because the per-cycle correction is rounded, an error below 2^20/KP units (3.9 ps at KP = 4096) leaves the
+proportional path idle, and the loop then wanders within about 25% of its offset.
+The testbench locks with KP = 8192 and KI = 65535.
 
 Time accumulator
 ~~~~~~~~~~~~~~~~
@@ -292,6 +295,7 @@ A channel is qualified while its selected port is aligned and its delay is valid
 A channel that has taken no frame for HOLDOVER_LIMIT cycles is in holdover: it keeps its last frequency word and runs
 on it.
 A disabled channel stops (its clock is gated) and keeps its state.
+When it is enabled again, the first tag it sees is recorded and not taken, as after a select change.
 
 Registers and the AHB-Lite bridge
 ---------------------------------
@@ -340,6 +344,7 @@ Test modes
 In functional mode ``scan_en`` and ``test_mode`` are 0.
 In scan shift both are 1, both clocks run at 40 ns, clock gates are open through their test enable, and the reset
 synchronizers are bypassed so that resets follow the pins.
+Local time then starts counting at the first edge after ``core_rst_n`` rises, not two edges later.
 There are 32 scan chains: chain 0 holds the ``hclk`` domain and chains 1 to 31 the ``core_clk`` domain.
 In the RTL the scan outputs are tied low; the chains are stitched after the first placement.
 

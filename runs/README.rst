@@ -1,0 +1,22 @@
+Runs
+====
+
+One row for each run that decided something.
+Timing is at the slow corner (slow_1p08V_125C) with 5% derates and the specification's uncertainties; placement
+figures are before the clock tree, with ideal clocks.
+Area is standard cells and SRAMs.
+The records that go with the rows explain cause and fix.
+
+=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
+Run    What                        Stage reached            WNS ns     TNS ns     Hold ns    Overflow  DRC    Area mm2  Record
+=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
+S1     first full RTL, 3 channels  synthesis                -2.06 est  -1,974     not run    not run   -      2.640     trial_synthesis.rst
+P1     same RTL, 2 channels        detailed placement       -3.63      -816       not run    not run   -      2.541     first_placement.rst
+S2     lane cut, a22oi barred      synthesis (467cad9)      -1.69 est  -924       not run    not run   -      2.017     trial_synthesis.rst
+S3     stamp base register         synthesis (0143218)      -1.73 est  -822       not run    not run   -      2.063     trial_synthesis.rst
+P2     S3 with repair at place     detailed placement       +0.407     0          not run    not run   -      2.063     first_placement.rst
+G2     P2                          global route             -1.368     -142.4     not run    22,784    -      2.063     first_placement.rst
+=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
+
+"est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
+rows are that tool's too.
