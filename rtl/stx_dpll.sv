@@ -145,11 +145,16 @@ module stx_dpll
   assign steer = role == ROLE_ACTIVE || role == ROLE_STANDBY;
 
   // CLOCK GATE
+  // The gate is held open during reset so that the gated registers also reset on a clock edge. A simulation that
+  // starts with rst_n already low gives them no reset edge, and FREQ would keep its power-up value.
+  logic gate_enable;
   logic gclk;
+
+  assign gate_enable = enable || !rst_n;
 
   stx_clock_gate u_clock_gate (
     .clk     (clk),
-    .enable  (enable),
+    .enable  (gate_enable),
     .test_en (test_en),
     .gclk    (gclk)
   );

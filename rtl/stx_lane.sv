@@ -135,9 +135,11 @@ module stx_lane
 
   assign clear_write = writing && register_index == REG_CONTROL && write_value[2];
 
-  // The gated side clears itself in the first enabled cycle and in the two drain cycles after a disable.
+  // The gated side clears itself in the first enabled cycle and in the two drain cycles after a disable. The gate is
+  // also held open during reset, so that the gated registers reset on a clock edge even in a simulation that starts
+  // with rst_n already low and so gives them no reset edge.
   assign running = enable && enable_last;
-  assign gate_enable = enable || enable_last || drain;
+  assign gate_enable = enable || enable_last || drain || !rst_n;
 
   stx_clock_gate u_gate (
     .clk     (clk),
