@@ -101,8 +101,8 @@ views: $(BUILD_DIR)/final.gds
 
 # From a clean checkout to the GDS, then the whole sign-off and the project's own checks of the layout.
 signoff: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan clock-check \
-  test-clock-check
-	signoff run signoff/stx.toml -j 4 2>&1 | tee $(BUILD_DIR)/signoff.log
+  test-clock-check views scan-shift test-scan-shift reset-x reset-x-gate test-reset-x
+	signoff run signoff/stx.toml -j 8 2>&1 | tee $(BUILD_DIR)/signoff.log
 	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 
 # Grid connectivity and the static drop on the placed cells.

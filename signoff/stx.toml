@@ -1,5 +1,6 @@
 include = "signoff/stx.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/stx/synth.v"
