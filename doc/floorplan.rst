@@ -34,15 +34,32 @@ each: a 4:1 select in each quad, and a 4:1 select in the channel.
 Area
 ----
 
-The trial synthesis replaces the plan's estimates unit by unit; the measured figures and the run that made them are
-in runs/.
+The trial synthesis replaced the plan's estimates unit by unit (runs/trial_synthesis.rst).
+The block came out about three times the plan's 31,000 instances, and the lanes, not the DPLL channels, dominate it.
+
+=============================  ======  ======  =========
+Unit (synthesis at 544cb30)    Cells   Flops   Area um2
+=============================  ======  ======  =========
+Lanes, 16                      63,206  12,272  1,135,675
+Quads, own logic, 4            8,577   1,328   142,772
+DPLL channels, 2               11,465  1,404   166,041
+Echo engine                    8,792   1,888   166,096
+Echo banks with SRAMs          432     256     409,712
+Top, bridge, registers, time   1,821   607     35,218
+Total                          94,293  17,755  2,063,514
+=============================  ======  ======  =========
 
 Outline
 -------
 
-The outline is sized so that standard cells and macros fill 52% of the core at the scan-inserted netlist, with an
-aspect of about 1.6:1 and the long side south.
-The derivation from the measured netlist is in runs/ with the trial synthesis.
+The floorplan script sizes the core so that standard cells (after the scan swap, tie cells counted) and macros fill
+52% of it, with an aspect of 1.6:1 and the long side south:
+
+    (1,998,727 + 395,908) um2 / 0.52 = 4,606,934 um2, a core of 2,714.4 x 1,697.2 um
+
+The die adds two rows above and below and 4.8 um at each side: 2,724.0 x 1,712.3 um.
+The south band, where the four quads are placed, is 983 um deep.
+Utilization is 54% after routing, with clock, repair and hold buffers.
 
 Regions
 -------
@@ -60,14 +77,26 @@ Regions
 * Middle band: DPLL channels in the centre, between the quads' gather stages and the corridor; registers and the AHB
   bridge at the west under the north-west cluster, where ``hclk`` and the ``ahb_`` pins enter; the scan pins on the
   east edge.
-* Halos of 10 um around each macro, and partial blockages in the SRAM channels so that wrapper cells do not choke the
-  channel mouths.
+* Each macro's 32 DOUT capture flops are placed by script under its own pins in the channel, and each cluster's
+  address, data and enable registers in a block at the channel mouth.
+* Halos of 10 um around each macro, soft blockages over the SRAM channels and a 40 um soft strip in front of each
+  mouth, so that other logic does not choke them.
+  Partial blockages were tried first, but the placement check rejects the fixed channel registers under them.
+
+The quad and echo regions guide global placement only and are removed after it.
+Kept as fences, they pushed every repair and clock buffer outside them, up to 1 mm from its loads, which congested the
+region corners and gave the clock tree 2.2 ns of skew.
+The DPLL channels have no region: fenced side by side they piled their delay selects up against the echo region.
 
 Power
 -----
 
 Metal1 follow-pins, Metal5 straps running horizontally and TopMetal1 straps running vertically, with the supply pins on
 TopMetal1.
+The Metal5 straps are 1.2 um wide every 30.24 um, centred between two follow-pins; wider ones block the follow-pins'
+via stacks.
+The TopMetal1 straps are 2.2 um wide every 75.6 um.
+Metal1 and Metal5 both run horizontally, so each reaches TopMetal1 by its own vias and via stacks.
 Nothing is drawn on TopMetal2, which belongs to the chip.
 Over the SRAMs, Metal5 straps cross the macros' Metal4 ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins in a macro grid.
 The static drop limit is 3% per rail.
@@ -76,8 +105,8 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop.
-There are 32 chains of about 480 flops: chain 0 holds the ``hclk`` domain, chains 1 to 31 the ``core_clk`` domain,
-stitched by location after the first global placement.
+There are 32 chains: chain 0 holds the 108 flops of the ``hclk`` domain, chains 1 to 31 the 17,647 of the
+``core_clk`` domain (570 each, 547 in the last), stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage.
 Clock gates stop each disabled lane's receiver and transmitter and each disabled DPLL channel; their test enable is
 ``scan_en``.

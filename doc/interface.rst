@@ -93,43 +93,43 @@ Each unit has one snapshot register for each 48-bit value it offers.
 Global (0x000 to 0x0FF)
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-=======  ================  ===  =========  =========================================================
-Address  Name              R/W  Reset      Contents
-=======  ================  ===  =========  =========================================================
-0x000    ID                R    0x5354_0001  block identifier and revision
-0x004    CONFIG            R    see        [3:0] DPLL_CHANNELS, [12:8] number of ports (16)
-0x008    LOCAL_TIME_LO     R    0          local time [31:0], loads the snapshot
-0x00C    LOCAL_TIME_HI     R    0          snapshot of local time [47:32] in [15:0]
-0x010    ACTIVE            RW   0          [1:0] the channel on the time bus; a value of DPLL_CHANNELS
-                                           or more is kept and selects channel 0
-0x080    ECHO_VALID        R    0          [15:0] delay valid of ports 0 to 15
-0x084    ECHO_REJECTS      R    0          reserved for the ECO's reject counter, reads 0
-0x088    ECHO_SAMPLES      RW   0          counter: samples retired by the echo engine
-0x100+4p DELAY(p)          R    0          published one-way delay of port p, 32-bit signed, 1/256 ns;
-                                           (sum >> 8) - ASYM also while not valid
-0x140+4p ASYM(p)           RW   0          [15:0] asymmetry constant of port p, signed, 1/256 ns
-0x180+4p ECHO_COUNT(p)     R    0          [7:0] samples in port p's window (0 to 128)
-=======  ================  ===  =========  =========================================================
+========  ================  ===  ===========  =========================================================
+Address   Name              R/W  Reset        Contents
+========  ================  ===  ===========  =========================================================
+0x000     ID                R    0x5354_0001  block identifier and revision
+0x004     CONFIG            R    fixed        [3:0] DPLL_CHANNELS, [12:8] number of ports (16)
+0x008     LOCAL_TIME_LO     R    0            local time [31:0], loads the snapshot
+0x00C     LOCAL_TIME_HI     R    0            snapshot of local time [47:32] in [15:0]
+0x010     ACTIVE            RW   0            [1:0] the channel on the time bus; a value of DPLL_CHANNELS
+                                              or more is kept and selects channel 0
+0x080     ECHO_VALID        R    0            [15:0] delay valid of ports 0 to 15
+0x084     ECHO_REJECTS      R    0            reserved for the ECO's reject counter, reads 0
+0x088     ECHO_SAMPLES      RW   0            counter: samples retired by the echo engine
+0x100+4p  DELAY(p)          R    0            published one-way delay of port p, 32-bit signed, 1/256 ns;
+                                              (sum >> 8) - ASYM also while not valid
+0x140+4p  ASYM(p)           RW   0            [15:0] asymmetry constant of port p, signed, 1/256 ns
+0x180+4p  ECHO_COUNT(p)     R    0            [7:0] samples in port p's window (0 to 128)
+========  ================  ===  ===========  =========================================================
 
 DPLL channel c (0x200 + 0x40 c, c below DPLL_CHANNELS)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-======  ===============  ===  =========  ===========================================================
-Offset  Name             R/W  Reset      Contents
-======  ===============  ===  =========  ===========================================================
-0x00    CONTROL          RW   0          [0] ENABLE, [2:1] ROLE (1 active, 2 standby, 3 monitor, 0 acts as
-                                         monitor), [7:4] PORT
-0x04    KP               RW   0          [15:0] proportional gain
-0x08    KI               RW   0          [15:0] integral gain
+======  ===============  ===  ===========  ===========================================================
+Offset  Name             R/W  Reset        Contents
+======  ===============  ===  ===========  ===========================================================
+0x00    CONTROL          RW   0            [0] ENABLE, [2:1] ROLE (1 active, 2 standby, 3 monitor, 0 acts as
+                                           monitor), [7:4] PORT
+0x04    KP               RW   0            [15:0] proportional gain
+0x08    KI               RW   0            [15:0] integral gain
 0x0C    HOLDOVER_LIMIT   RW   0x0001_0000  cycles without a frame before holdover
-0x10    STATUS           R    0          [0] qualified, [1] holdover, [2] busy
-0x14    FREQ             R    0          frequency word, 32-bit signed, 2^-40 ns a cycle
-0x18    TIME_LO          R    0          accumulator [31:0], loads the snapshot
-0x1C    TIME_HI          R    0          snapshot of accumulator [47:32] in [15:0]
-0x20    PHASE_ERROR      R    0          last phase error, saturated to 32-bit signed, 2^-16 ns
-0x24    ACCEPTED         RW   0          counter: frames taken
-0x28    JUMPS            RW   0          counter: phase steps
-======  ===============  ===  =========  ===========================================================
+0x10    STATUS           R    0            [0] qualified, [1] holdover, [2] busy
+0x14    FREQ             R    0            frequency word, 32-bit signed, 2^-40 ns a cycle
+0x18    TIME_LO          R    0            accumulator [31:0], loads the snapshot
+0x1C    TIME_HI          R    0            snapshot of accumulator [47:32] in [15:0]
+0x20    PHASE_ERROR      R    0            last phase error, saturated to 32-bit signed, 2^-16 ns
+0x24    ACCEPTED         RW   0            counter: frames taken
+0x28    JUMPS            RW   0            counter: phase steps
+======  ===============  ===  ===========  ===========================================================
 
 A write of CONTROL that changes PORT takes effect at once.
 A frame of the old port still in the gather stages is discarded by the port check, and the first frame seen from the

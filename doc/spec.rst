@@ -52,17 +52,17 @@ A frame is the K28.5 marker followed by 22 data symbols.
 Between frames the transmitter sends the idle symbol K28.0.
 Frames on one lane start at least 32 cycles apart.
 
-=======  =====  =========================================================
-Byte     Width  Field
-=======  =====  =========================================================
-0        8      type: [1:0] echo kind (0 none, 1 request, 2 reply), [2] ToD valid, [7:3] zero
-1        8      sequence number, incremented by one for every frame sent
-2 to 7   48     ToD seconds, most significant byte first
-8 to 11  32     ToD nanoseconds (below 10^9), most significant byte first
-12 to 15 32     echo t1: the requester's marker time, bits [39:8]
-16 to 19 32     echo turnaround t3 - t2 (zero in a request and in a frame with no echo)
-20, 21   16     CRC-16, most significant byte first
-=======  =====  =========================================================
+========  =====  =========================================================
+Byte      Width  Field
+========  =====  =========================================================
+0         8      type: [1:0] echo kind (0 none, 1 request, 2 reply), [2] ToD valid, [7:3] zero
+1         8      sequence number, incremented by one for every frame sent
+2 to 7    48     ToD seconds, most significant byte first
+8 to 11   32     ToD nanoseconds (below 10^9), most significant byte first
+12 to 15  32     echo t1: the requester's marker time, bits [39:8]
+16 to 19  32     echo turnaround t3 - t2 (zero in a request and in a frame with no echo)
+20, 21    16     CRC-16, most significant byte first
+========  =====  =========================================================
 
 The CRC is CRC-16/CCITT-FALSE: polynomial x^16 + x^12 + x^5 + 1 (0x1021), initial value 0xFFFF, bytes taken most
 significant bit first, no final inversion, computed over bytes 0 to 19.
@@ -256,7 +256,7 @@ The accumulator therefore leads by that depth, and ``tbus_time`` in cycle n is t
 Loop filter
 ~~~~~~~~~~~
 
-* If |e| >= 1024 ns (2^26 units) the channel steps its accumulator by e at once and counts a jump.
+* If the magnitude of e is 1024 ns (2^26 units) or more, the channel steps its accumulator by e at once and counts a jump.
   The frequency word is unchanged.
 * Otherwise the error is taken as a 32-bit signed value and
   the frequency word F (32-bit signed, units of 2^-40 ns per cycle) is updated to F + round((e x KI) / 2^8),
