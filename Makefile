@@ -14,7 +14,7 @@ export BUILD_DIR
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
 # its constraint, floorplan and equivalence checks.
-ci: ci-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift reset-x-gate
+ci: ci-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift reset-x-gate check-pin-order
 
 ci-function:
 	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
@@ -152,7 +152,7 @@ clean:
 # PROJECT CHECKS
 CHECK_DIR = build/checks
 
-.PHONY: scan-shift test-scan-shift reset-x reset-x-gate test-reset-x
+.PHONY: scan-shift test-scan-shift reset-x reset-x-gate test-reset-x pin-order check-pin-order
 
 # Every chain flushed in shift mode on the stitched netlist, with lengths traced from it against the chain report.
 scan-shift: $(BUILD_DIR)/4_global.odb
@@ -180,3 +180,12 @@ reset-x-gate: $(BUILD_DIR)/4_global.odb
 test-reset-x: $(DESIGN_JSON) $(RTL)
 	! $(SIM_RESET_X) -p tests/cases/active_no_reset.patch $(DESIGN_JSON) $(CHECK_DIR)/reset_x_case
 	grep -q '^FAIL tbus_status unknown' $(CHECK_DIR)/reset_x_case/sim.log
+
+# SERDES PIN ORDER
+# The pin order handed to chip integration is generated from the layout; CI holds the committed copy to it.
+pin-order: $(BUILD_DIR)/final.def
+	python3 scripts/pin_order.py $(BUILD_DIR)/final.def doc/serdes_pin_order.csv
+
+check-pin-order: $(BUILD_DIR)/4_global.odb
+	python3 scripts/pin_order.py $(BUILD_DIR)/4_global.def $(BUILD_DIR)/serdes_pin_order.csv
+	diff doc/serdes_pin_order.csv $(BUILD_DIR)/serdes_pin_order.csv
