@@ -14,7 +14,7 @@ export BUILD_DIR
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
 # its constraint, floorplan and equivalence checks.
-ci: ci-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift reset-x-gate check-pin-order
+ci: ci-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift reset-x-gate check-pin-order check-feed-points
 
 ci-function:
 	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
@@ -152,7 +152,8 @@ clean:
 # PROJECT CHECKS
 CHECK_DIR = build/checks
 
-.PHONY: scan-shift test-scan-shift reset-x reset-x-gate test-reset-x pin-order check-pin-order
+.PHONY: scan-shift test-scan-shift reset-x reset-x-gate test-reset-x pin-order check-pin-order feed-points \
+  check-feed-points
 
 # Every chain flushed in shift mode on the stitched netlist, with lengths traced from it against the chain report.
 scan-shift: $(BUILD_DIR)/4_global.odb
@@ -189,3 +190,13 @@ pin-order: $(BUILD_DIR)/final.def
 check-pin-order: $(BUILD_DIR)/4_global.odb
 	python3 scripts/pin_order.py $(BUILD_DIR)/4_global.def $(BUILD_DIR)/serdes_pin_order.csv
 	diff doc/serdes_pin_order.csv $(BUILD_DIR)/serdes_pin_order.csv
+
+# STATIC DROP FEED POINTS
+# Where the chip's TopMetal2 straps would cross the block's TopMetal1 supply pins; CI holds the committed copy to the
+# layout.
+feed-points: $(BUILD_DIR)/final.def
+	python3 scripts/feed_points.py $(BUILD_DIR)/final.def signoff/stx_feeds.toml
+
+check-feed-points: $(BUILD_DIR)/4_global.odb
+	python3 scripts/feed_points.py $(BUILD_DIR)/4_global.def $(BUILD_DIR)/stx_feeds.toml
+	diff signoff/stx_feeds.toml $(BUILD_DIR)/stx_feeds.toml

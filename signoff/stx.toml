@@ -1,4 +1,4 @@
-include = "signoff/stx.limits.toml"
+include = ["signoff/stx.limits.toml", "signoff/stx_feeds.toml"]
 design = "design.json"
 patience = 3
 
