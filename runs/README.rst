@@ -16,7 +16,13 @@ S2     lane cut, a22oi barred      synthesis (467cad9)      -1.69 est  -924     
 S3     stamp base register         synthesis (0143218)      -1.73 est  -822       not run    not run   -      2.063     trial_synthesis.rst
 P2     S3 with repair at place     detailed placement       +0.407     0          not run    not run   -      2.063     first_placement.rst
 G2     P2                          global route             -1.368     -142.4     not run    22,784    -      2.063     first_placement.rst
+S4     frozen RTL (97e05bd)        synthesis (544cb30)      -1.61 est  n/a        not run    not run   -      2.064     trial_synthesis.rst
+R1     S4, flow of 544cb30         sign-off                 +0.402     0          +0.056     22        0      2.464     first_route.rst
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
 rows are that tool's too.
+
+R1's timing is the sign-off command's: setup at the slow corner with maximum RC, hold at the fast corner with minimum
+RC, in both modes; its overflow is the flow's last global route and its DRC count is the router's checker.
+RTL freeze is at commit 97e05bd, the RTL of S4 and R1.
