@@ -39,3 +39,47 @@ Utilization after routing       54.0% placed               53%
 "flow" marks the flow's own extraction and timing; the sign-off command's figures are in runs/README.rst.
 The last overflowed gcells lie under TopMetal1 straps in the DPLL area, where the via stacks from Metal1 take tracks;
 detailed routing is clean regardless.
+
+Sign-off
+--------
+
+``make signoff`` ran the whole sign-off on this layout.
+Its report lines, in the order they came (the DRC deck's extra rules were still running when these were read):
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 33 s
+    PASS  bench        14 of 14 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 109 s
+    PASS  placement    3 of 3 items passed, 114 s
+    PASS  grid         7 of 7 items passed, 207 s
+    PASS  coverage     3 of 3 items passed, 259 s
+    PASS  antenna      1 of 1 items passed, 265 s
+    PASS  crossings    7 of 7 items passed, 305 s
+    PASS  equiv        6 of 6 items passed, 375 s
+    PASS  parasitics   3 of 3 items passed, 439 s
+    PASS  electrical   19 of 19 items passed, 440 s
+    PASS  macros       7 of 7 items passed, 500 s
+    PASS  slack        36 of 36 items passed, 505 s
+    PASS  corners      12 of 12 items passed, 506 s
+    PASS  exceptions   3 of 3 items passed, 1131 s
+    PASS  clocks       10 of 10 items passed, 1131 s
+    PASS  sdc          21 of 21 items passed, 1133 s
+    PASS  constrained  19 of 19 items passed, 1134 s
+    PASS  power        4 of 4 items passed, 1338 s
+    PASS  rtl          6 of 6 items passed, 1447 s
+    PASS  gatesim      20 of 20 items passed, 1675 s
+    PASS  ir           2 of 2 items passed, 1779 s
+    PASS  routing      6 of 6 items passed, 1874 s
+    PASS  mutants      2 of 2 items passed, 2128 s
+    PASS  lvs          10 of 10 items passed, 2505 s
+
+The worst slacks in its reports are setup +0.402 ns (functional mode, slow corner) and hold +0.056 ns (fast
+corner, both modes).
+With every supply pin shape as a feed, the static drop read 0.09% on VDD; a second run of power and ir on the same
+layout, fed only where the chip's TopMetal2 straps would cross the TopMetal1 pins (scripts/feed_points.py), read
+0.10% on VDD and 0.12% on VSS, at 142 mW from the workload run.
