@@ -44,7 +44,9 @@ Sign-off
 --------
 
 ``make signoff`` ran the whole sign-off on this layout.
-Its report lines, in the order they came (the DRC deck's extra rules were still running when these were read):
+Its report lines, in the order they came.
+The DRC check had not reported when they were read: the kit's main deck, the well rules and parts 1, 2 and 5 of
+the extra rules had finished with no marker, and parts 0, 3 and 4 were still running after 80 minutes.
 
 ::
 
