@@ -45,8 +45,9 @@ Sign-off
 
 ``make signoff`` ran the whole sign-off on this layout.
 Its report lines, in the order they came.
-The DRC check had not reported when they were read: the kit's main deck, the well rules and parts 1, 2 and 5 of
-the extra rules had finished with no marker, and parts 0, 3 and 4 were still running after 80 minutes.
+The DRC check had not reported when they were read: the kit's front-end and back-end decks, the well rules and
+parts 1, 2, 4 and 5 of the extra rules had finished with no marker, and parts 0 and 3 were still running, part 0
+after 100 minutes.
 
 ::
 
