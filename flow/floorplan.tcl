@@ -15,8 +15,7 @@ proc dbu {microns} {
 }
 
 # OUTLINE
-# The core holds the standard cells, with every flop counted as its scan twin, and the macros at the target
-# utilization.
+# The core is the one fixed at RTL freeze. The cell area counts every flop as its scan twin and is only reported.
 set db [ord::get_db]
 set cell_area 0.0
 set macro_area 0.0
@@ -33,9 +32,6 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_width [expr {round(sqrt($core_area * $aspect_ratio) / $site_width) * $site_width}]
-set core_height [expr {round($core_width / $aspect_ratio / $row_height) * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 initialize_floorplan -site $site \

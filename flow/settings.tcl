@@ -21,7 +21,11 @@ set thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 
 # FLOORPLAN
-set target_utilization 0.52
+# The outline was fixed at RTL freeze, from the frozen netlist at 52% utilization with an aspect of 1.6, and no
+# longer follows the netlist.
+set core_width 2714.40             ;# 5,655 sites
+set core_height 1697.22            ;# 449 rows
+set target_utilization 0.52        ;# ceiling for the floorplan check
 set aspect_ratio 1.6               ;# width over height, long side south
 set core_margin_x 4.80
 set core_margin_y 7.56             ;# two rows

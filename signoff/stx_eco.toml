@@ -16,13 +16,6 @@ layers = ["TopMetal1", "TopVia1"]
 except = ["u_echo.echo_rejects[*]$_DFF_PP0_"]
 reason = "the reject counter's eight new flops hang on existing clock-tree leaves, as the ECO requires"
 
-# DRC SCOPE
-# The kit's extra rules are left out, as the sign-off leaves them out of a release above 10,000 cells. Their part 0
-# runs on one core in flat mode and took 2.9 hours on the base layout (run R2, no marker), more than this revision's
-# schedule left; the main decks and the well rules still run.
-[decks]
-extra_rules = false
-
 # ECO TARGETS
 [[goal]]
 figure = "cells_moved"
