@@ -16,7 +16,7 @@ export BUILD_DIR
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
 # its constraint, floorplan and equivalence checks.
 ci: ci-function ci-eco-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift reset-x-gate \
-  check-pin-order check-feed-points
+  clock-gates test-clock-gates check-pin-order check-feed-points
 
 ci-function:
 	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
@@ -186,6 +186,26 @@ test-scan-shift: $(BUILD_DIR)/4_global.odb
 	! $(SIM_SCAN) $(BUILD_DIR)/4_global.v $(BUILD_DIR)/scan_chains.txt $(CHECK_DIR)/scan_shift_chain_open \
 	  tests/cases/scan_chain_open.txt
 	grep -q '^FAIL chain 0: net .* reaches 0 scan inputs' $(CHECK_DIR)/scan_shift_chain_open/chains.log
+
+# CLOCK GATES
+# The gates, the flops behind them and the instance count, on the stitched and the routed netlist. Every gate must
+# have a functional enable, scan_en as its test enable, and at least the smallest group behind it.
+.PHONY: clock-gates clock-gates-final test-clock-gates
+
+clock-gates: $(BUILD_DIR)/4_global.odb
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/clock_gates.py $(BUILD_DIR)/4_global.v --report $(CHECK_DIR)/clock_gates.txt
+
+clock-gates-final: $(BUILD_DIR)/final.odb
+	mkdir -p $(CHECK_DIR)
+	python3 scripts/clock_gates.py $(BUILD_DIR)/final.v --report $(CHECK_DIR)/clock_gates_final.txt
+
+# The check must fail on a gate whose enable is tied high.
+test-clock-gates: $(BUILD_DIR)/4_global.odb
+	mkdir -p $(CHECK_DIR)
+	sed -f tests/cases/clock_gate_enable_tied.sed $(BUILD_DIR)/4_global.v > $(CHECK_DIR)/clock_gate_enable_tied.v
+	! python3 scripts/clock_gates.py $(CHECK_DIR)/clock_gate_enable_tied.v > $(CHECK_DIR)/clock_gate_enable_tied.log
+	grep -q '^FAIL .*: enable is constant' $(CHECK_DIR)/clock_gate_enable_tied.log
 
 # No output unknown after both resets, from an all-X start with idle inputs.
 reset-x: $(DESIGN_JSON) $(RTL)
