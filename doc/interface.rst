@@ -40,8 +40,8 @@ ahb_hready          1      in   hclk
 ahb_hrdata          32     out  hclk
 ahb_hreadyout       1      out  hclk
 ahb_hresp           1      out  hclk        0 OKAY, 1 ERROR
-scan_en             1      in               scan shift enable, 0 in functional mode
-test_mode           1      in               clock gate and reset bypass, 0 in functional mode
+scan_en             1      in               scan shift enable and clock gate test enable, 0 in functional mode
+test_mode           1      in               reset synchronizer bypass, 0 in functional mode
 scan_in             32     in               chain inputs
 scan_out            32     out              chain outputs, tied low until the chains are stitched
 ==================  =====  ===  ==========  ===========================================================

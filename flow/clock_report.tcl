@@ -25,10 +25,8 @@ set port_registers {}
 foreach pin [get_fanout -from [get_ports $timed_ports -filter "direction == input"] -endpoints_only] {
   dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
 }
-foreach pin [get_fanin -to [get_ports $timed_ports -filter "direction == output"] -startpoints_only] {
-  if {[get_property $pin direction] ne "input"} {
-    dict set port_registers [get_full_name [get_cells -of_objects $pin]] 1
-  }
+foreach cell [get_fanin -to [get_ports $timed_ports -filter "direction == output"] -startpoints_only -only_cells] {
+  dict set port_registers [get_full_name $cell] 1
 }
 
 # ARRIVALS
@@ -43,7 +41,7 @@ foreach clock [all_clocks] {
   set ports {}
   foreach pin [all_registers -clock_pins -rise_clock $clock -edge_triggered] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [regexp {gcp} [get_property $cell ref_name]]} continue
+    if {[regexp {^RM_|gcp} [get_property $cell ref_name]]} continue
     set late [get_property $pin arrival_max_rise]
     set early [get_property $pin arrival_min_rise]
     if {$late eq "" || $early eq ""} continue
