@@ -1,0 +1,421 @@
+STX chip integration notes
+==========================
+
+STX is one flat block on IHP SG13G2 with a fixed outline of 2,724.0 x 1,712.3 um.
+It faces the SerDes bank on its south edge, the clock synthesizer and the PTP unit on its north edge, and the AHB-Lite
+fabric on its west edge.
+Its two clocks are ``core_clk`` (7.5 ns) and ``hclk`` (10 ns), and it holds eight RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAMs in two clusters along the north edge.
+
+We hand the block over as two revisions:
+
+* the base revision, signed off by run R2, with its database, GDS and views,
+* the ECO revision, signed off by run E2, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
+  with its views and its equivalence proof.
+
+Both share the outline, the pins, the SerDes-edge pin order and the power grid.
+Runs are named as in the run table (Runs).
+A change that adds clock gating throughout the block is in progress.
+It will move power, cell counts, insertion delay and slack, so each of these stands in one table below, with the run
+that gave it.
+Positions are in um from the lower-left corner of the die, and pin positions are pin centres.
+
+Outline and pins
+----------------
+
+===========================  ================================================
+Item                         Value
+===========================  ================================================
+Die                          2,724.0 x 1,712.3 um
+Core                         2,714.4 x 1,697.2 um at (4.8, 7.56)
+Row height, site width       3.78 um, 0.48 um
+Signal routing               Metal2 to Metal5 (Metal1 for cell pins)
+Supply straps and pins       TopMetal1
+===========================  ================================================
+
+Every signal pin sits on the die edge, 0.2 um wide and 0.72 um deep.
+
+======  =========  =====  ================================================  ===============================
+Side    Layer      Pins   Ports, in order along the edge                    Span along the edge (um)
+======  =========  =====  ================================================  ===============================
+South   Metal2     448    ``serdes_rx_data``, ``serdes_rx_phase``,          x 7.68 to 2,716.32
+                          ``serdes_tx_data``, lane by lane from the west
+North   Metal2     171    ``tbus_tod``, ``tbus_tod_valid``,                 x 1,123.68 to 1,600.80
+                          ``core_rst_n``, ``core_clk``, ``tbus_time``,
+                          ``tbus_freq``, ``tbus_status``
+West    Metal3     96     ``hclk``, ``hresetn``, ``ahb_*``                  y 992.46 to 1,370.04
+East    Metal3     66     ``scan_en``, ``test_mode``, ``scan_in``,          y 993.30 to 1,369.20
+                          ``scan_out``
+======  =========  =====  ================================================  ===============================
+
+The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps (see Power).
+Pin positions were read from the routed databases of R2 and E2, which agree.
+
+SerDes-edge pin order
+~~~~~~~~~~~~~~~~~~~~~
+
+Lane n owns a slice of the south edge, 169.65 um wide (the core width over 16), starting at x = 4.8 + 169.65 n.
+Its 28 pins run west to east in the order ``serdes_rx_data[10n]`` to ``[10n+9]``, ``serdes_rx_phase[8n]`` to
+``[8n+7]`` and ``serdes_tx_data[10n]`` to ``[10n+9]``, about 6.06 um apart (5.76 to 6.24 um, on the Metal2 track
+grid).
+Each lane's port registers lie under its pins, within 30 um of the south edge.
+
+The pin-order table of this repository lists all 448 pins west to east, with their order, port, lane, position and
+layer.
+It is generated from the layout by ``make pin-order``, never edited by hand.
+``make ci`` generates it again from the placed layout and fails on any difference from the committed table, and the
+ECO's sign-off holds the pins and the pin order of the routed base.
+Generated from the routed databases of R2 and E2, the table is the same as the committed one.
+
+Keep-outs
+~~~~~~~~~
+
+* Metal1 to TopMetal1 belong to the block over the whole outline, and the LEF view obstructs them there.
+  The chip may route over the block on TopMetal2 only.
+* TopMetal2 and TopVia2 belong to the chip.
+  Neither revision's GDS has a shape on them.
+* The chip's TopMetal2 supply straps reach the block's TopMetal1 supply pins by TopVia2 wherever they cross.
+* Each signal pin is reached from outside the outline on its own layer.
+
+Power
+-----
+
+The block has one supply domain, VDD and VSS, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one).
+The SRAMs' ``VDD!`` and ``VDDARRAY!`` join VDD.
+
+=====================  ============  ==========  ==========  ===============================================
+Layer                  Direction     Width (um)  Pitch (um)  Use
+=====================  ============  ==========  ==========  ===============================================
+Metal1                 east-west     0.44        7.56        follow-pins, VDD and VSS on alternate rows
+Metal5                 east-west     1.2         30.24       straps between two follow-pins, VDD and VSS
+                                                             four rows apart
+Metal5 over the SRAMs  east-west     1.8         9.0         cross the macros' Metal4 supply pins
+TopMetal1              north-south   2.2         75.6        straps and supply pins, VDD and VSS alternate
+TopMetal2                                                    none, the chip's
+=====================  ============  ==========  ==========  ===============================================
+
+Pitches are per net.
+Metal1 and Metal5 each reach TopMetal1 by their own via stacks, because they run the same way.
+``VDD`` and ``VSS`` have 36 TopMetal1 straps each, running from y = 7 to 1,705 um.
+The VDD straps are centred at x = 56.2 + 75.6 k and the VSS straps at x = 18.4 + 75.6 k (k = 0 to 35).
+
+Chip straps at the feed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The static drop is computed with the block fed where the chip's TopMetal2 straps cross its TopMetal1 supply pins.
+The sign-off's feed model assumes these chip straps:
+
+======  ==========  ===================================  ==========  ===========
+Net     Direction   Centres (y, um)                      Pitch (um)  Feed points
+======  ==========  ===================================  ==========  ===========
+VDD     east-west   100 to 1,700, every 200              200         324
+VSS     east-west   200 to 1,600, every 200              200         288
+======  ==========  ===================================  ==========  ===========
+
+VDD and VSS alternate, one strap every 100 um.
+Each crossing with a TopMetal1 strap of the same net is one feed point (36 straps x 9 for VDD, 36 x 8 for VSS).
+The model gives the chip's straps no width and no resistance, and each feed point is an ideal supply.
+``make feed-points`` writes the model from the layout, and ``make ci`` holds the committed model to the placed layout.
+If the chip's straps take another pitch or offset, the model and the drop below must be redone.
+
+Power and static drop
+~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ===========  ===========
+Figure                                    R2 (base)    E2 (ECO)
+========================================  ===========  ===========
+Power, workload, typical corner           142.0 mW     142.2 mW
+Static drop, VDD                          0.10%        0.10%
+Static drop, VSS                          0.12%        0.12%
+========================================  ===========  ===========
+
+The power is the sign-off's, from the activity of the testbench's workload run, without glitches.
+The drop is static, at that power, fed at the points above.
+The limit of 3% per rail covers the block and the chip together.
+The chip's own drop from its supply down to the crossings adds to the figures above, and the sum must stay within 3%.
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the north edge (x = 1,365.12 um, Metal2), beside ``core_rst_n``.
+``hclk`` enters at the bottom of the west pin row (y = 992.46 um, Metal3), beside ``hresetn``.
+
+The two clocks are asynchronous, and the chip may take them from unrelated sources.
+No port is timed against both, and every crossing inside the block passes the register handshake or the core-reset
+flag, each through a two-flop synchronizer (specification, Registers and the AHB-Lite bridge).
+The crossing wires are bounded inside the block, so the chip needs no timing relation between the clocks.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The port budgets count from the mean clock arrival at the registers (see Port timing), so the chip balances the
+block's clock pins against the SerDes bank, the clock synthesizer and the AHB-Lite fabric with these delays.
+Every port register sits on an ungated branch.
+
+=========  ======  ==============  ==================  ==============  ==================
+Clock      Corner  R2 mean, all    R2 port registers   E2 mean, all    E2 port registers
+                   registers (ns)  (ns)                registers (ns)  (ns)
+=========  ======  ==============  ==================  ==============  ==================
+core_clk   slow    1.538           1.507 to 1.566      1.540           1.508 to 1.567
+core_clk   fast    0.684           0.666 to 0.695      0.685           0.666 to 0.696
+hclk       slow    0.452           0.448 to 0.455      0.452           0.448 to 0.455
+hclk       fast    0.194           0.192 to 0.195      0.194           0.192 to 0.195
+=========  ======  ==============  ==================  ==============  ==================
+
+Each delay runs from the clock pin to a register's clock pin, taken midway between its early and late arrival, with
+the ports driven as in Port timing.
+They were measured on the routed database of each run with the flow's nominal extraction, at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) libraries.
+All registers are the 17,647 ``core_clk`` flops of R2 (17,655 in E2) with the eight SRAMs, and the 108 ``hclk``
+flops, clock gates aside.
+The port registers are the 617 ``core_clk`` and 84 ``hclk`` registers behind an input or in front of an output of
+the SerDes, time bus and AHB-Lite ports.
+The requirement puts them within 2% of the period of the mean (0.150 ns on ``core_clk``, 0.200 ns on ``hclk``).
+The Liberty views also carry the tree's shortest and longest insertion at each corner, as clock-tree path arcs.
+
+Resets
+------
+
+Each domain has its own reset, active low.
+The behaviour below is the specification's (Local time, and Reset of one domain alone).
+
+==============  ==========  ====================  =============================================================
+Reset           Domain      Assertion             Release
+==============  ==========  ====================  =============================================================
+``core_rst_n``  core_clk    asynchronous, at any  asynchronous at the pin, taken through a two-flop
+                            time                  synchronizer on ``core_clk``
+``hresetn``     hclk        at any time           just after an ``hclk`` edge, as AHB-Lite requires
+==============  ==========  ====================  =============================================================
+
+``core_rst_n`` needs no timing relation to either clock.
+Local time takes its first step at the second edge after the first edge that samples ``core_rst_n`` high.
+``hresetn`` is timed as an AHB-Lite input, with that interface's budget, because HREADYOUT and HRESP follow the pin
+itself.
+The rest of the bridge leaves reset through its own synchronizer.
+
+A core reset alone:
+
+* returns every core-side register, counter and window to its reset value, and restarts local time from 0,
+* makes the lanes ignore their inputs and the transmitters send K28.0, and holds ``tbus_time``, ``tbus_freq`` and
+  ``tbus_status`` at 0,
+* ends every transfer that meets it, waiting or new, with an ERROR response, and never performs a request caught by
+  it.
+
+A fabric reset alone:
+
+* leaves the core running with every register unchanged,
+* holds HREADYOUT high and HRESP low while ``hresetn`` is low,
+* makes the first transfer after it wait at least 24 ``hclk`` cycles,
+* may or may not perform an access that it catches, so the master must write again.
+
+Port timing
+-----------
+
+Every budget counts from the mean clock arrival at the registers of its clock, and so does the outside delay that
+the chip must meet.
+In the written SDC view the reference is the clock pin of one register, which stands for the mean arrival.
+
+===========  ==============================================  ========  =============  ==============
+Interface    Ports                                           Clock     Outside, max   Inside budget
+                                                                       (ns)           (ns)
+===========  ==============================================  ========  =============  ==============
+SerDes bank  ``serdes_rx_data``, ``serdes_rx_phase`` in,     core_clk  4.9            2.375
+             ``serdes_tx_data`` out
+Time bus     ``tbus_tod``, ``tbus_tod_valid`` in,            core_clk  3.0            4.275
+             ``tbus_time``, ``tbus_freq``, ``tbus_status``
+             out
+AHB-Lite     ``ahb_*`` and ``hresetn`` in, ``ahb_hrdata``,   hclk      4.5            5.2
+             ``ahb_hreadyout``, ``ahb_hresp`` out
+===========  ==============================================  ========  =============  ==============
+
+The inside budget is the period less the outside delay and the setup uncertainty (0.225 ns on ``core_clk``, 0.3 ns on
+``hclk``).
+The outside minimum is 0 ns on every port above, with a hold uncertainty of 0.05 ns, so the block meets hold with no
+delay outside it.
+The SerDes budget is the one that binds, and its derivation is in the floorplan document (STX floorplan and budgets,
+Timing budgets).
+
+The timing assumes that a ``sg13g2_buf_4`` drives every input, clock pins included, and a load of 10 fF on every pin,
+20 fF on the SerDes pins.
+Cells and nets carry 5% early and late derates.
+The Liberty views leave the input driver out, so a chip timing run adds its own.
+
+In each mode the pins are timed as follows:
+
+===========================================  ==========================  ==========================
+Pins                                         Functional mode             Shift mode
+===========================================  ==========================  ==========================
+SerDes, time bus and AHB-Lite pins           budgets above               bound of 40 ns
+``hresetn``                                  AHB-Lite budget             bound of 40 ns
+``core_rst_n``                               bound of 7.5 ns             bound of 40 ns
+``scan_in``, ``scan_out``                    bound of 7.5 ns             bound of 30 ns
+``scan_en``, ``test_mode``                   constant 0                  constant 1
+===========================================  ==========================  ==========================
+
+A bound limits the wire inside the block and asks nothing of the chip.
+Removal is not checked from ``core_rst_n``, nor from ``hresetn`` in shift.
+
+Worst slack from the sign-off timing, setup at the slow corner and hold at the fast one:
+
+=====================  ==========  ==========
+Check                  R2 (ns)     E2 (ns)
+=====================  ==========  ==========
+Setup, functional      +0.402      +0.258
+Hold, functional       +0.056      +0.057
+Setup, shift           +6.111      +6.11
+Hold, shift            +0.056      +0.057
+=====================  ==========  ==========
+
+Test
+----
+
+Every flop is a scan flop.
+
+=============================  =============  ===========  =====================================================
+Pin                            Functional     Shift        Effect in shift
+=============================  =============  ===========  =====================================================
+``scan_en``                    0              1            every flop loads its scan input, and every clock gate
+                                                           is opened through its test enable
+``test_mode``                  0              1            the reset synchronizers are bypassed, so each reset
+                                                           pin acts on its domain at once
+``core_clk``, ``hclk``         7.5, 10 ns     40 ns        both shift at 25 MHz
+``core_rst_n``, ``hresetn``    functional     1            held inactive
+=============================  =============  ===========  =====================================================
+
+During a shift the tester must hold ``scan_en``, ``test_mode``, ``core_rst_n`` and ``hresetn`` high, and run both
+clocks at 40 ns.
+A reset pin that falls during a shift clears its domain's flops directly, because the synchronizers are bypassed.
+The tester drives ``scan_in`` and strobes ``scan_out`` a quarter of the period (10 ns) from the clock edge.
+The functional inputs are not loaded in a shift, and the outputs are not strobed.
+
+==========  =========  ===========  ===========
+Chain       Clock      Flops, R2    Flops, E2
+==========  =========  ===========  ===========
+0           hclk       108          108
+1 to 30     core_clk   570 each     570 each
+31          core_clk   547          555
+Total                  17,755       17,763
+==========  =========  ===========  ===========
+
+The lengths were traced on the routed netlists of R2 and E2 and agree with each run's chain report.
+No chain crosses between the clocks, none inverts its data, and none ends on a synchronizer's first stage.
+A load takes 570 shift cycles, 22.8 us at 25 MHz.
+The ECO's eight new flops join chain 31.
+The project's scan flush shifts every chain of each routed netlist at 40 ns and passes on both revisions.
+
+The SRAMs' BIST ports are tied off, so the arrays are outside every chain and have no test access of their own.
+
+Fill and checks
+---------------
+
+The block carries the kit's filler cells (``sg13g2_fill_1`` to ``sg13g2_fill_8``) in every free site, and no
+decap cells, because they break the Metal1 spacing rule M1.b.
+It carries no metal fill, so the chip's fill is expected to cover the outline as well.
+The kit's density rules therefore belong to the chip and are checked after its fill.
+
+==================================================  ===================  ===================
+Check                                               R2 (base)            E2 (ECO)
+==================================================  ===================  ===================
+DRC, the kit's front-end and back-end decks         pass, no marker      pass, no marker
+DRC, well rules                                     pass, no marker      pass, no marker
+DRC, the kit's extra rules (parts 0 to 5)           pass, no marker      not run
+DRC, density rules                                  not run              not run
+LVS, SRAMs as black boxes                           pass                 pass
+Antenna                                             pass                 pass
+Router's own DRC                                    0 violations         0 violations
+Equivalence of the netlists with the RTL            pass                 pass
+==================================================  ===================  ===================
+
+A run of the ECO revision with the kit's extra rules is pending.
+Run E1, on the same ECO layout, finished the back-end deck and parts 1 and 2 of the extra rules without a marker
+before it was stopped.
+The SRAMs are the kit's and are checked at their pins only.
+The sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0, and leave the scan
+outputs out.
+
+SRAM views
+----------
+
+==========================  ====================================  ============================================
+View                        Used for                              Note
+==========================  ====================================  ============================================
+Liberty, slow_1p08V_125C    setup, synthesis, equivalence, the    the kit's
+                            block's slow view
+Liberty, typ_1p20V_25C      power, the block's typical view       an estimate, since the SRAMs' power comes
+                                                                  from this view alone
+Liberty, fast_1p32V_m55C    hold, the block's fast view           characterized at -55 C, against the cells'
+                                                                  -40 C
+LEF                         placement, routing, power grid        an abstract, with obstructions up to Metal4
+GDS                         the block's GDS                       the kit's, not checked inside by DRC or LVS
+==========================  ====================================  ============================================
+
+The macro's clock-to-output is about 5.2 ns at the slow corner, and its DOUT is captured in flops beside its pins.
+
+Hand-off views
+--------------
+
+Each revision's views are written by its own target into its build folder.
+
+=====================  ==================================  =============================================================
+View                   File                                Contents
+=====================  ==================================  =============================================================
+GDS                    ``stx.gds``                         the routed block with the cells' and SRAMs' layouts merged
+LEF                    ``stx.lef``                         an abstract with the pins and their antenna data, the
+                                                           TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
+Liberty                ``stx_slow.lib``, ``stx_typ.lib``,  one timing model for each corner, from the SPEF below,
+                       ``stx_fast.lib``                    without the input driver and without power
+Netlist                ``stx.v``                           the routed flat netlist, fill and antenna cells included
+SPEF                   ``stx.spef``                        the flow's extraction at nominal RC
+SDC, functional mode   ``stx.sdc``                         the functional constraints as read after the clock tree,
+                                                           with propagated clocks and the reference pins resolved
+SDC, shift mode        ``constraints/stx_shift.sdc``       the committed constraints, which the views target does not
+                                                           rewrite
+Equivalence (ECO)      ``build/eco/equiv/report.json``     the proof of the routed ECO netlist against the ECO
+                                                           revision's RTL
+=====================  ==================================  =============================================================
+
+==============================  =======================  ============================================================
+Revision                        Views in                 Targets
+==============================  =======================  ============================================================
+Base (R2)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
+ECO (E2)                        ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
+                                                         ``make signoff-eco`` with the sign-off
+==============================  =======================  ============================================================
+
+``make signoff`` builds both from a clean checkout.
+The ECO is laid into the routed base database, so ``make eco-views`` builds the base first.
+The ECO's own proof holds ``scan_en`` at 0, starts from a reset of both domains, compares the SRAMs at their pins
+and leaves the scan outputs out.
+It does not look for glitches on clocks and resets, nor at the crossings between the clocks.
+
+What differs between the revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+========================================  ==========================  ==========================================
+Item                                      Base (R2)                   ECO (E2)
+========================================  ==========================  ==========================================
+ECHO_REJECTS (0x084)                      reserved, reads 0, writes   [7:0] rejected samples, saturating at
+                                          ignored                     255, cleared by any write
+ID (0x000)                                0x5354_0001                 0x5354_0001
+Instances, fill aside                     112,717                     113,233 (516 added, none moved)
+Standard-cell area                        2.0682 mm2                  2.0738 mm2
+Nets rerouted by the ECO                                              971
+Clock tree                                                            the same, with 8 new sinks on existing
+                                                                      leaves
+========================================  ==========================  ==========================================
+
+The ports are the same in both revisions.
+The two LEF views are identical but for their header line, and the pin-order table is the same for both layouts.
+The port arcs compared between the two revisions' Liberty views differ by at most 8 ps at the slow corner and 3 ps
+at the fast one, and by under 1 ps on the SerDes pins.
+The ECO keeps the base's outline, pins, placement, clock tree and power grid, and its sign-off holds the ports, the
+pin order, the placement, the clock tree and TopMetal1 to the routed base.
+Software cannot tell the revisions apart by the ID register, only by ECHO_REJECTS (STX backplane timing transceiver:
+ports and registers, section Global).
+
+Open points
+-----------
+
+* Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
+* The SPEF view is extracted at nominal RC.
+  The sign-off times the slow corner at 1.12 times and the fast corner at 0.88 times its capacitance.
