@@ -103,6 +103,8 @@ define write_views
 	  BUILD_DIR=$(1) CORNER=$$corner $(PNR) flow/timing_model.tcl 2>&1 | tee $(1)/views_$$corner.log; \
 	  test -s $(1)/views/stx_$$corner.lib || exit 1; \
 	done
+	BUILD_DIR=$(1) $(PNR) flow/views_shift.tcl 2>&1 | tee $(1)/views_shift.log
+	test -s $(1)/views/stx_shift.sdc
 	cp $(1)/final.gds $(1)/views/stx.gds
 endef
 
