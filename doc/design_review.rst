@@ -127,3 +127,62 @@ Second review
      - A select change soon after a taken frame feeds a second frame into a filter still busy with the first.
      - A channel takes no frame for 48 cycles after one is taken, whatever the select does.
      - ``test=dpll``: select changed within a few cycles of a taken frame
+
+Clock gating review
+-------------------
+
+Clock gating throughout (the specification, Clock gating) was an RTL change after freeze.
+Before the RTL changed, its plan was reviewed in two passes, each reading only the requirements, the specification
+and the written plan of the change, and working cases of enable timing at the gate, reset and test mode, the lane
+drain sequence and the ECO's leaves through it.
+The second pass read the specification with the first pass's fixes in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 30
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - serious
+     - With every group of a lane or channel behind its unit gate, a disabled channel never sees the write that enables it again, writes and counter clears to a disabled lane are lost, a STAMP_LO read takes no snapshot, and a frozen read-data register is ORed into every later read.
+     - Only the receiver's, transmitter's and channel sequence's groups take the unit's gated clock; every register-bus group of a lane or channel is gated from ``core_clk``.
+     - ``test=gating``: configuration and clears while disabled, a stamp read on a disabled lane, a channel enabled again, a read of another unit after a channel is disabled
+   * - G2
+     - serious
+     - The ECO's 8 new flops on one leaf of 6 sinks give 14 loads against the kit's fanout limit of 8.
+     - The new flops spread over existing leaves of the echo engine's ungated branch, at most two on a leaf.
+     - The ECO revision's sign-off: electrical (fanout) and frozen clock tree
+   * - G3
+     - serious
+     - A reset term in every gate's enable lets the bridge's request register load during ``hresetn`` while the core may still read it.
+     - Only groups whose registers have a reset get the reset term.
+     - ``test=hclk_reset``: ``hresetn`` during a running core access
+   * - G4
+     - serious
+     - With their multiplexers gone, each port's sum, pointer and full flag load on every commit, so the ECO could no longer stop a rejected sample by a cheap change at those registers.
+     - The ECO applies the rejection at the work registers' inputs in the write phase, upstream of every per-port gate, so no gate enable changes.
+     - ``test=echo_reject`` on the ECO revision; the equivalence proof of the routed ECO netlist against the ECO RTL
+   * - G5
+     - minor
+     - The table's short load conditions leave out clears, cancels and the end of the DPLL correction spread; an enable taken from them would let a cleared sample commit.
+     - A group is defined by every condition that loads it, clears included, and each gate's enable is taken from those conditions in the RTL.
+     - ``test=relink`` and ``test=gating``: a clear at every cycle offset of a slot; ``test=dpll``
+   * - G6
+     - minor
+     - The clear in a lane's first enabled cycle does not reach data registers behind group gates (stamp, frame record, pending request).
+     - The clear covers the lane's control state (alignment, frame receiver, queue depth, transmit schedule) as before the change; data registers keep their values until loaded, and nothing reads them before that.
+     - ``test=lane_enable``; ``test=gating``: a lane disabled and enabled with a stamped marker and a pending reply
+   * - G7
+     - minor
+     - Read-data registers, local time's and the channels' snapshots, the symbol counter and the root's own read data were missing from the table.
+     - Added to the table.
+     - The clock-gate report: gates, flops behind a group gate and multiplexer count on the stitched netlist
+
+Cases worked without a finding: an enable from the port registers (the receiver's marker search) settles within the
+cycle; ``scan_en`` opens every gate in shift, and in capture the gates follow their enables; the unit gates already
+carry the reset term; the port registers, local time and the synchronizers stay on ungated branches, so the port
+budgets' reference is unchanged.

@@ -465,12 +465,84 @@ The macro's clock-to-output is about 5.2 ns at the slow corner, so DOUT is captu
 Clock gating
 ~~~~~~~~~~~~
 
-``stx_clock_gate`` stops each disabled lane's receiver and transmitter and each disabled DPLL channel.
+Every register group with a load enable is clocked through its own ``stx_clock_gate``, so that in normal operation a
+register is clocked only in the cycles in which it may change.
+A group is the set of registers of one unit that load under exactly one condition, clears included (an echo clear,
+a lane disable, a register write).
+A group of 8 flops or more gets a gate; a smaller group keeps its load enable as a multiplexer on the ungated branch
+of its unit.
+The gate's enable is the group's load condition.
+For a group whose registers have a reset, it is ORed with that reset, so that they also see a clock edge while the
+reset is held; a group without a reset gets no reset term, since it must hold its value through a reset of the other
+domain (the bridge's request register during ``hresetn``).
+A register loaded in every cycle (pipeline stages, free-running counters) has no load enable and no gate.
+
+The gate's latch is open while the clock is low, so the enable must be settled by the rising edge at the gate, which
+comes earlier than the edge at the group's registers by the tree below the gate.
+An enable is therefore taken from registers of its own unit through shallow logic.
+Where the exact condition is too deep for the gate, the gate takes a wider condition from earlier registers and the
+group keeps its exact condition as a multiplexer.
+Each gate is placed near its group, and the clock tree is built below it.
+In scan shift the test enable (``scan_en``) opens every gate, and in capture the gates follow their enables.
+
+Gated groups:
+
+==================  ==========================================================  ===============================
+Unit                Group                                                       Load condition
+==================  ==========================================================  ===============================
+lane receiver       stamp and capture lead                                      marker found
+lane receiver       frame record (seconds, nanoseconds)                         ToD byte taken
+lane receiver       echo field                                                  first or echo byte taken
+lane receiver       sample queue head, sample queue tail                        pop or push, push
+lane transmitter    pending request (t1, t2)                                    request received
+lane transmitter    ToD capture                                                 ToD step of the frame
+lane transmitter    echo fields (t1, turnaround)                                frame decided or time step
+lane transmitter    frame CRC                                                   marker or data byte
+lane                frame interval, echo interval                               register write
+lane                good-frame counter, transmitted-frame counter               event or register write
+lane                symbol counter                                              symbol taken or register write
+lane                error counters                                              any error event or clear
+lane                stamp high snapshot                                         read of STAMP_LO
+quad                frame gather registers                                      channel turn hit
+quad                sample register                                             fetch hit
+quad                read data                                                   request seen by the lanes
+DPLL channel        bus offset and write data                                   request valid
+DPLL channel        each loop register (gains, holdover limit)                  write of that register
+DPLL channel        record (port, tag, aligned), record fields                  turn, turn or scaling step
+DPLL channel        last tag                                                    frame seen
+DPLL channel        error, phase error and filter, correction, frequency        their steps of the sequence
+DPLL channel        accepted and jump counters                                  event or register write
+DPLL channel        read data, snapshots of 48-bit values                       request seen, read of low word
+echo engine         pick registers, work registers                              pick phase, write phase
+echo engine         cluster address, cluster write data                         read phase hit, write phase hit
+echo engine         each port's sum, pointer and full flag                      commit to the port or its clear
+echo engine         each port's published delay                                 publication for the port
+echo engine         each port's asymmetry                                       write of the port's register
+echo engine         sample count                                                commit or clear
+echo engine         read data                                                   request seen
+local time          read data, high-word snapshot                               request seen, read of low word
+echo bank           DOUT capture                                                cycle after the macro's read
+register root       request (write, address, data), acknowledge read data       issue, capture
+register root       own read data                                               request valid
+AHB bridge          request (address, write, data)                              issue
+==================  ==========================================================  ===============================
+
+A disabled lane or DPLL channel is also stopped by its unit gate.
+Only the groups of the lane receiver and transmitter and of the channel's sequence (record fields, error, filter,
+correction, frequency, accumulator) take their clock from the unit's gated clock, so two gates stand in series there.
+Everything on the register bus inside a lane or channel (request stage, control and loop registers, intervals,
+counters, snapshots, read data) is gated from ``core_clk``, so that a disabled unit still takes writes, clears and
+snapshots and returns 0 for a read of another unit.
 Disabling a lane first forces its frame record, aligned flag and sample queue to idle from ungated flops, and closes
-the gate two cycles later.
+the unit gate two cycles later.
 The gate opens on enable and the lane's state is cleared in the first cycle; markers that reach the pins in the first
 8 cycles after the enable takes effect are ignored.
-Local time, every port register and the lane control register stay on ungated branches.
+
+Local time, every port register, the synchronizers, the lane and channel control registers and the free-running
+schedule counters stay on ungated branches.
+The ECO revision adds no gate: the reject counter's flops hang on existing leaves of the echo engine's ungated branch,
+at most two on a leaf, and keep their load enable as a multiplexer.
+Leaves are built with at most 6 sinks against the kit's fanout limit of 8 to leave that room.
 
 Floorplan
 ~~~~~~~~~
