@@ -182,7 +182,5 @@ The second pass read the specification with the first pass's fixes in it.
      - Added to the table.
      - The clock-gate report: gates, flops behind a group gate and multiplexer count on the stitched netlist
 
-Cases worked without a finding: an enable from the port registers (the receiver's marker search) settles within the
-cycle; ``scan_en`` opens every gate in shift, and in capture the gates follow their enables; the unit gates already
-carry the reset term; the port registers, local time and the synchronizers stay on ungated branches, so the port
-budgets' reference is unchanged.
+A further remark of the second pass, that the lane and channel gates have no reset term, did not hold: both unit
+gates' enables already include their unit's reset.
