@@ -113,6 +113,20 @@ Address   Name              R/W  Reset        Contents
 0x180+4p  ECHO_COUNT(p)     R    0            [7:0] samples in port p's window (0 to 128)
 ========  ================  ===  ===========  =========================================================
 
+In the ECO revision the echo engine decides on a sample in the cycle that ends at edge t+3 of its slot
+(specification, SRAM access), and a rejection is counted in ECHO_REJECTS at that edge.
+Where other requests meet a rejection, the outcome is:
+
+* A write to ECHO_REJECTS that the echo engine sees in the decision cycle takes effect together with the rejection.
+  The counter is cleared and the rejection counted after the clear, so it reads 1, also when it stood at 255.
+* A clear of the port's window (ECHO_CLEAR, a lane disable or a loss of alignment) that reaches the echo engine in
+  the decision cycle or earlier cancels the rejection, which is not counted.
+  The engine sees ECHO_CLEAR one cycle after the lane sees its write, and a disable two cycles after.
+* A clear that reaches the engine after the decision cycle leaves the rejection counted.
+  The window is emptied all the same, and the sample is never written.
+
+A window clear never clears ECHO_REJECTS.
+
 DPLL channel c (0x200 + 0x40 c, c below DPLL_CHANNELS)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

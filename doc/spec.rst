@@ -223,8 +223,10 @@ With the port's sum taken before the sample, a sample S is rejected when
 
 in exact integer arithmetic (S unsigned 32-bit, sum 39-bit), which is S > (9/8) x (sum / 128) without rounding.
 A round trip that comes out slightly negative wraps to near 2^32, so it is rejected once the window is full.
-The decision is made in the sample's own slot, where the base revision accepts it, so a slot cancelled by a clear
-neither accepts nor rejects.
+The decision is made in the sample's own slot, in the cycle that ends at edge t+3 (SRAM access), where the base
+revision accepts it.
+A clear that the engine sees in that cycle or earlier cancels the slot, which then neither accepts nor rejects.
+A clear that it sees later in the slot still stops the write-back, but a rejection already decided stays counted.
 A rejected sample is not written to the SRAM, leaves the sum, count and pointer unchanged, and is not counted in
 ECHO_SAMPLES.
 The port's delay is republished from the unchanged sum.

@@ -1,51 +1,157 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,8 @@
+@@ -67,7 +67,9 @@
        "+test=dpll",
        "+test=relink",
        "+test=tx",
 -      "+test=ports"
 +      "+test=ports",
-+      "+test=echo_reject"
++      "+test=echo_reject",
++      "+test=echo_reject_meet"
      ]
    },
    "spec": "doc/spec.rst",
 diff -ruN a/tb/stx_line_card.sv b/tb/stx_line_card.sv
 --- a/tb/stx_line_card.sv
 +++ b/tb/stx_line_card.sv
-@@ -181,7 +181,9 @@
+@@ -149,6 +149,18 @@
+     longint      stamp;
+   } request_t;
+ 
++  // ECHO ENGINE TIMING
++  // A reply's sample reaches its lane queue 3 cycles after the model has the frame. The engine fetches port p's
++  // queue every 64 cycles, in slot order, the first time 3 cycles after the reset edge, and decides on the
++  // sample 4 cycles after the fetch.
++  localparam int SAMPLE_PUSH_LAG = 3;
++  localparam int FETCH_FIRST = 3;
++  localparam int DECISION_LAG = 4;
++
++  function automatic int echo_slot(input int p);
++    return p % 2 == 0 ? p / 2 : 8 + p / 2;
++  endfunction
++
+   // EXPECTED RECEIVE SIDE OF ONE STX LANE
+   class lane_rx_model;
+     bench_env env;
+@@ -180,8 +192,20 @@
+     request_t    requests [$];           // good echo requests received
      logic [31:0] samples [$];           // round-trip samples formed since the last clear
      longint      sample_cycles [$];
++    bit          sample_maybe [$];      // the full lane queue may have dropped it
      int          clear_maybe;           // leading samples that the last clear may have discarded
 -    hist_counter formed;                 // samples formed, never cleared by the window
 +    hist_counter formed;                 // samples accepted, never cleared by the window
 +    hist_counter rejected;               // samples rejected, never cleared by the window
 +    logic [31:0] last_sample;            // last sample formed, accepted or not
++    longint      reject_cycles [$];     // decision cycle of each rejection, -1 where unknown
++    int          cancelled;             // rejected samples whose slot a clear cancelled before the decision
++
++    // lane queue
++    int          queue_lo, queue_hi;    // depth after queue_cycle, a range while a clear's cycle is unknown
++    longint      queue_cycle;
++    longint      last_decision;         // decision cycle of the last sample queued, -1 where unknown
++    hist_counter drops;                 // RX_ERRORS.DROPS
++    int          dropped;               // samples dropped at the full queue, never cleared
      frame_t      last_good;
      frame_t      good_frames [$];
      longint      good_stamps [$];
-@@ -200,6 +202,8 @@
+@@ -200,6 +224,11 @@
        aligned_h = new();
        offset_h = new();
        formed = new();
 +      rejected = new();
++      drops = new();
 +      last_sample = 0;
++      cancelled = 0;
++      dropped = 0;
        enabled = 0;
        enable_c0 = 0;
        enable_c1 = 0;
-@@ -236,6 +240,7 @@
+@@ -222,7 +251,10 @@
+       requests.delete();
+       samples.delete();
+       sample_cycles.delete();
++      sample_maybe.delete();
+       clear_maybe = 0;
++      queue_empty();
++      last_decision = -1;
+     endfunction
+ 
+     // Core reset: every register to its reset value
+@@ -236,13 +268,18 @@
        stamp.now_value = 0;
        capture.now_value = 0;
        formed.reset_all();
 +      rejected.reset_all();
++      drops.reset_all();
++      reject_cycles.delete();
        enabled = 0;
      endfunction
  
-@@ -255,6 +260,36 @@
-       clear_maybe = samples.size();
+     function void window_clear();
+       samples.delete();
+       sample_cycles.delete();
++      sample_maybe.delete();
+       clear_maybe = 0;
++      queue_empty();
      endfunction
  
+     // ECHO_CLEAR by a write seen by the lane somewhere in [c0, c1]. A sample enters the lane queue a few cycles after
+@@ -251,8 +288,113 @@
+       while (sample_cycles.size() > 0 && sample_cycles[0] < c0 - 4) begin
+         void'(samples.pop_front());
+         void'(sample_cycles.pop_front());
++        void'(sample_maybe.pop_front());
+       end
+       clear_maybe = samples.size();
++      queue_lo = 0;
++      if (queue_hi > clear_maybe) queue_hi = clear_maybe;
++    endfunction
++
++    // LANE QUEUE
++    function void queue_empty();
++      queue_lo = 0;
++      queue_hi = 0;
++      queue_cycle = env.cycle;
++    endfunction
++
++    // First cycle after n in which the engine fetches this lane's queue
++    function longint next_fetch(input longint n);
++      longint first;
++      first = env.rst_edge + FETCH_FIRST + 4 * echo_slot(lane);
++      if (n < first) return first;
++      return first + 64 * ((n - first) / 64 + 1);
++    endfunction
++
++    function void queue_advance(input longint to);
++      longint f;
++      f = next_fetch(queue_cycle);
++      while (f <= to && queue_hi > 0) begin
++        if (queue_lo > 0) queue_lo--;
++        queue_hi--;
++        f += 64;
++      end
++      queue_cycle = to;
++    endfunction
++
++    // A sample reaches the queue in cycle c: 0 kept, 1 dropped, 2 dropped only if a clear came late. A fetch in the
++    // same cycle makes room first.
++    function int queue_push(input longint c);
++      bit fetch;
++      int lo, hi;
++      queue_advance(c - 1);
++      fetch = next_fetch(c - 1) == c;
++      lo = queue_lo - int'(fetch && queue_lo > 0);
++      hi = queue_hi - int'(fetch && queue_hi > 0);
++      queue_lo = lo == 2 ? lo : lo + 1;
++      queue_hi = hi == 2 ? hi : hi + 1;
++      queue_cycle = c;
++      last_decision = -1;
++      if (hi < 2 && queue_lo == queue_hi) last_decision = next_fetch(c) + 64 * (queue_hi - 1) + DECISION_LAG;
++      return lo == 2 ? 1 : hi == 2 ? 2 : 0;
++    endfunction
++
 +    // Window that the engine holds once every sample formed has retired, if a clear discarded the first skip
 +    function void window_state(input int skip, output int count, output longint sum);
 +      int first;
@@ -56,50 +162,103 @@ diff -ruN a/tb/stx_line_card.sv b/tb/stx_line_card.sv
 +      for (int i = first; i < samples.size(); i++) sum += longint'(samples[i]);
 +    endfunction
 +
++    // The same without the samples of the queue's uncertain drops that the mask names
++    function void window_variant(input int skip, input int uncertain [$], input int mask, output int count,
++                                 output longint sum);
++      int u;
++      count = 0;
++      sum = 0;
++      u = uncertain.size() - 1;
++      for (int i = samples.size() - 1; i >= skip && count < ECHO_WINDOW; i--) begin
++        while (u >= 0 && uncertain[u] > i) u--;
++        if (u >= 0 && uncertain[u] == i && mask[u]) continue;
++        count++;
++        sum += longint'(samples[i]);
++      end
++    endfunction
++
 +    function longint window_oldest();
 +      return samples.size() >= ECHO_WINDOW ? longint'(samples[samples.size() - ECHO_WINDOW]) : 0;
 +    endfunction
 +
-+    // Every window that a clear may have left must give the same decision, or the bench cannot tell the outcome.
-+    function bit sample_rejected(input logic [31:0] s);
++    // Every window that a clear or the full queue may have left must give the same decision, or the bench cannot
++    // tell the outcome. Nor can it when the queue may have dropped a sample that the engine would reject.
++    function bit sample_rejected(input logic [31:0] s, input bit maybe_dropped);
 +      int count;
 +      longint sum;
-+      bit reject;
++      bit reject, differs;
++      int uncertain [$];
++      for (int i = samples.size() - 1; i >= 0 && i >= samples.size() - ECHO_WINDOW - 8; i--)
++        if (sample_maybe[i]) uncertain.push_front(i);
++      if (uncertain.size() > 6) begin
++        env.fail($sformatf("lane %0d: %0d samples of the window may have been dropped by the full queue", lane,
++                           uncertain.size()));
++        uncertain.delete();
++      end
 +      window_state(0, count, sum);
 +      reject = echo_rejected(s, sum, count);
-+      for (int skip = 1; skip <= clear_maybe; skip++) begin
-+        window_state(skip, count, sum);
-+        if (echo_rejected(s, sum, count) != reject)
-+          env.fail($sformatf("lane %0d: whether sample %08h is rejected depends on the samples a clear may have discarded",
-+                             lane, s));
-+      end
++      differs = 0;
++      for (int skip = 0; skip <= clear_maybe; skip++)
++        for (int mask = 0; mask < (1 << uncertain.size()); mask++) begin
++          window_variant(skip, uncertain, mask, count, sum);
++          if (echo_rejected(s, sum, count) != reject) differs = 1;
++        end
++      if (differs)
++        env.fail($sformatf("lane %0d: whether sample %08h is rejected depends on samples a clear or the queue may have lost",
++                           lane, s));
++      if (maybe_dropped && reject)
++        env.fail($sformatf("lane %0d: sample %08h would be rejected, but the full queue may have dropped it", lane, s));
 +      return reject;
-+    endfunction
-+
+     endfunction
+ 
      function void lose_alignment();
-       aligned = 0;
-       in_frame = 0;
-@@ -311,6 +346,11 @@
+@@ -310,15 +452,31 @@
+         if (requests.size() > 8) void'(requests.pop_front());
        end else if (f.echo == 2'd2) begin
          logic [31:0] s;
++        int fate;
          s = time32(frame_marker.m) - f.t1 - f.turnaround;
 +        last_sample = s;
-+        if (sample_rejected(s)) begin
++        fate = queue_push(env.cycle + SAMPLE_PUSH_LAG);
++        if (fate == 1) begin
++          drops.inc();
++          dropped++;
++          return;
++        end
++        if (fate == 2) drops.inc(0);
++        if (sample_rejected(s, fate == 2)) begin
 +          rejected.inc();
++          reject_cycles.push_back(last_decision);
 +          return;
 +        end
          samples.push_back(s);
          sample_cycles.push_back(env.cycle);
++        sample_maybe.push_back(fate == 2);
          if (samples.size() > 400) begin
-@@ -405,6 +445,7 @@
+           void'(samples.pop_front());
+           void'(sample_cycles.pop_front());
++          void'(sample_maybe.pop_front());
+           if (clear_maybe > 0) clear_maybe--;
+         end
+-        formed.inc();
++        formed.inc(fate == 0);
+       end
+     endfunction
+ 
+@@ -405,6 +563,8 @@
        aligned_h.record(n);
        offset_h.record(n);
        formed.record(n);
 +      rejected.record(n);
++      drops.record(n);
      endfunction
  
      // The bench disabled the lane (write seen in [c0, c1])
-@@ -427,6 +468,20 @@
+@@ -424,9 +584,24 @@
+       aligned = 0;
+       in_frame = 0;
+       bad_run = 0;
++      queue_empty();
      endfunction
    endclass
  
@@ -120,7 +279,7 @@ diff -ruN a/tb/stx_line_card.sv b/tb/stx_line_card.sv
    // LINE CARD
    class line_card;
      bench_env     env;
-@@ -467,6 +522,10 @@
+@@ -467,6 +642,10 @@
      int          inject_byte;
      logic [9:0]  bad_code;
      int          frames_sent;
@@ -131,7 +290,7 @@ diff -ruN a/tb/stx_line_card.sv b/tb/stx_line_card.sv
  
      // STX transmit monitor
      bit          mon_rd;
-@@ -519,6 +578,8 @@
+@@ -519,6 +698,8 @@
        inject_now = 0;
        inject_byte = 5;
        frames_sent = 0;
@@ -140,7 +299,7 @@ diff -ruN a/tb/stx_line_card.sv b/tb/stx_line_card.sv
        foreach (sym[i]) begin
          sym[i] = 10'h000;
          sym_marker[i] = 0;
-@@ -637,6 +698,7 @@
+@@ -637,6 +818,7 @@
            f.t1 = rq.t1;
            q = longint'($floor((t3_rel - t2_rel) / 256.0));
            f.turnaround = q[31:0];
@@ -148,7 +307,7 @@ diff -ruN a/tb/stx_line_card.sv b/tb/stx_line_card.sv
            if (!replies_twice) begin
              for (int i = 0; i <= pick; i++) void'(lc_requests.pop_front());
            end
-@@ -656,6 +718,53 @@
+@@ -656,6 +838,53 @@
        frames_sent++;
      endfunction
  
@@ -223,18 +382,45 @@ diff -ruN a/tb/stx_model_pkg.sv b/tb/stx_model_pkg.sv
 diff -ruN a/tb/stx_tb.sv b/tb/stx_tb.sv
 --- a/tb/stx_tb.sv
 +++ b/tb/stx_tb.sv
-@@ -521,6 +521,7 @@
+@@ -337,6 +337,9 @@
+       fail($sformatf("lane %0d RX_ERRORS.LOST %0d, expected %0d to %0d", l, v[23:16], rx[l].lost.lo_at(c0 - FRAME_LAG),
+                      rx[l].lost.hi_at(c1)));
+     if (drops_zero[l] && v[31:24] != 0) fail($sformatf("lane %0d RX_ERRORS.DROPS %0d", l, v[31:24]));
++    if (!rx[l].drops.check(v[31:24], c0, c1, FRAME_LAG, 8, 1))
++      fail($sformatf("lane %0d RX_ERRORS.DROPS %0d, expected %0d to %0d", l, v[31:24], rx[l].drops.lo_at(c0 - FRAME_LAG),
++                     rx[l].drops.hi_at(c1)));
+     rd_t(a_lane(l, L_RX_SYMBOLS), v, c0, c1);
+     if (v[31:16] != 0 || !rx[l].symbols.check(v, c0 - 4, c1, FRAME_LAG, 16))
+       fail($sformatf("lane %0d RX_SYMBOLS %0d, expected %0d to %0d (mod 2^16)", l, v,
+@@ -521,6 +524,8 @@
        "relink":      test_relink();
        "tx":          test_tx();
        "ports":       test_ports();
 +      "echo_reject": test_echo_reject();
++      "echo_reject_meet": test_echo_reject_meet();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish();
 diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
 --- a/tb/stx_tb_tests.svh
 +++ b/tb/stx_tb_tests.svh
-@@ -1659,3 +1659,251 @@
+@@ -475,6 +475,7 @@
+         rx[l].code_errors.clear(w0, w1, cycle, FRAME_LAG);
+         rx[l].crc_errors.clear(w0, w1, cycle, FRAME_LAG);
+         rx[l].lost.clear(w0, w1, cycle, FRAME_LAG);
++        rx[l].drops.clear(w0, w1, cycle, FRAME_LAG);
+       end
+       wait_cycles(20 + rep * 7);
+       check_lane_counters(l);
+@@ -1619,6 +1620,7 @@
+     rx[l].code_errors.clear(w0, w1, cycle, FRAME_LAG);
+     rx[l].crc_errors.clear(w0, w1, cycle, FRAME_LAG);
+     rx[l].lost.clear(w0, w1, cycle, FRAME_LAG);
++    rx[l].drops.clear(w0, w1, cycle, FRAME_LAG);
+     wr_t(a_lane(l, L_RX_SYMBOLS), 0, w0, w1);
+     rx[l].symbols.clear(w0, w1, cycle, 4);
+     wr_t(a_lane(l, L_RX_GOOD), 0, w0, w1);
+@@ -1659,3 +1661,586 @@
    end
    $display("%0d phase errors checked", phase_errors_checked);
  endtask
@@ -297,9 +483,11 @@ diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
 +    if (rx[p].last_sample != lc[p].last_target)
 +      fail($sformatf("%s: bench formed sample %08h on port %0d, its plan asked for %08h", when, rx[p].last_sample, p,
 +                     lc[p].last_target));
-+    if (rx[p].formed.lo + rx[p].rejected.lo != lc[p].steered)
++    if (rx[p].formed.lo + rx[p].rejected.lo + rx[p].dropped + rx[p].cancelled != lc[p].steered)
 +      fail($sformatf("%s: bench formed %0d samples on port %0d for %0d steered replies", when,
-+                     rx[p].formed.lo + rx[p].rejected.lo, p, lc[p].steered));
++                     rx[p].formed.lo + rx[p].rejected.lo + rx[p].dropped + rx[p].cancelled, p, lc[p].steered));
++    if (rx[p].formed.lo != rx[p].formed.hi)
++      fail($sformatf("%s: the lane queue of port %0d may have dropped samples the window holds", when, p));
 +    rx[p].window_state(0, count, sum);
 +    valid[p] = count == ECHO_WINDOW;
 +    rd(a_delay(p), delay_kept[p]);
@@ -485,4 +673,337 @@ diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
 +  wait_cycles(30);
 +  expect_reg(A_ECHO_REJECTS, 0, "ECHO_REJECTS after a core reset");
 +  expect_reg(A_ECHO_SAMPLES, 0, "ECHO_SAMPLES after a core reset");
++endtask
++
++// MEETING REQUESTS ON THE REJECTION (ECO REVISION)
++// A transfer is planned so that its unit acts on it in a chosen core cycle. A transfer posted just after an hclk
++// edge starts at the next edge. On a bus that has been idle, the bridge raises its request two hclk edges later,
++// the root issues it three core edges after that, and every unit acts on it in the following cycle.
++longint planned_start;
++
++function automatic longint cycle_at(input realtime t);
++  return longint'($floor((t - period_ns / 2.0) / period_ns)) + 1;
++endfunction
++
++function automatic longint acting_cycle(input realtime edge_time);
++  return cycle_at(edge_time + 30.0) + 4;
++endfunction
++
++// Every decision cycle of the engine has this residue modulo 4.
++function automatic longint decision_base();
++  return env.rst_edge + FETCH_FIRST + DECISION_LAG;
++endfunction
++
++// Waits on an idle bus for the hclk edge after which a transfer posted now acts in cycle target (any, if target is
++// negative). hit is 0 once that cycle can no longer be reached.
++task automatic wait_acting_edge(input longint target, output bit hit, output longint acting);
++  realtime t;
++  hit = 0;
++  repeat (3) @(posedge hclk);
++  forever begin
++    @(posedge hclk);
++    t = $realtime;
++    acting = acting_cycle(t);
++    if (target >= 0 && acting > target) return;
++    if (target < 0 || acting == target) begin
++      #1;
++      planned_start = cycle_at(t + 10.0);
++      hit = 1;
++      return;
++    end
++  end
++endtask
++
++task automatic finish_planned(input int id, input string what, output ahb_result_t r);
++  u_ahb.wait_done(id, r);
++  if (r.error || r.aborted) fail($sformatf("%s ended with %s", what, r.error ? "ERROR" : "a reset"));
++  if (r.start_cycle != planned_start)
++    fail($sformatf("%s started in cycle %0d, planned for %0d", what, r.start_cycle, planned_start));
++endtask
++
++// hclk is moved by 2.5 ns until one of three consecutive edges lets a transfer act in a cycle of this residue.
++task automatic reach_residue(input longint residue);
++  for (int tries = 0; tries < 4; tries++) begin
++    realtime t;
++    @(posedge hclk);
++    t = $realtime;
++    for (int e = 0; e < 3; e++) if ((acting_cycle(t + 10.0 * e) - residue) % 4 == 0) return;
++    hclk_shift = 2.5;
++    repeat (4) @(posedge hclk);
++  end
++  fail($sformatf("no phase of hclk lets a transfer act in a cycle %0d modulo 4", residue % 4));
++endtask
++
++// Rejections decided in cycles from to to - 1, over every port
++function automatic longint rejections_between(input longint from, input longint to);
++  longint total;
++  total = 0;
++  foreach (rx[p])
++    foreach (rx[p].reject_cycles[i]) begin
++      if (rx[p].reject_cycles[i] < 0) fail($sformatf("the cycle of a rejection on port %0d is unknown", p));
++      else if (rx[p].reject_cycles[i] >= from && rx[p].reject_cycles[i] < to) total++;
++    end
++  return total;
++endfunction
++
++// The first known rejection decided in cycle from or later, -1 for none
++function automatic longint next_rejection(input longint from);
++  longint first;
++  first = -1;
++  foreach (rx[p])
++    foreach (rx[p].reject_cycles[i])
++      if (rx[p].reject_cycles[i] >= from && (first < 0 || rx[p].reject_cycles[i] < first))
++        first = rx[p].reject_cycles[i];
++  return first;
++endfunction
++
++function automatic void keep_rejecting();
++  foreach (lc[l]) begin
++    while (lc[l].steer_plan.size() < 4) lc[l].steer_plan.push_back(plan(STEER_ADD, large_step(l)));
++    lc[l].reply_on = 1;
++  end
++endfunction
++
++// Samples the model has accounted for on port p, whatever became of them
++function automatic int samples_accounted(input int p);
++  return rx[p].formed.hi + rx[p].rejected.lo + rx[p].dropped + rx[p].cancelled;
++endfunction
++
++// ECHO_REJECTS WRITTEN NEXT TO A REJECTION
++// Every port's sample is rejected in every slot, so a rejection is decided in every fourth cycle. Each write acts
++// offset cycles after a rejection's decision, and the read that follows is planned too, so the bench knows exactly
++// which rejections fall between them.
++int write_offsets [12] = '{0, -1, 0, 1, 0, -2, 0, 2, 0, -3, 0, 3};
++
++task automatic write_rejects_at(input int offset, input logic [31:0] data, input string when, output longint acted,
++                                output bit coincided);
++  logic [31:0] v;
++  longint read_acting, expected;
++  int id, waits;
++  bit hit;
++  ahb_result_t r;
++  reach_residue(decision_base() + offset);
++  hit = 0;
++  waits = 0;
++  while (!hit) begin
++    longint decision;
++    keep_rejecting();
++    decision = next_rejection(cycle + 16 - offset);
++    if (decision >= 0) wait_acting_edge(decision + offset, hit, acted);
++    else if (waits++ < 200) wait_cycles(4);
++    else begin
++      fail($sformatf("%s: no rejection to meet", when));
++      return;
++    end
++  end
++  id = u_ahb.post(1, 2'b10, 12'(A_ECHO_REJECTS), 1, 3'b010, data);
++  finish_planned(id, $sformatf("%s: write of ECHO_REJECTS", when), r);
++  wait_acting_edge(-1, hit, read_acting);
++  id = u_ahb.post(1, 2'b10, 12'(A_ECHO_REJECTS), 0, 3'b010, 0);
++  finish_planned(id, $sformatf("%s: read of ECHO_REJECTS", when), r);
++  v = r.rdata;
++  expected = rejections_between(acted, read_acting);
++  if (expected > 255) expected = 255;
++  coincided = rejections_between(acted, acted + 1) == 1;
++  if (v !== 32'(expected))
++    fail($sformatf("%s: ECHO_REJECTS %0d, written %0d cycles from a rejection in cycle %0d, read in %0d, expected %0d",
++                   when, v, offset, acted, read_acting, expected));
++endtask
++
++task automatic reject_write_trials();
++  longint acted;
++  int coincided, saturated;
++  bit hit;
++  logic [31:0] v;
++  coincided = 0;
++  saturated = 0;
++  foreach (write_offsets[i]) begin
++    write_rejects_at(write_offsets[i], 32'h0F0F_0F0F * i, $sformatf("write %0d", i), acted, hit);
++    coincided += hit;
++    keep_rejecting();
++  end
++
++  // from saturation: the write clears 255 and the rejection of its cycle counts after it
++  for (int i = 0; i < 3; i++) begin
++    for (int waits = 0; rejections_between(acted, cycle) < 256; waits++) begin
++      if (waits == 200) begin
++        fail("rejections stopped before ECHO_REJECTS saturated");
++        break;
++      end
++      keep_rejecting();
++      wait_cycles(16);
++    end
++    rd(A_ECHO_REJECTS, v);
++    if (v !== 255) fail($sformatf("ECHO_REJECTS %0d after %0d rejections", v, rejections_between(acted, cycle)));
++    else saturated++;
++    write_rejects_at(0, 32'hFFFF_FFFF, $sformatf("write at saturation %0d", i), acted, hit);
++    coincided += hit;
++  end
++
++  foreach (lc[l]) begin
++    lc[l].steer_plan.delete();
++    lc[l].steer_plan.push_back(plan(STEER_ADD, large_step(l), 1));
++  end
++  run_plans();
++  rejects_base = rejects_total() - rejections_between(acted, cycle);
++  check_echo_unchanged("after writes next to rejections");
++  if (coincided < 8) fail($sformatf("only %0d writes acted in the cycle of a rejection", coincided));
++  $display("ECHO_REJECTS writes: %0d planned, %0d in the cycle of a rejection, %0d of them at saturation",
++           $size(write_offsets) + 3, coincided, saturated);
++endtask
++
++// SAMPLES DROPPED AT A FULL LANE QUEUE
++// Each card answers every request twice, so every port's queue overflows, and both rejected and accepted samples
++// are dropped. Samples on the boundary then test the window that the drops left.
++task automatic reject_drop_trials();
++  int dropped_before [PORTS];
++  longint rejected_before [PORTS];
++  logic [31:0] v;
++  int total;
++  foreach (lc[l]) begin
++    dropped_before[l] = rx[l].dropped;
++    lc[l].replies_twice = 1;
++    for (int i = 0; i < 24; i++)
++      lc[l].steer_plan.push_back(plan(STEER_ADD, i % 4 == 1 || i % 4 == 2 ? large_step(l) : 300 * ((7 * i + l) % 5),
++                                      i == 23));
++  end
++  run_plans();
++  foreach (lc[l]) lc[l].replies_twice = 0;
++  check_echo_settled("after replies that overran the lane queues");
++  total = 0;
++  for (int l = 0; l < PORTS; l++) begin
++    rd(a_lane(l, L_RX_ERRORS), v);
++    if (rx[l].drops.lo != rx[l].drops.hi || v[31:24] != rx[l].drops.lo)
++      fail($sformatf("lane %0d RX_ERRORS.DROPS %0d, model %0d to %0d", l, v[31:24], rx[l].drops.lo, rx[l].drops.hi));
++    if (rx[l].dropped - dropped_before[l] < 6)
++      fail($sformatf("lane %0d: only %0d samples dropped", l, rx[l].dropped - dropped_before[l]));
++    total += rx[l].dropped - dropped_before[l];
++  end
++
++  foreach (lc[l]) begin
++    rejected_before[l] = rx[l].rejected.lo;
++    lc[l].steer_plan.push_back(plan(STEER_EDGE, 0, 1));
++  end
++  run_plans();
++  check_echo_settled("after a sample on the boundary of the window the drops left");
++  foreach (lc[l]) begin
++    if (rx[l].rejected.lo != rejected_before[l]) fail($sformatf("bench rejected the boundary sample of port %0d", l));
++    lc[l].steer_plan.push_back(plan(STEER_EDGE, 1, 1));
++  end
++  run_plans();
++  check_echo_unchanged("after a sample one unit above the boundary of the window the drops left");
++  foreach (lc[l])
++    if (rx[l].rejected.lo != rejected_before[l] + 1)
++      fail($sformatf("bench did not reject the sample above the boundary on port %0d", l));
++  $display("lane queues: %0d samples dropped over %0d ports", total, PORTS);
++endtask
++
++// A CLEAR THAT MEETS A REJECTED SAMPLE
++// Each trial clears a full window so that the engine sees the clear offset cycles after the rejected sample's
++// decision, by ECHO_CLEAR or by a lane disable. A clear seen up to the decision cancels the rejection.
++int clear_offsets [12] = '{-5, -2, -1, 0, 0, 1, 1, 3, -1, 0, 1, 2};
++bit clear_by_disable [12] = '{0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1};
++
++task automatic clear_rejected_at(input int p, input int offset, input bit by_disable, output int misses);
++  longint decision, acted, lag, rejected_before;
++  int accounted, id;
++  bit hit;
++  ahb_result_t r;
++  logic [31:0] v;
++  string what;
++  what = $sformatf("%s of port %0d %0d cycles from a rejection", by_disable ? "disable" : "ECHO_CLEAR", p, offset);
++  lag = by_disable ? 2 : 1;
++  misses = 0;
++  hit = 0;
++  while (!hit) begin
++    reach_residue(decision_base() + offset - lag);
++    accounted = samples_accounted(p);
++    rejected_before = rx[p].rejected.lo;
++    lc[p].steer_plan.push_back(plan(STEER_ADD, large_step(p), 1));
++    lc[p].reply_on = 1;
++    for (int i = 0; i < 400 && samples_accounted(p) == accounted; i++) @(posedge core_clk);
++    decision = rx[p].reject_cycles.size() > 0 ? rx[p].reject_cycles[$] : -1;
++    if (samples_accounted(p) != accounted + 1 || rx[p].rejected.lo != rejected_before + 1 || decision < 0) begin
++      fail($sformatf("%s: bench formed no rejected sample", what));
++      return;
++    end
++    wait_acting_edge(decision + offset - lag, hit, acted);
++    if (!hit) begin
++      // the card's frames move by 16 cycles, which moves the sample against its slot
++      misses++;
++      lc[p].next_frame += 16;
++      wait_cycles(100);
++      if (misses > 6) begin
++        fail($sformatf("%s: no transfer could be planned", what));
++        return;
++      end
++    end
++  end
++
++  if (by_disable) begin
++    lc[p].tx_cut_c0 = cycle;
++    lc[p].tx_cut_c1 = cycle + 64;
++    rx[p].disable_lane(cycle, cycle + 64);
++    id = u_ahb.post(1, 2'b10, 12'(a_lane(p, L_CONTROL)), 1, 3'b010, 32'h0);
++  end else begin
++    id = u_ahb.post(1, 2'b10, 12'(a_lane(p, L_CONTROL)), 1, 3'b010, 32'h7);
++  end
++  finish_planned(id, what, r);
++  if (by_disable) begin
++    lc[p].dut_enabled = 0;
++    lc[p].tx_cut_c1 = r.end_cycle + 1;
++    rx[p].disable_lane(r.start_cycle, r.end_cycle);
++  end else begin
++    rx[p].window_clear();
++  end
++  if (offset <= 0) begin
++    void'(rx[p].reject_cycles.pop_back());
++    rx[p].rejected.lo--;
++    rx[p].rejected.hi--;
++    rx[p].cancelled++;
++  end
++
++  // the slot after the clear publishes the empty window
++  wait_cycles(100);
++  rd(A_ECHO_REJECTS, v);
++  if (v !== 32'(rejects_total() - rejects_base))
++    fail($sformatf("%s: ECHO_REJECTS %0d, expected %0d", what, v, rejects_total() - rejects_base));
++  expect_reg(a_echo_count(p), 0, $sformatf("%s: ECHO_COUNT", what));
++  expect_reg(a_delay(p), 0, $sformatf("%s: DELAY", what));
++  rd(A_ECHO_VALID, v);
++  if (v[p]) fail($sformatf("%s: ECHO_VALID %04h", what, v));
++  expect_reg(A_ECHO_SAMPLES, samples_kept, $sformatf("%s: ECHO_SAMPLES", what));
++  if (by_disable) enable_lane(p, 1);
++endtask
++
++task automatic reject_clear_trials();
++  int misses, total_misses, counted;
++  clear_echo_rejects(32'h0000_0000);
++  total_misses = 0;
++  counted = 0;
++  foreach (clear_offsets[i]) begin
++    clear_rejected_at(i, clear_offsets[i], clear_by_disable[i], misses);
++    total_misses += misses;
++    counted += clear_offsets[i] > 0;
++  end
++
++  // the windows restart from the next sample
++  foreach (clear_offsets[i])
++    for (int n = 0; n < 3; n++) lc[i].steer_plan.push_back(plan(STEER_ADD, 300 * n, n == 2));
++  run_plans();
++  check_echo_settled("after the cleared windows took three samples");
++  $display("clears next to rejections: %0d trials, %0d rejections counted, %0d cancelled, %0d plans missed and retried",
++           $size(clear_offsets), counted, $size(clear_offsets) - counted, total_misses);
++endtask
++
++task automatic test_echo_reject_meet();
++  start_links(1, 0);
++  for (int l = 0; l < PORTS; l++)
++    for (int i = 0; i < ECHO_WINDOW; i++)
++      lc[l].steer_plan.push_back(plan(STEER_ADD, 300 * ((7 * i + l) % 5), i == ECHO_WINDOW - 1));
++  run_plans();
++  check_echo_settled("after the fill");
++  reject_write_trials();
++  reject_drop_trials();
++  reject_clear_trials();
 +endtask

@@ -101,11 +101,90 @@ the echo engine, ``tag[0]`` inverted in the lane receiver), outside the lines th
 Known weaknesses of the ECO bench
 ---------------------------------
 
-* A write to ECHO_REJECTS in the same cycle as a rejection is exercised only by chance (12 writes under load),
-  and no run shows that one coincided.
-* A clear that cancels a slot carrying a rejected sample is not tested.
-* Like the base bench, the model ignores lane-queue drops, so its rejection decisions assume that no sample was
+The first ECO bench left three gaps, which the run test=echo_reject_meet now closes.
+
+* ECHO_REJECTS written in the cycle of a rejection.
+  The bench plans each transfer so that its unit sees it in a chosen core cycle, while every port's sample is
+  rejected in every slot.
+  Of 15 writes, 9 land in the cycle of a rejection's decision, 3 of them with the counter saturated, and 6 land one
+  to three cycles before or after one.
+  A read planned the same way follows each write and must return exactly the rejections decided between the two.
+* A clear that meets a rejected sample.
+  Twelve clears of full windows, eight by ECHO_CLEAR and four by a lane disable, reach the engine from five cycles
+  before the sample's decision to three cycles after it.
+  Each is checked for ECHO_REJECTS, ECHO_COUNT, DELAY, ECHO_VALID and ECHO_SAMPLES, and every cleared window is
+  checked again once it holds three new samples.
+* Lane-queue drops.
+  The model now follows each lane's two-entry queue and the engine's fetch cycles, so it knows which samples are
+  dropped and leaves them out of the window and of the rejection decisions.
+  Every run compares RX_ERRORS.DROPS with it.
+  In test=echo_reject_meet every card answers each request twice, so 168 samples are dropped, rejected ones and
+  accepted ones alike, and samples on the exact boundary then test the window that the drops left.
+  Where a clear of unknown cycle leaves a queue's depth uncertain, a rejection check that meets a sample the queue
+  may have dropped fails the run.
+
+What remains open:
+
+* The planned transfers and the drop model rest on the bench's timing of the bridge, the register bus and the slot
+  schedule after reset.
+  If these latencies change, test=echo_reject_meet fails rather than passes, and the bench's constants must follow.
+* A planned transfer needs an idle bus, so the bench leaves four hclk cycles before each one.
+  Transfers back to back are not planned.
+* A loss of alignment is not among the clears tried, only ECHO_CLEAR and a disable.
+* The base bench's DELAY and ECHO_COUNT checks do not try the windows without the samples that a queue may have
   dropped.
+  Such samples arise only where a clear of unknown cycle meets a full queue, which no run does.
+* The sign-off allows 12 runs, so the three groups of trials share one run.
+
+The ECO RTL clears the window for a clear that the engine sees after the decision, but keeps that rejection counted,
+while the same late clear keeps an accepted sample out of ECHO_SAMPLES.
+The specification said only that a slot cancelled by a clear neither accepts nor rejects, which can be read either
+way for such a late clear.
+It and the register map now state the outcome that the RTL gives.
+
+All 12 runs of the ECO design passed the sign-off's design, bench and coverage checks on the patched sources
+(lines 100%, branches 394 of 395), and passed in the simulator's four-state mode too.
+test=echo_reject_meet takes 23,807 cycles, under 2 s in Verilator.
+It also passed on a synthesized ECO netlist of an earlier build with the kit's cell models.
+The sign-off's gate-level check, mutants and the rest were not rerun.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each new check was run on a bad input, a one-line change to a copy of the sources that ``make eco-source`` gives.
+
+==================================================================  ================  =====================
+Change                                                              test=echo_reject  test=echo_reject_meet
+==================================================================  ================  =====================
+stx_echo.sv: the write wins over a rejection in its cycle           pass              fail
+stx_echo.sv: a rejection is counted in a slot that a clear cancels  pass              fail
+stx_lane_rx.sv: the full queue keeps the newest sample              pass              fail
+stx_lane_rx.sv: drops are not counted                               pass              fail
+bench: lane 0's queue depth made unknown while it overflows         not run           fail
+==================================================================  ================  =====================
+
+The changed lines, in order:
+
+::
+
+    end else if (reject_count && !rejects_clear && rejects_base != 8'hFF) begin
+    assign sample_reject = pick_found & pick_full & sample_high;
+    if (sample && !echo_clear) begin            // was: if (push) begin, in front of queue_tail
+    assign drop_event = 1'b0;
+    if (lane == 0 && env.cycle > 15300 && env.cycle < 15700) queue_lo = 0;    // in queue_push
+
+The first message of test=echo_reject_meet in each case:
+
+::
+
+    ERROR cycle 10281: write 0: ECHO_REJECTS 6, written 0 cycles from a rejection in cycle 10243, read in 10269, expected 7
+    ERROR cycle 19505: ECHO_CLEAR of port 1 -2 cycles from a rejection: ECHO_REJECTS 1, expected 0
+    ERROR cycle 16127: after replies that overran the lane queues: DELAY(1) 000035f8, model 000035f9
+    ERROR cycle 16787: lane 0 RX_ERRORS.DROPS 0, model 10 to 10
+    ERROR cycle 15346: lane 0: sample 00007800 would be rejected, but the full queue may have dropped it
+
+test=lane_enable, which overruns one queue, also fails on the uncounted drops, and passes with the queue that keeps
+the newest sample.
 
 E2
 --
