@@ -64,6 +64,7 @@
       "+test=hclk_reset",
       "+test=lane_errors",
       "+test=lane_enable",
+      "+test=gating",
       "+test=dpll",
       "+test=relink",
       "+test=tx",

@@ -517,6 +517,7 @@ module stx_tb;
       "hclk_reset":  test_hclk_reset();
       "lane_errors": test_lane_errors();
       "lane_enable": test_lane_enable();
+      "gating":      test_gating();
       "dpll":        test_dpll();
       "relink":      test_relink();
       "tx":          test_tx();

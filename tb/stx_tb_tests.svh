@@ -1518,6 +1518,561 @@ task automatic test_tx();
   end
 endtask
 
+// CLOCK GATING: DISABLED UNITS ON THE REGISTER BUS
+// A disabled lane or channel still takes writes, clears and snapshots, adds nothing to another unit's read data, and
+// comes back from its enable in the state the specification gives.
+localparam int GATE_LANE = 3;
+localparam int SWEEP_LANE = 6;
+localparam int QUIET_LANE = 7;
+localparam int GATE_FRAME_INTERVAL = 100;
+localparam int GATE_ECHO_INTERVAL = 150;
+localparam int TAKE_LAG = 24;          // model frame end to the channel's ACCEPTED, at most
+
+logic [31:0] gate_kp1 = 32'h0000_3C5A;
+logic [15:0] gate_snapshot_hi = 16'hFFFF;   // RX_STAMP_HI of the gate lane at its last low-word read
+int          sweep_hist [2][-8:12];        // trials by kind (clear, disable) and cycles from the calibrated pop
+
+// Just after the next core edge, once the bench's per-cycle work has run
+task automatic next_edge();
+  @(posedge core_clk);
+  #0.1;
+endtask
+
+function automatic logic [7:0] sat8(input longint x);
+  return x > 255 ? 8'hFF : x[7:0];
+endfunction
+
+// STATUS of a lane with no sample in its queue; the offset field is not judged while unaligned
+function automatic logic [31:0] settled_status(input int l);
+  return {26'h0, rx[l].requests.size() > 0, rx[l].aligned ? 4'(rx[l].offset) : 4'h0, rx[l].aligned};
+endfunction
+
+task automatic expect_settled_status(input int l, input string when);
+  logic [31:0] v, x, mask;
+  rd(a_lane(l, L_STATUS), v);
+  x = settled_status(l);
+  mask = x[0] ? 32'hFFFF_FFFF : 32'hFFFF_FFE1;
+  if ((v & mask) !== (x & mask)) fail($sformatf("lane %0d STATUS %02h %s, model %02h", l, v, when, x));
+endtask
+
+// Lane counters while the model knows every event exactly. Idle symbols decoded while a disable was in flight are
+// counted by the lane but not by the model, which stops at once: up to symbol_slack of them are allowed.
+task automatic expect_counters_exact(input int l, input string when, input int symbol_slack = 0);
+  logic [31:0] v, x;
+  longint c0, c1;
+  rd_t(a_lane(l, L_RX_ERRORS), v, c0, c1);
+  if (rx[l].code_errors.lo_at(c0 - FRAME_LAG) != rx[l].code_errors.hi_at(c1) ||
+      rx[l].crc_errors.lo_at(c0 - FRAME_LAG) != rx[l].crc_errors.hi_at(c1) ||
+      rx[l].lost.lo_at(c0 - FRAME_LAG) != rx[l].lost.hi_at(c1))
+    fail($sformatf("lane %0d: model error counts unsettled %s", l, when));
+  x = {8'h00, sat8(rx[l].lost.hi_at(c1)), sat8(rx[l].crc_errors.hi_at(c1)), sat8(rx[l].code_errors.hi_at(c1))};
+  if (v !== x) fail($sformatf("lane %0d RX_ERRORS %08h %s, model %08h", l, v, when, x));
+  rd_t(a_lane(l, L_RX_SYMBOLS), v, c0, c1);
+  if (rx[l].symbols.lo_at(c0 - FRAME_LAG) != rx[l].symbols.hi_at(c1))
+    fail($sformatf("lane %0d: model symbol count unsettled %s", l, when));
+  x = 32'(rx[l].symbols.hi_at(c1) & 64'hFFFF);
+  if (16'(v - x) > symbol_slack || v[31:16] != 0)
+    fail($sformatf("lane %0d RX_SYMBOLS %0d %s, model %0d and up to %0d more", l, v, when, x, symbol_slack));
+  rd_t(a_lane(l, L_RX_GOOD), v, c0, c1);
+  if (rx[l].good.lo_at(c0 - FRAME_LAG) != rx[l].good.hi_at(c1))
+    fail($sformatf("lane %0d: model frame count unsettled %s", l, when));
+  x = 32'(rx[l].good.hi_at(c1) & 64'hFFFF);
+  if (v !== x) fail($sformatf("lane %0d RX_GOOD_FRAMES %0d %s, model %0d", l, v, when, x));
+  rd_t(a_lane(l, L_TX_FRAMES), v, c0, c1);
+  if (lc[l].txf.lo_at(c0 - 40) != lc[l].txf.hi_at(c1))
+    fail($sformatf("lane %0d: transmitted frame count unsettled %s", l, when));
+  x = 32'(lc[l].txf.hi_at(c1) & 64'hFFFF);
+  if (v !== x) fail($sformatf("lane %0d TX_FRAMES %0d %s, model %0d", l, v, when, x));
+endtask
+
+// DELAY(p) of a window that holds fewer than 128 samples
+function automatic logic [31:0] partial_delay(input int p);
+  longint sum;
+  sum = 0;
+  foreach (rx[p].samples[i]) sum += longint'(rx[p].samples[i]);
+  sum &= 64'h7F_FFFF_FFFF;
+  return 32'(sum >> 8) - {{16{asym_value[p][15]}}, asym_value[p]};
+endfunction
+
+// Count, delay and valid flag of a port with no sample in flight
+task automatic expect_window(input int p, input string when);
+  logic [31:0] v;
+  int n;
+  n = rx[p].samples.size();
+  if (rx[p].clear_maybe != 0 || n >= 128) begin
+    fail($sformatf("port %0d: the model cannot give its window exactly %s", p, when));
+    return;
+  end
+  rd(a_echo_count(p), v);
+  if (v !== n) fail($sformatf("ECHO_COUNT(%0d) %0d %s, model %0d", p, v, when, n));
+  rd(a_delay(p), v);
+  if (v !== partial_delay(p)) fail($sformatf("DELAY(%0d) %08h %s, model %08h", p, v, when, partial_delay(p)));
+  rd(A_ECHO_VALID, v);
+  if (v[p]) fail($sformatf("ECHO_VALID(%0d) set %s with %0d samples", p, when, n));
+endtask
+
+task automatic disable_lane_timed(input int l, output longint c0, output longint c1);
+  lc[l].tx_cut_c0 = cycle;
+  lc[l].tx_cut_c1 = cycle + 64;
+  rx[l].disable_lane(cycle, cycle + 64);
+  wr_t(a_lane(l, L_CONTROL), 32'h0, c0, c1);
+  lc[l].dut_enabled = 0;
+  lc[l].tx_cut_c1 = c1 + 1;
+  rx[l].disable_lane(c0, c1);
+endtask
+
+// Exact reads of other units and of an unmapped word
+task automatic expect_other_units(input string after);
+  expect_reg(A_ID, 32'h5354_0001, {"ID ", after});
+  expect_reg(a_asym(9), {16'h0, asym_value[9]}, {"ASYM(9) ", after});
+  expect_reg('h014, 32'h0, {"unmapped word ", after});
+  expect_reg(a_lane(GATE_LANE, L_FRAME_INTERVAL), lc[GATE_LANE].dut_fi, {"lane FRAME_INTERVAL ", after});
+  expect_reg(a_chan(1, C_KP), gate_kp1, {"channel 1 KP ", after});
+endtask
+
+// NO STALE READ DATA FROM A UNIT DISABLED AFTER IT ANSWERED
+task automatic gating_read_data();
+  asym_value[9] = 16'h1234;
+  wr(a_asym(9), 32'hFFFF_1234);
+  wr(a_chan(1, C_KP), gate_kp1);
+
+  // channel 0 answers a read, then is disabled
+  set_channel(0, 1, 3, 15);
+  wr(a_chan(0, C_HOLDOVER), 32'hFFFF_FFFF);
+  expect_reg(a_chan(0, C_HOLDOVER), 32'hFFFF_FFFF, "HOLDOVER_LIMIT of channel 0");
+  wr(a_chan(0, C_CONTROL), 32'h0000_00F6);
+  expect_other_units("after channel 0 was disabled");
+  expect_reg(a_chan(0, C_CONTROL), 32'h0000_00F6, "CONTROL of the disabled channel 0");
+  expect_reg(a_chan(0, C_HOLDOVER), 32'hFFFF_FFFF, "HOLDOVER_LIMIT of the disabled channel 0");
+  expect_other_units("after a read of the disabled channel 0");
+  wr(a_chan(0, C_HOLDOVER), 32'h0001_0000);
+
+  // a lane answers a read, then is disabled
+  lc[QUIET_LANE].link_up = 0;
+  enable_lane(QUIET_LANE, 0);
+  set_intervals(QUIET_LANE, 'h1FF, 'hFFFF);
+  expect_reg(a_lane(QUIET_LANE, L_ECHO_INTERVAL), 32'h0000_FFFF, "ECHO_INTERVAL of lane 7");
+  disable_lane(QUIET_LANE);
+  expect_other_units("after lane 7 was disabled");
+  expect_reg(a_lane(QUIET_LANE, L_FRAME_INTERVAL), 32'h0000_01FF, "FRAME_INTERVAL of the disabled lane 7");
+  expect_other_units("after a read of the disabled lane 7");
+endtask
+
+// CONFIGURE AND CLEAR WHILE DISABLED
+task automatic gating_configure();
+  longint w0, w1, last, limit;
+  longint markers [$];
+  int spacing_faults;
+  wait_cycles(300);
+  lc[GATE_LANE].inject = 1;
+  lc[GATE_LANE].inject_byte = 9;
+  wait_cycles(120);
+  check_lane_counters(GATE_LANE);
+  check_tx_frames(GATE_LANE);
+  if (rx[GATE_LANE].code_errors.lo == 0 || rx[GATE_LANE].good.lo == 0)
+    fail("lane 3: the model counted no error or no frame before the clears");
+  lc[GATE_LANE].tx_on = 0;
+  wait_cycles(30);
+  disable_lane(GATE_LANE);
+  wait_cycles(20);
+
+  wr(a_lane(GATE_LANE, L_FRAME_INTERVAL), GATE_FRAME_INTERVAL);
+  wr(a_lane(GATE_LANE, L_ECHO_INTERVAL), GATE_ECHO_INTERVAL);
+  lc[GATE_LANE].dut_fi = GATE_FRAME_INTERVAL;
+  lc[GATE_LANE].dut_ei = GATE_ECHO_INTERVAL;
+  wr_t(a_lane(GATE_LANE, L_RX_ERRORS), 32'hFFFF_FFFF, w0, w1);
+  rx[GATE_LANE].code_errors.clear(w0, w1, cycle, FRAME_LAG);
+  rx[GATE_LANE].crc_errors.clear(w0, w1, cycle, FRAME_LAG);
+  rx[GATE_LANE].lost.clear(w0, w1, cycle, FRAME_LAG);
+  wr_t(a_lane(GATE_LANE, L_RX_SYMBOLS), 32'h0, w0, w1);
+  rx[GATE_LANE].symbols.clear(w0, w1, cycle, 4);
+  wr_t(a_lane(GATE_LANE, L_RX_GOOD), 32'h0, w0, w1);
+  rx[GATE_LANE].good.clear(w0, w1, cycle, FRAME_LAG);
+  wr_t(a_lane(GATE_LANE, L_TX_FRAMES), 32'h0, w0, w1);
+  lc[GATE_LANE].txf.clear(w0, w1, cycle, 40);
+  expect_reg(a_lane(GATE_LANE, L_FRAME_INTERVAL), GATE_FRAME_INTERVAL, "FRAME_INTERVAL written while disabled");
+  expect_reg(a_lane(GATE_LANE, L_ECHO_INTERVAL), GATE_ECHO_INTERVAL, "ECHO_INTERVAL written while disabled");
+  expect_counters_exact(GATE_LANE, "after clears while disabled");
+  expect_settled_status(GATE_LANE, "while disabled");
+
+  // the intervals govern the first frames after the enable; the card starts again after the cycles in which markers
+  // are ignored, so the model's counts stay exact
+  enable_lane(GATE_LANE, 1);
+  wait_cycles(12);
+  lc[GATE_LANE].tx_on = 1;
+  last = lc[GATE_LANE].mon_prev_marker;
+  limit = cycle + 8 * GATE_FRAME_INTERVAL;
+  while (markers.size() < 7 && cycle < limit) begin
+    next_edge();
+    if (lc[GATE_LANE].mon_prev_marker != last) begin
+      last = lc[GATE_LANE].mon_prev_marker;
+      markers.push_back(last);
+    end
+  end
+  spacing_faults = 0;
+  for (int i = 1; i < markers.size(); i++)
+    if (markers[i] - markers[i - 1] != lc[GATE_LANE].fi_eff()) spacing_faults++;
+  if (markers.size() < 7 || spacing_faults != 0)
+    fail($sformatf("lane 3: %0d markers after the enable, %0d spaced otherwise than %0d cycles", markers.size(),
+                   spacing_faults, lc[GATE_LANE].fi_eff()));
+  check_lane_counters(GATE_LANE);
+  check_tx_frames(GATE_LANE);
+  check_lane_status(GATE_LANE);
+  if (rx[GATE_LANE].good.lo < 4) fail("lane 3: the model counted fewer than four frames after the enable");
+  $display("lane 3 enabled after configuration: %0d markers checked against FRAME_INTERVAL %0d", markers.size(),
+           lc[GATE_LANE].fi_eff());
+endtask
+
+// DISABLE AND ENABLE WITH A STAMP AND A REPLY PENDING
+task automatic gating_reenable();
+  logic [31:0] lo, hi;
+  longint m, asked, c0, c1;
+  int frames, replies0;
+  asym_value[GATE_LANE] = 16'h0040;
+  wr(a_asym(GATE_LANE), asym_value[GATE_LANE]);
+  lc[GATE_LANE].reply_on = 0;
+  lc[GATE_LANE].request_every = 1;
+  set_intervals(GATE_LANE, 2 * GATE_FRAME_INTERVAL, GATE_ECHO_INTERVAL);
+  wait_cycles(300);
+  check_lane_stamp(GATE_LANE);
+
+  // the card's next frame after a transmitted marker is its last: a request, whose reply waits for the next frame
+  m = lc[GATE_LANE].mon_prev_marker;
+  while (lc[GATE_LANE].mon_prev_marker == m) next_edge();
+  m = lc[GATE_LANE].mon_prev_marker;
+  frames = lc[GATE_LANE].frames_sent;
+  while (lc[GATE_LANE].frames_sent == frames) next_edge();
+  lc[GATE_LANE].tx_on = 0;
+  while (rx[GATE_LANE].requests.size() == 0 ||
+         rx[GATE_LANE].requests[rx[GATE_LANE].requests.size() - 1].end_cycle < m) next_edge();
+  wait_cycles(4);
+  replies0 = lc[GATE_LANE].mon_replies;
+  expect_settled_status(GATE_LANE, "with a reply owed");
+  asked = cycle;
+  disable_lane_timed(GATE_LANE, c0, c1);
+  if (lc[GATE_LANE].mon_replies != replies0 || cycle >= m + lc[GATE_LANE].fi_eff() - 4)
+    fail("lane 3: the owed reply could be sent before the disable; the case is not set up");
+  wait_cycles(30);
+
+  // after the enable, with the line quiet; the first frame sent is a request, since nothing is owed and none was
+  // sent since the enable
+  enable_lane(GATE_LANE, 1);
+  wait_cycles(10);
+  expect_settled_status(GATE_LANE, "after the enable");
+  while (lc[GATE_LANE].mon_frames == 0) next_edge();
+  if (lc[GATE_LANE].mon_requests != 1 || lc[GATE_LANE].mon_replies != 0)
+    fail($sformatf("lane 3: the first frame after the enable is not a request (%0d requests, %0d replies)",
+                   lc[GATE_LANE].mon_requests, lc[GATE_LANE].mon_replies));
+  rd(a_lane(GATE_LANE, L_RX_STAMP_LO), lo);
+  rd(a_lane(GATE_LANE, L_RX_STAMP_HI), hi);
+  gate_snapshot_hi = hi[15:0];
+  if ({hi, lo} !== {16'h0, rx[GATE_LANE].stamp.now_value[47:0]})
+    fail($sformatf("lane 3 RX_STAMP %04h_%08h after the enable, model %012h", hi, lo, rx[GATE_LANE].stamp.now_value));
+  expect_reg(a_lane(GATE_LANE, L_RX_CAPTURE), rx[GATE_LANE].capture.now_value[31:0],
+             "lane 3 RX_CAPTURE after the enable");
+  expect_counters_exact(GATE_LANE, "after the enable", int'(c1 - asked) + 4);
+  expect_window(GATE_LANE, "after the enable");
+
+  // traffic again: requests from the card are answered
+  lc[GATE_LANE].request_every = 2;
+  lc[GATE_LANE].reply_on = 1;
+  lc[GATE_LANE].tx_on = 1;
+  while (lc[GATE_LANE].mon_frames < 7) next_edge();
+  if (lc[GATE_LANE].mon_replies == 0) fail("lane 3 sent no reply after the enable");
+  check_lane_counters(GATE_LANE);
+  check_tx_frames(GATE_LANE);
+  check_lane_status(GATE_LANE);
+endtask
+
+// STAMP READ ON A DISABLED LANE ACROSS A CHANGE OF ITS HIGH WORD
+task automatic gating_stamp();
+  logic [31:0] lo, hi, cap;
+  longint m;
+  while (cycle < env.rst_edge + 8740 + 200) wait_cycles(50);
+  while (rx[GATE_LANE].stamp.now_value[47:32] == gate_snapshot_hi) wait_cycles(20);
+  lc[GATE_LANE].tx_on = 0;
+  wait_cycles(30);
+  while (rx[GATE_LANE].requests.size() != 0) next_edge();
+  wait_cycles(30);
+  disable_lane(GATE_LANE);
+  wait_cycles(20);
+  m = rx[GATE_LANE].stamp.now_value;
+  rd(a_lane(GATE_LANE, L_RX_STAMP_LO), lo);
+  rd(a_lane(GATE_LANE, L_RX_STAMP_HI), hi);
+  rd(a_lane(GATE_LANE, L_RX_CAPTURE), cap);
+  if ({hi, lo} !== {16'h0, m[47:0]})
+    fail($sformatf("lane 3 RX_STAMP %04h_%08h read while disabled, model %012h (last snapshot high word %04h)", hi, lo,
+                   m, gate_snapshot_hi));
+  if (cap !== rx[GATE_LANE].capture.now_value[31:0])
+    fail($sformatf("lane 3 RX_CAPTURE %08h read while disabled, model %08h", cap, rx[GATE_LANE].capture.now_value));
+  $display("lane 3 stamp read while disabled: %04h_%08h, previous snapshot high word %04h", hi[15:0], lo,
+           gate_snapshot_hi);
+endtask
+
+// CHANNEL CONFIGURED WHILE DISABLED
+// The port sends a frame every 80 cycles, longer than the busy time, so every new tag is taken. The tag the port holds
+// when the channel is enabled is only recorded, as after a select change. Reads and writes are placed clear of frame
+// ends.
+function automatic longint frames_taken(input int port, input longint from_cycle, input longint to_cycle);
+  longint n, last_taken;
+  n = 0;
+  last_taken = -1000;
+  foreach (rx[port].good_cycles[i]) begin
+    longint g;
+    g = rx[port].good_cycles[i];
+    if (g <= from_cycle || g > to_cycle || !rx[port].good_frames[i].tod_valid) continue;
+    if (g - last_taken >= 48) begin
+      n++;
+      last_taken = g;
+    end
+  end
+  return n;
+endfunction
+
+task automatic wait_frame_end(input int port);
+  longint n;
+  n = rx[port].good.lo;
+  while (rx[port].good.lo == n) next_edge();
+endtask
+
+task automatic expect_accepted(input int c, input int port, input bit enabled, input longint from_cycle,
+                               input longint base, input string when);
+  logic [31:0] v;
+  longint c0, c1, lo, hi;
+  wait_frame_end(port);
+  wait_cycles(TAKE_LAG + 6);
+  rd_t(a_chan(c, C_ACCEPTED), v, c0, c1);
+  lo = base + (enabled ? frames_taken(port, from_cycle, c0 - TAKE_LAG) : 0);
+  hi = base + (enabled ? frames_taken(port, from_cycle, c1) : 0);
+  if (lo != hi) fail($sformatf("channel %0d: a frame of port %0d ended around the read %s", c, port, when));
+  if (longint'(v) != hi) fail($sformatf("channel %0d ACCEPTED %0d %s, model %0d", c, v, when, hi));
+endtask
+
+task automatic gating_channel();
+  logic [31:0] v;
+  longint e0, e1, enabled_at, taken, frames;
+  while (rx[DPLL_PORT].samples.size() < 130) wait_cycles(100);
+  rd(A_ECHO_VALID, v);
+  if (!v[DPLL_PORT]) fail($sformatf("ECHO_VALID %04h with port %0d's window full", v, DPLL_PORT));
+  lc[DPLL_PORT].fi_sym = 80;
+  wait_cycles(200);
+
+  // running: the frame just ended is recorded, each later one taken
+  wait_frame_end(DPLL_PORT);
+  wr_t(a_chan(1, C_CONTROL), 32'h0000_0057, e0, e1);
+  enabled_at = rx[DPLL_PORT].good_cycles[rx[DPLL_PORT].good_cycles.size() - 1];
+  for (int i = 0; i < 2; i++) expect_accepted(1, DPLL_PORT, 1, enabled_at, 0, "while enabled");
+  rd(a_chan(1, C_STATUS), v);
+  if (v[1:0] !== 2'b01) fail($sformatf("channel 1 STATUS %02h on a qualified port", v));
+
+  // disabled between two frames: it takes none
+  wait_frame_end(DPLL_PORT);
+  wait_cycles(TAKE_LAG + 6);
+  wr_t(a_chan(1, C_CONTROL), 32'h0000_0056, e0, e1);
+  taken = frames_taken(DPLL_PORT, enabled_at, e0);
+  frames = rx[DPLL_PORT].good.lo;
+  for (int i = 0; i < 2; i++) expect_accepted(1, DPLL_PORT, 0, e0, taken, "while disabled");
+
+  // loop registers and counters written while disabled, the enable last
+  wr(a_chan(1, C_KP), 32'hA5A5_2000);
+  wr(a_chan(1, C_KI), 32'h5A5A_0800);
+  wr(a_chan(1, C_HOLDOVER), 32'h0002_4680);
+  wr(a_chan(1, C_ACCEPTED), 32'hFFFF_FFFF);
+  wr(a_chan(1, C_JUMPS), 32'h0);
+  wr(a_chan(1, C_CONTROL), 32'h0000_0054);
+  expect_reg(a_chan(1, C_KP), 32'h0000_2000, "channel 1 KP written while disabled");
+  expect_reg(a_chan(1, C_KI), 32'h0000_0800, "channel 1 KI written while disabled");
+  expect_reg(a_chan(1, C_HOLDOVER), 32'h0002_4680, "channel 1 HOLDOVER_LIMIT written while disabled");
+  expect_reg(a_chan(1, C_ACCEPTED), 32'h0, "channel 1 ACCEPTED cleared while disabled");
+  expect_reg(a_chan(1, C_JUMPS), 32'h0, "channel 1 JUMPS cleared while disabled");
+  expect_reg(a_chan(1, C_CONTROL), 32'h0000_0054, "channel 1 CONTROL written while disabled");
+
+  // enabled 15 frames after the disable: the first new tag is the one last seen before the disable
+  while (rx[DPLL_PORT].good.lo < frames + 15) wait_frame_end(DPLL_PORT);
+  if (rx[DPLL_PORT].good.lo != frames + 15) fail("channel 1: the enable missed the 15th frame of the port");
+  enabled_at = rx[DPLL_PORT].good_cycles[rx[DPLL_PORT].good_cycles.size() - 1];
+  wr_t(a_chan(1, C_CONTROL), 32'h0000_0055, e0, e1);
+  if (rx[DPLL_PORT].good.lo != frames + 15)
+    fail("channel 1: a frame ended while the enable was in flight; the case is not set up");
+  expect_reg(a_chan(1, C_CONTROL), 32'h0000_0055, "channel 1 CONTROL after the enable");
+  for (int i = 0; i < 4; i++) expect_accepted(1, DPLL_PORT, 1, enabled_at, 0, "after configuration while disabled");
+  expect_reg(a_chan(1, C_KP), 32'h0000_2000, "channel 1 KP after the enable");
+  rd(a_chan(1, C_STATUS), v);
+  if (v[1:0] !== 2'b01) fail($sformatf("channel 1 STATUS %02h after the enable", v));
+  lc[DPLL_PORT].fi_sym = 32;
+endtask
+
+// ECHO_CLEAR AND LANE DISABLE AROUND THE SLOT OF ONE STEERED SAMPLE
+// The card answers only when steered, so each trial has one sample in flight and the window is compared exactly.
+// The slot phase is not specified, so it is measured: the pop is the least delay after the sample is formed at which
+// a STATUS read finds the lane's queue empty. A write of the lane's CONTROL reaches the lane at the same delay, so
+// clears from 5 cycles before the pop to 9 after land from before the fetch to after the write-back. Card frames are
+// 32 cycles apart and slots 64, so samples form at two phases; the first whose pop leaves room for the sweep is used.
+// A second round with hclk moved by 2.5 ns reaches the core cycles that the first cannot.
+task automatic steer_reply(input int l, input int parity, output longint formed_cycle);
+  int sent, tries;
+  longint formed, limit;
+  formed_cycle = -1;
+  tries = 0;
+  forever begin
+    if (parity >= 0) while (lc[l].frames_sent % 2 != parity) next_edge();
+    sent = lc[l].frames_sent;
+    formed = rx[l].formed.lo;
+    lc[l].reply_on = 1;
+    while (lc[l].frames_sent == sent) next_edge();
+    lc[l].reply_on = 0;
+    if (lc[l].cur[0][1:0] == 2'd2) break;
+    tries++;
+    if (tries > 12) begin
+      fail($sformatf("lane %0d: the card had no request to answer in 12 frames", l));
+      return;
+    end
+  end
+  limit = cycle + 120;
+  while (rx[l].formed.lo == formed && cycle < limit) next_edge();
+  if (rx[l].formed.lo != formed + 1) begin
+    fail($sformatf("lane %0d: the steered reply formed %0d samples", l, rx[l].formed.lo - formed));
+    return;
+  end
+  formed_cycle = rx[l].sample_cycles[rx[l].sample_cycles.size() - 1];
+endtask
+
+task automatic probe_queue(input int l, input int parity, input int delay, output int reached, output bit queued);
+  logic [31:0] v;
+  longint f, c0, c1;
+  steer_reply(l, parity, f);
+  while (cycle < f + delay) next_edge();
+  rd_t(a_lane(l, L_STATUS), v, c0, c1);
+  reached = int'(c0 - f);
+  queued = v[7:6] != 0;
+  if (v[7:6] > 1) fail($sformatf("lane %0d STATUS %02h holds %0d samples, one was steered", l, v, v[7:6]));
+endtask
+
+task automatic find_pop(input int l, input int parity, output int pop);
+  int low, high, reached;
+  bit queued;
+  pop = -1;
+  probe_queue(l, parity, 8, reached, queued);
+  if (!queued) return;
+  low = reached;
+  probe_queue(l, parity, 100, reached, queued);
+  if (queued) begin
+    fail($sformatf("lane %0d: a sample still queued %0d cycles after it was formed", l, reached));
+    return;
+  end
+  high = reached;
+  for (int i = 0; i < 10 && high - low > 1; i++) begin
+    probe_queue(l, parity, (low + high) / 2 + (i % 2), reached, queued);
+    if (queued && reached > low) low = reached;
+    if (!queued && reached < high) high = reached;
+  end
+  pop = high;
+  $display("lane %0d: card frame parity %0d, queue empty from %0d cycles after the sample (last queued at %0d)", l,
+           parity, high, low);
+endtask
+
+task automatic sweep_trial(input int l, input int parity, input int delay, input bit disable_it, input int pop);
+  logic [31:0] v;
+  longint f, f2, c0, c1;
+  string action;
+  action = disable_it ? "disable" : "clear";
+  steer_reply(l, parity, f);
+  while (cycle < f + delay) next_edge();
+  if (disable_it) disable_lane_timed(l, c0, c1);
+  else begin
+    wr_t(a_lane(l, L_CONTROL), 32'h7, c0, c1);
+    rx[l].window_clear_between(c0, c1);
+  end
+  if (c0 - f - pop >= -8 && c0 - f - pop <= 12) sweep_hist[disable_it][int'(c0 - f) - pop]++;
+  if (rx[l].clear_maybe != 0 || rx[l].samples.size() != 0)
+    fail($sformatf("lane %0d: the steered sample formed %0d cycles before the clear is not surely discarded", l,
+                   c0 - f));
+  rd(a_echo_count(l), v);
+  if (v !== rx[l].samples.size())
+    fail($sformatf("ECHO_COUNT(%0d) %0d after a %s %0d cycles from the pop, model %0d", l, v, action,
+                   int'(c0 - f) - pop, rx[l].samples.size()));
+  if (disable_it) begin
+    expect_settled_status(l, "after a disable in the sweep");
+    enable_lane(l, 1);
+    wait_cycles(40);
+  end
+
+  // the window refills from the next sample
+  steer_reply(l, parity, f2);
+  while (cycle < f2 + pop + 24) next_edge();
+  expect_window(l, $sformatf("refilled after a %s %0d cycles from the pop", action, int'(c0 - f) - pop));
+endtask
+
+task automatic gating_clear_sweep();
+  longint c0, c1;
+  int parity, pop;
+  asym_value[SWEEP_LANE] = 16'hFF38;
+  wr(a_asym(SWEEP_LANE), asym_value[SWEEP_LANE]);
+  for (int round = 0; round < 2; round++) begin
+    if (round == 1) begin
+      hclk_shift = 2.5;
+      repeat (4) @(posedge hclk);
+    end
+    wr_t(a_lane(SWEEP_LANE, L_CONTROL), 32'h7, c0, c1);
+    rx[SWEEP_LANE].window_clear_between(c0, c1);
+    wait_cycles(100);
+    expect_window(SWEEP_LANE, "after a clear with no sample in flight");
+    parity = 0;
+    find_pop(SWEEP_LANE, 0, pop);
+    if (pop < 16) begin
+      parity = 1;
+      find_pop(SWEEP_LANE, 1, pop);
+    end
+    if (pop < 16) begin
+      fail($sformatf("lane %0d: no card frame phase leaves 16 cycles before the queue empties", SWEEP_LANE));
+      continue;
+    end
+    wait_cycles(pop + 24);
+    expect_window(SWEEP_LANE, "after the probes");
+    for (int delay = pop - 5; delay <= pop + 9; delay++) begin
+      sweep_trial(SWEEP_LANE, parity, delay, 0, pop);
+      sweep_trial(SWEEP_LANE, parity, delay, 1, pop);
+    end
+  end
+  hclk_shift = 27.5;
+  for (int kind = 0; kind < 2; kind++) begin
+    string s, name;
+    name = kind ? "disable" : "clear";
+    s = "";
+    for (int k = -8; k <= 12; k++)
+      if (sweep_hist[kind][k] != 0) s = {s, $sformatf(" %0d:%0d", k, sweep_hist[kind][k])};
+    $display("%s sweep, trials by cycles from the pop:%s", name, s);
+  end
+endtask
+
+task automatic test_gating();
+  lc[GATE_LANE].set_link(4, 90, ns_units(45.0), 0.0, cycle + 4);
+  lc[DPLL_PORT].set_link(7, 140, ns_units(38.0), 0.0, cycle + 4);
+  lc[SWEEP_LANE].set_link(2, 60, ns_units(52.5), 0.0, cycle + 4);
+  foreach (lc[l]) if (l == GATE_LANE || l == DPLL_PORT || l == SWEEP_LANE) begin
+    lc[l].fi_sym = 32;
+    lc[l].reply_on = l != SWEEP_LANE;
+    lc[l].next_frame = lc[l].nsym + 2 * l;
+    drops_zero[l] = 1;
+  end
+  enable_lane(GATE_LANE, 1);
+  enable_lane(DPLL_PORT, 1);
+  enable_lane(SWEEP_LANE, 1);
+  lc[GATE_LANE].tx_on = 1;
+  lc[DPLL_PORT].tx_on = 1;
+  lc[SWEEP_LANE].tx_on = 1;
+
+  gating_read_data();
+  gating_configure();
+  gating_reenable();
+  gating_clear_sweep();
+  gating_stamp();
+  gating_channel();
+  check_lane_counters(DPLL_PORT);
+  check_lane_counters(SWEEP_LANE);
+  check_local_time();
+endtask
+
 // EVERY PORT: FRAME RECORDS, COUNTER CLEARS, MARKER TIME-OUT
 // Phase error of a monitor channel's last frame, for any delay the port published around it
 task automatic check_monitor_phase_error(input int c, input int port, input logic [31:0] pe, input logic [31:0] d0,
