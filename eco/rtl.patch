@@ -1,6 +1,6 @@
 --- a/rtl/stx_echo.sv
 +++ b/rtl/stx_echo.sv
-@@ -39,6 +39,7 @@
+@@ -42,6 +42,7 @@
  
    // Register word addresses
    localparam logic [11:2] ECHO_VALID_ADDR   = 10'h020;
@@ -8,7 +8,7 @@
    localparam logic [11:2] ECHO_SAMPLES_ADDR = 10'h022;
    localparam logic [11:6] DELAY_PAGE        = 6'h04;
    localparam logic [11:6] ASYM_PAGE         = 6'h05;
-@@ -143,10 +144,16 @@
+@@ -158,10 +159,16 @@
    // Every decision to take a sample into the window is made here. It drives the SRAM write and the sum, count and
    // pointer write-back alike.
    logic sample_cancel;
@@ -26,7 +26,7 @@
  
    // CLUSTERS
    logic [CLUSTERS-1:0]                    cluster_read;
-@@ -303,6 +310,8 @@
+@@ -395,6 +402,8 @@
    logic        asym_write;
    logic        samples_clear;
    logic [31:0] echo_samples;
@@ -35,7 +35,7 @@
    logic [3:0]  bus_index;
    logic [31:0] read_value;
  
-@@ -323,6 +332,7 @@
+@@ -415,6 +424,7 @@
    assign bus_index     = bus_addr[5:2];
    assign asym_write    = bus_valid && bus_write && bus_addr[11:6] == ASYM_PAGE;
    assign samples_clear = bus_valid && bus_write && bus_addr == ECHO_SAMPLES_ADDR;
@@ -43,7 +43,7 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -347,12 +357,31 @@
+@@ -468,12 +478,31 @@
      end
    end
  

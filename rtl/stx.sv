@@ -129,6 +129,7 @@ module stx
   stx_time u_time (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_en    (test_en),
     .rb_valid   (rb_valid),
     .rb_write   (rb_write),
     .rb_addr    (rb_addr),
@@ -151,6 +152,7 @@ module stx
   ) u_regs (
     .clk        (core_clk),
     .rst_n      (core_rst_sync_n),
+    .test_en    (test_en),
     .req        (req),
     .req_addr   (req_addr),
     .req_write  (req_write),
@@ -318,6 +320,7 @@ module stx
     .hresetn       (hresetn),
     .hrst_n        (hrst_sync_n),
     .core_rst_n    (core_rst_sync_n),
+    .test_en       (test_en),
     .ahb_hsel      (ahb_hsel),
     .ahb_haddr     (ahb_haddr),
     .ahb_htrans    (ahb_htrans),

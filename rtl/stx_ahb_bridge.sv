@@ -4,6 +4,7 @@ module stx_ahb_bridge (
   input  logic        hresetn,            // the pin, released on an hclk edge as AHB-Lite requires
   input  logic        hrst_n,             // hresetn after its synchronizer
   input  logic        core_rst_n,         // core reset after its synchronizer, sets the core-reset flag
+  input  logic        test_en,
 
   // AHB-LITE PINS
   input  logic        ahb_hsel,
@@ -155,14 +156,22 @@ module stx_ahb_bridge (
 
   // HELD REQUEST
   // These keep their value through hresetn, since the core may still be
-  // reading them for an access caught by the reset. HWDATA is taken straight
-  // from its pins, which the master holds through the wait states.
-  always_ff @(posedge hclk) begin
-    if (issue) begin
-      req_addr  <= addr_q[11:2];
-      req_write <= write_q;
-      req_wdata <= ahb_hwdata;
-    end
+  // reading them for an access caught by the reset, so their gate has no
+  // reset term. HWDATA is taken straight from its pins, which the master
+  // holds through the wait states.
+  logic request_clk;
+
+  stx_clock_gate u_request_gate (
+    .clk     (hclk),
+    .enable  (issue),
+    .test_en (test_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    req_addr  <= addr_q[11:2];
+    req_write <= write_q;
+    req_wdata <= ahb_hwdata;
   end
 
   // READ DATA

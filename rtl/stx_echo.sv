@@ -22,7 +22,10 @@ module stx_echo
   input  logic [PORTS-1:0]        echo_clear,
 
   // DELAYS
+  // Each port's delay, like its window state and asymmetry below, is clocked by a gate of its own.
+  /* verilator lint_off MULTIDRIVEN */
   output logic [PORTS-1:0][31:0]  delay,
+  /* verilator lint_on MULTIDRIVEN */
   output logic [PORTS-1:0]        delay_valid
 );
 
@@ -47,10 +50,12 @@ module stx_echo
   // PER-PORT STATE
   // The count is not stored: below a full window it equals the pointer, which starts at 0 with it, and a full
   // window reads 128.
+  /* verilator lint_off MULTIDRIVEN */
   logic [SUM_BITS-1:0]     port_sum     [PORTS];
   logic [POINTER_BITS-1:0] port_pointer [PORTS];
   logic [PORTS-1:0]        port_full;
   logic [PORTS-1:0][15:0]  asym;                 // written over the register bus
+  /* verilator lint_on MULTIDRIVEN */
 
   // SLOT SCHEDULE
   logic [1:0] phase;
@@ -130,13 +135,23 @@ module stx_echo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (phase == PHASE_PICK) begin
-      pick_sample  <= q_smp_data[fetch_quad];
-      pick_sum     <= read_sum;
-      pick_pointer <= read_pointer;
-      pick_full    <= read_full;
-    end
+  // Pick data
+  // The data has no reset, so its gate has no reset term. Port and found flag are reset and too few for a gate, and
+  // keep their multiplexer above.
+  logic pick_clk;
+
+  stx_clock_gate u_pick_gate (
+    .clk     (clk),
+    .enable  (phase == PHASE_PICK),
+    .test_en (test_en),
+    .gclk    (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk) begin
+    pick_sample  <= q_smp_data[fetch_quad];
+    pick_sum     <= read_sum;
+    pick_pointer <= read_pointer;
+    pick_full    <= read_full;
   end
 
   // ACCEPT
@@ -158,6 +173,8 @@ module stx_echo
 
   for (genvar c = 0; c < CLUSTERS; c++) begin : g_cluster
     logic hit;
+    logic addr_clk;
+    logic wdata_clk;
 
     assign hit = pick_port[3] == 1'(c);
 
@@ -175,25 +192,40 @@ module stx_echo
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (phase == PHASE_READ && hit) begin
-        cluster_addr[c] <= {pick_port[0], pick_pointer};
-      end
-      if (phase == PHASE_WRITE && hit) begin
-        cluster_wdata[c] <= pick_sample;
-      end
+    // Address and write data
+    stx_clock_gate u_addr_gate (
+      .clk     (clk),
+      .enable  (phase == PHASE_READ && hit),
+      .test_en (test_en),
+      .gclk    (addr_clk)
+    );
+
+    stx_clock_gate u_wdata_gate (
+      .clk     (clk),
+      .enable  (phase == PHASE_WRITE && hit),
+      .test_en (test_en),
+      .gclk    (wdata_clk)
+    );
+
+    always_ff @(posedge addr_clk) begin
+      cluster_addr[c] <= {pick_port[0], pick_pointer};
+    end
+
+    always_ff @(posedge wdata_clk) begin
+      cluster_wdata[c] <= pick_sample;
     end
 
     for (genvar b = 0; b < CLUSTER_BANKS; b++) begin : g_bank
       stx_echo_bank u_bank (
-        .clk    (clk),
-        .rst_n  (rst_n),
-        .select (cluster_select[c][b]),
-        .read   (cluster_read[c]),
-        .write  (cluster_write[c]),
-        .addr   (cluster_addr[c]),
-        .wdata  (cluster_wdata[c]),
-        .rdata  (bank_rdata[c * CLUSTER_BANKS + b])
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .test_en (test_en),
+        .select  (cluster_select[c][b]),
+        .read    (cluster_read[c]),
+        .write   (cluster_write[c]),
+        .addr    (cluster_addr[c]),
+        .wdata   (cluster_wdata[c]),
+        .rdata   (bank_rdata[c * CLUSTER_BANKS + b])
       );
     end
   end
@@ -215,32 +247,67 @@ module stx_echo
   assign work_clear = echo_clear[work_port];
   assign work_drop  = work_cancel | work_clear;
 
-  // work_sum is reset because the first write-back phase after reset publishes it before any slot has loaded it.
+  // work_accept keeps its multiplexer on the ungated branch, since the ECO revision's reject counter takes its clock
+  // leaf from this register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      work_port   <= '0;
       work_accept <= 1'b0;
       work_cancel <= 1'b0;
-      work_sum    <= '0;
     end else if (phase == PHASE_WRITE) begin
-      work_port   <= pick_port;
       work_accept <= sample_accept;
       work_cancel <= sample_cancel;
-      work_sum    <= pick_sum + (sample_accept ? SUM_BITS'(pick_sample) : '0);
     end else begin
       work_cancel <= work_drop;
-      if (phase == PHASE_OLD && work_accept && work_full) begin
-        work_sum <= work_sum - SUM_BITS'(old_sample);
-      end
     end
   end
 
   always_ff @(posedge clk) begin
     old_sample <= bank_rdata[work_port[3:1]];
-    if (phase == PHASE_WRITE) begin
-      work_full      <= pick_full;
-      work_pointer   <= pick_pointer + POINTER_BITS'(1);
-      work_full_next <= pick_full | (&pick_pointer);
+  end
+
+  // Work registers
+  // The phase resets to the write phase, so the reset term adds no edge to the registers without a reset.
+  logic work_clk;
+
+  stx_clock_gate u_work_gate (
+    .clk     (clk),
+    .enable  (phase == PHASE_WRITE || !rst_n),
+    .test_en (test_en),
+    .gclk    (work_clk)
+  );
+
+  always_ff @(posedge work_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_port <= '0;
+    end else begin
+      work_port <= pick_port;
+    end
+  end
+
+  always_ff @(posedge work_clk) begin
+    work_full      <= pick_full;
+    work_pointer   <= pick_pointer + POINTER_BITS'(1);
+    work_full_next <= pick_full | (&pick_pointer);
+  end
+
+  // Work sum
+  // work_sum is reset because the first write-back phase after reset publishes it before any slot has loaded it.
+  logic work_sum_clk;
+
+  stx_clock_gate u_work_sum_gate (
+    .clk     (clk),
+    .enable  (phase == PHASE_WRITE || (phase == PHASE_OLD && work_accept && work_full) || !rst_n),
+    .test_en (test_en),
+    .gclk    (work_sum_clk)
+  );
+
+  always_ff @(posedge work_sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      work_sum <= '0;
+    end else if (phase == PHASE_WRITE) begin
+      work_sum <= pick_sum + (sample_accept ? SUM_BITS'(pick_sample) : '0);
+    end else begin
+      work_sum <= work_sum - SUM_BITS'(old_sample);
     end
   end
 
@@ -250,24 +317,35 @@ module stx_echo
 
   assign commit = phase == PHASE_WRITE_BACK && work_accept && !work_drop;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int p = 0; p < PORTS; p++) begin
+  // The gates take the commit without the clear of the slot's port, because that clear opens its port's gate itself
+  // and wins in the register.
+  logic write_back;
+
+  assign write_back = phase == PHASE_WRITE_BACK && work_accept && !work_cancel;
+
+  for (genvar p = 0; p < PORTS; p++) begin : g_port
+    logic state_clk;
+
+    stx_clock_gate u_state_gate (
+      .clk     (clk),
+      .enable  (echo_clear[p] || (write_back && work_port == 4'(p)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (state_clk)
+    );
+
+    always_ff @(posedge state_clk or negedge rst_n) begin
+      if (!rst_n) begin
         port_sum[p]     <= '0;
         port_pointer[p] <= '0;
-      end
-      port_full <= '0;
-    end else begin
-      for (int p = 0; p < PORTS; p++) begin
-        if (echo_clear[p]) begin
-          port_sum[p]     <= '0;
-          port_pointer[p] <= '0;
-          port_full[p]    <= 1'b0;
-        end else if (commit && work_port == 4'(p)) begin
-          port_sum[p]     <= work_sum;
-          port_pointer[p] <= work_pointer;
-          port_full[p]    <= work_full_next;
-        end
+        port_full[p]    <= 1'b0;
+      end else if (echo_clear[p]) begin
+        port_sum[p]     <= '0;
+        port_pointer[p] <= '0;
+        port_full[p]    <= 1'b0;
+      end else begin
+        port_sum[p]     <= work_sum;
+        port_pointer[p] <= work_pointer;
+        port_full[p]    <= work_full_next;
       end
     end
   end
@@ -287,11 +365,25 @@ module stx_echo
   assign publish_sum   = refresh ? read_sum[SUM_BITS-1:8] : (work_drop ? '0 : work_sum[SUM_BITS-1:8]);
   assign publish_delay = 32'(publish_sum) - {{16{asym[publish_port][15]}}, asym[publish_port]};
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      delay <= '0;
-    end else if (refresh || phase == PHASE_WRITE_BACK) begin
-      delay[publish_port] <= publish_delay;
+  for (genvar p = 0; p < PORTS; p++) begin : g_delay
+    logic publish;
+    logic delay_clk;
+
+    assign publish = refresh ? refresh_port == 4'(p) : phase == PHASE_WRITE_BACK && work_port == 4'(p);
+
+    stx_clock_gate u_delay_gate (
+      .clk     (clk),
+      .enable  (publish || !rst_n),
+      .test_en (test_en),
+      .gclk    (delay_clk)
+    );
+
+    always_ff @(posedge delay_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        delay[p] <= '0;
+      end else begin
+        delay[p] <= publish_delay;
+      end
     end
   end
 
@@ -326,11 +418,9 @@ module stx_echo
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      asym            <= '0;
       refresh_pending <= 1'b0;
       refresh_port    <= '0;
     end else if (asym_write) begin
-      asym[bus_index] <= bus_wdata[15:0];
       refresh_pending <= 1'b1;
       refresh_port    <= bus_index;
     end else if (refresh) begin
@@ -338,8 +428,39 @@ module stx_echo
     end
   end
 
+  for (genvar p = 0; p < PORTS; p++) begin : g_asym
+    logic asym_clk;
+
+    stx_clock_gate u_asym_gate (
+      .clk     (clk),
+      .enable  ((asym_write && bus_index == 4'(p)) || !rst_n),
+      .test_en (test_en),
+      .gclk    (asym_clk)
+    );
+
+    always_ff @(posedge asym_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        asym[p] <= '0;
+      end else begin
+        asym[p] <= bus_wdata[15:0];
+      end
+    end
+  end
+
+  // Sample count
+  // The gate opens on every write-back that was not cancelled before, without the port select over the quads'
+  // clears, and the count keeps the exact commit.
   // An event in the cycle of the clear is counted after it.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic samples_clk;
+
+  stx_clock_gate u_samples_gate (
+    .clk     (clk),
+    .enable  (samples_clear || write_back || !rst_n),
+    .test_en (test_en),
+    .gclk    (samples_clk)
+  );
+
+  always_ff @(posedge samples_clk or negedge rst_n) begin
     if (!rst_n) begin
       echo_samples <= '0;
     end else begin
@@ -364,10 +485,19 @@ module stx_echo
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  stx_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (bus_valid || !rst_n),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_rdata <= '0;
-    end else if (bus_valid) begin
+    end else begin
       rb_rdata <= read_value;
     end
   end

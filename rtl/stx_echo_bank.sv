@@ -2,6 +2,7 @@
 module stx_echo_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        select,             // this macro is the cluster's target
   input  logic        read,
   input  logic        write,
@@ -32,8 +33,26 @@ module stx_echo_bank (
 
   // DOUT CAPTURE
   // DOUT settles about 5.2 ns after the read edge at the slow corner, so it is taken at the next edge. DOUT holds
-  // between reads, and the capture flops load every cycle without an enable.
-  always_ff @(posedge clk) begin
+  // between reads, so the capture flops are clocked only in the cycle after a read and hold the same word otherwise.
+  logic read_done;
+  logic dout_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= macro_read;
+    end
+  end
+
+  stx_clock_gate u_dout_gate (
+    .clk     (clk),
+    .enable  (read_done),
+    .test_en (test_en),
+    .gclk    (dout_clk)
+  );
+
+  always_ff @(posedge dout_clk) begin
     rdata <= macro_dout;
   end
 

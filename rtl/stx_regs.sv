@@ -6,6 +6,7 @@ module stx_regs
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   // HANDSHAKE FROM THE HCLK SIDE
   input  logic        req,                // hclk flop, synchronized here
@@ -89,22 +90,38 @@ module stx_regs
   end
 
   // BUS ROOT
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      rb_write <= req_write;
-      rb_addr  <= req_addr;
-      rb_wdata <= req_wdata;
-    end
+  logic request_clk;
+
+  stx_clock_gate u_request_gate (
+    .clk     (clk),
+    .enable  (issue),
+    .test_en (test_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    rb_write <= req_write;
+    rb_addr  <= req_addr;
+    rb_wdata <= req_wdata;
   end
 
   // GLOBAL REGISTERS
+  // The gate opens for every request. ACTIVE shares it and keeps its write condition.
   logic [31:0] own_rdata;
+  logic        own_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  stx_clock_gate u_own_gate (
+    .clk     (clk),
+    .enable  (rb_valid || !rst_n),
+    .test_en (test_en),
+    .gclk    (own_clk)
+  );
+
+  always_ff @(posedge own_clk or negedge rst_n) begin
     if (!rst_n) begin
       active    <= 2'd0;
       own_rdata <= '0;
-    end else if (rb_valid) begin
+    end else begin
       case (rb_addr)
         ADDR_ID:     own_rdata <= ID_VALUE;
         ADDR_CONFIG: own_rdata <= CONFIG_VALUE;
@@ -128,11 +145,19 @@ module stx_regs
   end
 
   // No reset here: the hclk side may be loading this word when a core reset
-  // strikes, and it must not change under it.
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      ack_rdata <= read_or;
-    end
+  // strikes, and it must not change under it. Its gate has no reset term for
+  // the same reason.
+  logic answer_clk;
+
+  stx_clock_gate u_answer_gate (
+    .clk     (clk),
+    .enable  (capture),
+    .test_en (test_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    ack_rdata <= read_or;
   end
 
 endmodule

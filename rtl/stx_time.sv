@@ -4,6 +4,7 @@ module stx_time
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,            // clock gate test enable (scan_en)
   input  logic        rb_valid,
   input  logic        rb_write,
   input  logic [11:2] rb_addr,
@@ -46,20 +47,43 @@ module stx_time
 
   // REGISTERS
   logic [15:0] snapshot;
+  logic        snapshot_load;
+  logic        read_clk;
+  logic        snapshot_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  assign snapshot_load = bus_valid && !bus_write && bus_addr == ADDR_LOCAL_TIME_LO;
+
+  stx_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (bus_valid || !rst_n),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  stx_clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .enable  (snapshot_load || !rst_n),
+    .test_en (test_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      snapshot <= '0;
       rb_rdata <= '0;
-    end else if (bus_valid) begin
+    end else begin
       case (bus_addr)
         ADDR_LOCAL_TIME_LO: rb_rdata <= local_time[31:0];
         ADDR_LOCAL_TIME_HI: rb_rdata <= {16'h0000, snapshot};
         default:            rb_rdata <= '0;
       endcase
-      if (!bus_write && bus_addr == ADDR_LOCAL_TIME_LO) begin
-        snapshot <= local_time[47:32];
-      end
+    end
+  end
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= local_time[47:32];
     end
   end
 
