@@ -104,8 +104,6 @@ module stx_lane
   logic        enable_last;
   logic        drain;
   logic        clear_write;
-  logic [15:0] frame_interval;
-  logic [15:0] echo_interval;
   logic        gate_enable;
   logic        gclk;
 
@@ -115,20 +113,12 @@ module stx_lane
       echo_enable <= 1'b0;
       enable_last <= 1'b0;
       drain <= 1'b0;
-      frame_interval <= 16'(MIN_FRAME_INTERVAL);
-      echo_interval <= 16'(MIN_ECHO_INTERVAL);
     end else begin
       enable_last <= enable;
       drain <= enable_last;
       if (writing && register_index == REG_CONTROL) begin
         enable <= write_value[0];
         echo_enable <= write_value[1];
-      end
-      if (writing && register_index == REG_FRAME_INTERVAL) begin
-        frame_interval <= write_value;
-      end
-      if (writing && register_index == REG_ECHO_INTERVAL) begin
-        echo_interval <= write_value;
       end
     end
   end
@@ -148,6 +138,42 @@ module stx_lane
     .gclk    (gclk)
   );
 
+  // INTERVALS
+  logic [15:0] frame_interval;
+  logic [15:0] echo_interval;
+  logic        frame_interval_clk;
+  logic        echo_interval_clk;
+
+  stx_clock_gate u_frame_interval_gate (
+    .clk     (clk),
+    .enable  ((writing && register_index == REG_FRAME_INTERVAL) || !rst_n),
+    .test_en (test_en),
+    .gclk    (frame_interval_clk)
+  );
+
+  always_ff @(posedge frame_interval_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_interval <= 16'(MIN_FRAME_INTERVAL);
+    end else begin
+      frame_interval <= write_value;
+    end
+  end
+
+  stx_clock_gate u_echo_interval_gate (
+    .clk     (clk),
+    .enable  ((writing && register_index == REG_ECHO_INTERVAL) || !rst_n),
+    .test_en (test_en),
+    .gclk    (echo_interval_clk)
+  );
+
+  always_ff @(posedge echo_interval_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      echo_interval <= 16'(MIN_ECHO_INTERVAL);
+    end else begin
+      echo_interval <= write_value;
+    end
+  end
+
   // RECEIVER AND TRANSMITTER
   logic        aligned;
   logic [3:0]  offset;
@@ -164,10 +190,14 @@ module stx_lane
   logic        drop_event;
   logic        lost_event;
   logic        frame_event;
+  logic        frame_end;
+  logic        request_end;
+  logic        silence_full;
 
   stx_lane_rx u_rx (
     .gclk             (gclk),
     .rst_n            (rst_n),
+    .test_en          (test_en),
     .run              (running),
     .echo_clear       (echo_clear),
     .word             (rx_word),
@@ -190,12 +220,16 @@ module stx_lane
     .code_error_event (code_error_event),
     .crc_error_event  (crc_error_event),
     .drop_event       (drop_event),
-    .lost_event       (lost_event)
+    .lost_event       (lost_event),
+    .frame_end        (frame_end),
+    .request_end      (request_end),
+    .silence_full     (silence_full)
   );
 
   stx_lane_tx u_tx (
     .gclk           (gclk),
     .rst_n          (rst_n),
+    .test_en        (test_en),
     .run            (running),
     .echo_enable    (echo_enable),
     .frame_interval (frame_interval),
@@ -204,6 +238,7 @@ module stx_lane
     .tod_valid      (tod_valid),
     .time_now       (time_high[39:15]),
     .request        (request),
+    .request_end    (request_end),
     .request_t1     (request_t1),
     .request_t2     (stamp[39:8]),
     .symbol         (tx_symbol),
@@ -226,7 +261,14 @@ module stx_lane
   logic [7:0]  crc_errors;
   logic [7:0]  losses;
   logic [7:0]  drops;
+  logic        clear_symbols;
+  logic        clear_good;
+  logic        clear_tx;
   logic        clear_errors;
+  logic        symbols_clk;
+  logic        good_frames_clk;
+  logic        tx_frames_clk;
+  logic        errors_clk;
 
   function automatic logic [15:0] wrap_count(input logic [15:0] count, input logic clear, input logic event_in);
     wrap_count = (clear ? 16'd0 : count) + 16'(event_in);
@@ -238,21 +280,73 @@ module stx_lane
     saturate_count = base + 8'(event_in && base != 8'hFF);
   endfunction
 
+  assign clear_symbols = writing && register_index == REG_RX_SYMBOLS;
+  assign clear_good = writing && register_index == REG_RX_GOOD;
+  assign clear_tx = writing && register_index == REG_TX_FRAMES;
   assign clear_errors = writing && register_index == REG_RX_ERRORS;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  stx_clock_gate u_symbols_gate (
+    .clk     (clk),
+    .enable  (clear_symbols || symbol_event || !rst_n),
+    .test_en (test_en),
+    .gclk    (symbols_clk)
+  );
+
+  always_ff @(posedge symbols_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbols <= '0;
+    end else begin
+      symbols <= wrap_count(symbols, clear_symbols, symbol_event);
+    end
+  end
+
+  // The good-frame gate opens at every frame end, and the error gate also while the silence counter is full, because
+  // the CRC check and the comma search behind the events are too deep for a gate enable. The counts take the exact
+  // events.
+  stx_clock_gate u_good_frames_gate (
+    .clk     (clk),
+    .enable  (clear_good || frame_end || !rst_n),
+    .test_en (test_en),
+    .gclk    (good_frames_clk)
+  );
+
+  always_ff @(posedge good_frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
       good_frames <= '0;
+    end else begin
+      good_frames <= wrap_count(good_frames, clear_good, good_event);
+    end
+  end
+
+  stx_clock_gate u_tx_frames_gate (
+    .clk     (clk),
+    .enable  (clear_tx || frame_event || !rst_n),
+    .test_en (test_en),
+    .gclk    (tx_frames_clk)
+  );
+
+  always_ff @(posedge tx_frames_clk or negedge rst_n) begin
+    if (!rst_n) begin
       tx_frames <= '0;
+    end else begin
+      tx_frames <= wrap_count(tx_frames, clear_tx, frame_event);
+    end
+  end
+
+  stx_clock_gate u_errors_gate (
+    .clk     (clk),
+    .enable  (clear_errors || frame_end || silence_full || !rst_n),
+    .test_en (test_en),
+    .gclk    (errors_clk)
+  );
+
+  always_ff @(posedge errors_clk or negedge rst_n) begin
+    if (!rst_n) begin
       code_errors <= '0;
       crc_errors <= '0;
       losses <= '0;
       drops <= '0;
     end else begin
-      symbols <= wrap_count(symbols, writing && register_index == REG_RX_SYMBOLS, symbol_event);
-      good_frames <= wrap_count(good_frames, writing && register_index == REG_RX_GOOD, good_event);
-      tx_frames <= wrap_count(tx_frames, writing && register_index == REG_TX_FRAMES, frame_event);
       code_errors <= saturate_count(code_errors, clear_errors, code_error_event);
       crc_errors <= saturate_count(crc_errors, clear_errors, crc_error_event);
       losses <= saturate_count(losses, clear_errors, lost_event);
@@ -262,11 +356,19 @@ module stx_lane
 
   // SNAPSHOT
   logic [15:0] stamp_high;
+  logic        stamp_high_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  stx_clock_gate u_stamp_high_gate (
+    .clk     (clk),
+    .enable  ((reading && register_index == REG_STAMP_LO) || !rst_n),
+    .test_en (test_en),
+    .gclk    (stamp_high_clk)
+  );
+
+  always_ff @(posedge stamp_high_clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp_high <= '0;
-    end else if (reading && register_index == REG_STAMP_LO) begin
+    end else begin
       stamp_high <= stamp[47:32];
     end
   end

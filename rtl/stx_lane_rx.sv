@@ -5,6 +5,7 @@ module stx_lane_rx
 (
   input  logic        gclk,
   input  logic        rst_n,
+  input  logic        test_en,            // clock gate test enable (scan_en)
   input  logic        run,                // enabled, and not the first enabled cycle
   input  logic        echo_clear,
 
@@ -37,7 +38,12 @@ module stx_lane_rx
   output logic        code_error_event,
   output logic        crc_error_event,
   output logic        drop_event,
-  output logic        lost_event
+  output logic        lost_event,
+
+  // EARLY EVENTS
+  output logic        frame_end,
+  output logic        request_end,
+  output logic        silence_full
 );
 
   // WINDOW
@@ -99,6 +105,7 @@ module stx_lane_rx
   logic [47:6] stamp_base;
   logic [47:6] stamp_bits;
   logic [5:0]  capture_lead;
+  logic        stamp_clk;
 
   assign fine = 14'(hit_offset) * 14'(BIT_TIME >> 6) + 14'(prev_phase) * 14'(PHASE_LSB_TIME >> 6);
 
@@ -109,11 +116,18 @@ module stx_lane_rx
     stamp_base <= {time_high, 9'd0} + 42'(phase) * 42'(PHASE_LSB_TIME >> 6);
   end
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  stx_clock_gate u_stamp_gate (
+    .clk     (gclk),
+    .enable  (hit || !rst_n),
+    .test_en (test_en),
+    .gclk    (stamp_clk)
+  );
+
+  always_ff @(posedge stamp_clk or negedge rst_n) begin
     if (!rst_n) begin
       stamp_bits <= '0;
       capture_lead <= '0;
-    end else if (hit) begin
+    end else begin
       stamp_bits <= stamp_base + 42'(hit_offset) * 42'(BIT_TIME >> 6);
       capture_lead <= CAPTURE_HIGH - 6'(fine[19:15]);
     end
@@ -247,6 +261,7 @@ module stx_lane_rx
   logic        error_seen;
   logic        frame_good;
   logic        frame_bad;
+  logic        crc_clk;
 
   assign cut = dec_valid && dec_marker && in_frame;
   assign take = dec_valid && !dec_marker && in_frame;
@@ -260,13 +275,10 @@ module stx_lane_rx
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       in_frame <= 1'b0;
-      position <= '0;
-      code_error <= 1'b0;
       marker_bad <= 1'b0;
       bad_frames <= '0;
       kind <= ECHO_NONE;
       tod_valid <= 1'b0;
-      crc <= '0;
     end else if (!run) begin
       in_frame <= 1'b0;
       bad_frames <= '0;
@@ -280,18 +292,10 @@ module stx_lane_rx
       end
 
       if (dec_marker) begin
-        position <= '0;
-        code_error <= 1'b0;
         marker_bad <= !dec_consistent;
-        crc <= 16'hFFFF;
-      end else if (take) begin
-        position <= position + 5'd1;
-        code_error <= error_seen;
-        crc <= crc_next;
-        if (position == 5'd0) begin
-          kind <= dec_byte[1:0];
-          tod_valid <= dec_byte[2];
-        end
+      end else if (take && position == 5'd0) begin
+        kind <= dec_byte[1:0];
+        tod_valid <= dec_byte[2];
       end
 
       if (!aligned || frame_good) begin
@@ -302,22 +306,65 @@ module stx_lane_rx
     end
   end
 
+  // FRAME CHECK
+  stx_clock_gate u_crc_gate (
+    .clk     (gclk),
+    .enable  ((run && (dec_marker || take)) || !rst_n),
+    .test_en (test_en),
+    .gclk    (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      position <= '0;
+      code_error <= 1'b0;
+      crc <= '0;
+    end else if (dec_marker) begin
+      position <= '0;
+      code_error <= 1'b0;
+      crc <= 16'hFFFF;
+    end else begin
+      position <= position + 5'd1;
+      code_error <= error_seen;
+      crc <= crc_next;
+    end
+  end
+
   // FIELDS
   // The ToD fields are the frame record itself. The next frame refills them only after its marker is stamped.
   // Both echo kinds subtract their bytes from one register. A reply starts from t4 and ends as the sample
   // t4 - t1 - turnaround; a request starts from all ones and ends as ~t1.
-  logic echo_byte;
+  logic        echo_byte;
+  logic        echo_first;
+  logic        record_clk;
+  logic        echo_clk;
 
+  assign echo_first = take && position == 5'd0;
   assign echo_byte = take && (kind == ECHO_REPLY ? position >= 5'd12 && position < 5'd20 :
                                                    kind == ECHO_REQUEST && position >= 5'd12 && position < 5'd16);
 
-  always_ff @(posedge gclk) begin
-    if (take && position >= 5'd4 && position < 5'd12) begin
-      {seconds, nanoseconds} <= {seconds[23:0], nanoseconds, dec_byte};
-    end
-    if (take && position == 5'd0) begin
+  stx_clock_gate u_record_gate (
+    .clk     (gclk),
+    .enable  (take && position >= 5'd4 && position < 5'd12),
+    .test_en (test_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    {seconds, nanoseconds} <= {seconds[23:0], nanoseconds, dec_byte};
+  end
+
+  stx_clock_gate u_echo_gate (
+    .clk     (gclk),
+    .enable  (echo_first || echo_byte),
+    .test_en (test_en),
+    .gclk    (echo_clk)
+  );
+
+  always_ff @(posedge echo_clk) begin
+    if (echo_first) begin
       echo_field <= dec_byte[1:0] == ECHO_REQUEST ? '1 : stamp[39:8];
-    end else if (echo_byte) begin
+    end else begin
       echo_field <= echo_field - ({24'd0, dec_byte} << (5'd24 - {position[1:0], 3'b000}));
     end
   end
@@ -338,6 +385,9 @@ module stx_lane_rx
   logic        push;
   logic        pop;
   logic [31:0] queue_tail;
+  logic        reply_end;
+  logic        head_clk;
+  logic        tail_clk;
 
   assign request = run && frame_good && kind == ECHO_REQUEST;
   assign request_t1 = ~echo_field;
@@ -357,13 +407,34 @@ module stx_lane_rx
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // The queue gates open at the last byte of every reply, since push waits for the CRC check, which is too deep for a
+  // gate enable. The registers keep their exact conditions.
+  assign reply_end = run && last && kind == ECHO_REPLY;
+
+  stx_clock_gate u_head_gate (
+    .clk     (gclk),
+    .enable  (pop || reply_end),
+    .test_en (test_en),
+    .gclk    (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
     if (pop) begin
       queue_head <= queue_tail;
     end
     if (push && (queue_depth == 2'd0 || (queue_depth == 2'd1 && pop))) begin
       queue_head <= echo_field;
     end
+  end
+
+  stx_clock_gate u_tail_gate (
+    .clk     (gclk),
+    .enable  (reply_end),
+    .test_en (test_en),
+    .gclk    (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
     if (push) begin
       queue_tail <= echo_field;
     end
@@ -377,5 +448,12 @@ module stx_lane_rx
   assign crc_error_event = run && last && !error_seen && crc_next != '0;
   assign drop_event = sample && !echo_clear && queue_depth == 2'd2 && !pop;
   assign lost_event = run && (timeout || frame_loss);
+
+  // EARLY EVENTS
+  // Taken ahead of the CRC and the comma search, for the gate enables of the counters and the pending request. Every
+  // frame event falls in a frame end, and a timeout in a cycle with the silence counter full.
+  assign frame_end = run && (last || cut);
+  assign request_end = run && last && kind == ECHO_REQUEST;
+  assign silence_full = run && aligned && silence == '1;
 
 endmodule

@@ -5,6 +5,7 @@ module stx_lane_tx
 (
   input  logic        gclk,
   input  logic        rst_n,
+  input  logic        test_en,            // clock gate test enable (scan_en)
   input  logic        run,                // enabled, and not the first enabled cycle
   input  logic        echo_enable,
   input  logic [15:0] frame_interval,
@@ -17,6 +18,7 @@ module stx_lane_tx
 
   // RECEIVED REQUEST
   input  logic        request,
+  input  logic        request_end,        // last byte of a request frame, ahead of its check
   input  logic [31:0] request_t1,
   input  logic [31:0] request_t2,         // the request's marker time, valid with request
 
@@ -63,6 +65,7 @@ module stx_lane_tx
   logic [1:0]  kind;
   logic [31:0] pending_t1;
   logic [31:0] pending_t2;
+  logic        pending_clk;
 
   assign request_due = echo_enable && since_request >= echo_interval && since_request >= 16'(MIN_ECHO_INTERVAL);
   assign next_kind = reply_pending ? ECHO_REPLY : request_due ? ECHO_REQUEST : ECHO_NONE;
@@ -96,7 +99,15 @@ module stx_lane_tx
     end
   end
 
-  always_ff @(posedge gclk) begin
+  // The gate opens at the end of every request frame, since the CRC check behind request is too deep for its enable.
+  stx_clock_gate u_pending_gate (
+    .clk     (gclk),
+    .enable  (request_end),
+    .test_en (test_en),
+    .gclk    (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     if (request) begin
       pending_t1 <= request_t1;
       pending_t2 <= request_t2;
@@ -113,32 +124,58 @@ module stx_lane_tx
   logic [31:0] echo_turn;
   logic [7:0]  sequence_number;
   logic [15:0] crc;
+  logic        tod_clk;
 
   assign rollover = tod[31:0] >= TOD_ROLLOVER;
 
-  always_ff @(posedge gclk) begin
-    if (elapsed == STEP_TOD) begin
-      tod_seconds <= tod[79:32];
-      tod_carry <= rollover;
-      tod_nanoseconds <= rollover ? tod[31:0] - TOD_ROLLOVER : tod[31:0] + TOD_ADVANCE;
-      tod_ok <= tod_valid;
-    end
+  stx_clock_gate u_tod_gate (
+    .clk     (gclk),
+    .enable  (elapsed == STEP_TOD),
+    .test_en (test_en),
+    .gclk    (tod_clk)
+  );
+
+  always_ff @(posedge tod_clk) begin
+    tod_seconds <= tod[79:32];
+    tod_carry <= rollover;
+    tod_nanoseconds <= rollover ? tod[31:0] - TOD_ROLLOVER : tod[31:0] + TOD_ADVANCE;
+    tod_ok <= tod_valid;
   end
 
   // The frame's echo fields are copied at the decision, because a new request may replace the pending one
   // while they are sent. A reply holds t2 until t3 = LT(m) arrives in cycle m+1, long before its bytes.
   logic [31:0] time_echo;
+  logic        echo_t1_clk;
+  logic        echo_turn_clk;
 
   assign time_echo = {time_now, 7'd0};
 
-  always_ff @(posedge gclk) begin
+  stx_clock_gate u_echo_t1_gate (
+    .clk     (gclk),
+    .enable  (decide || (elapsed == STEP_TIME && kind == ECHO_REQUEST)),
+    .test_en (test_en),
+    .gclk    (echo_t1_clk)
+  );
+
+  always_ff @(posedge echo_t1_clk) begin
     if (decide) begin
       echo_t1 <= pending_t1;
+    end else begin
+      echo_t1 <= time_echo;
+    end
+  end
+
+  stx_clock_gate u_echo_turn_gate (
+    .clk     (gclk),
+    .enable  (decide || elapsed == STEP_TIME),
+    .test_en (test_en),
+    .gclk    (echo_turn_clk)
+  );
+
+  always_ff @(posedge echo_turn_clk) begin
+    if (decide) begin
       echo_turn <= pending_t2;
-    end else if (elapsed == STEP_TIME) begin
-      if (kind == ECHO_REQUEST) begin
-        echo_t1 <= time_echo;
-      end
+    end else begin
       echo_turn <= time_echo - echo_turn;
     end
   end
@@ -202,28 +239,56 @@ module stx_lane_tx
     end
   end
 
+  // K28.5 flips the disparity and K28.0 keeps it.
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       disparity <= 1'b0;
-      sequence_number <= '0;
-      crc <= '0;
     end else if (!run) begin
       disparity <= 1'b0;
+    end else if (elapsed == STEP_MARKER) begin
+      disparity <= !disparity;
+    end else if (in_data) begin
+      disparity <= data_disparity_after(frame_byte, disparity);
+    end
+  end
+
+  // FRAME CRC
+  logic crc_clk;
+
+  stx_clock_gate u_crc_gate (
+    .clk     (gclk),
+    .enable  ((run && (elapsed == STEP_MARKER || (in_data && elapsed < STEP_CRC))) || !rst_n),
+    .test_en (test_en),
+    .gclk    (crc_clk)
+  );
+
+  always_ff @(posedge crc_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      crc <= '0;
+    end else if (elapsed == STEP_MARKER) begin
+      crc <= 16'hFFFF;
+    end else begin
+      crc <= crc16_byte(crc, frame_byte);
+    end
+  end
+
+  // SEQUENCE NUMBER
+  logic sequence_clk;
+
+  stx_clock_gate u_sequence_gate (
+    .clk     (gclk),
+    .enable  (!run || elapsed == STEP_LAST || !rst_n),
+    .test_en (test_en),
+    .gclk    (sequence_clk)
+  );
+
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sequence_number <= '0;
+    end else if (!run) begin
       sequence_number <= '0;
     end else begin
-      // K28.5 flips the disparity and K28.0 keeps it.
-      if (elapsed == STEP_MARKER) begin
-        disparity <= !disparity;
-        crc <= 16'hFFFF;
-      end else if (in_data) begin
-        disparity <= data_disparity_after(frame_byte, disparity);
-        if (elapsed < STEP_CRC) begin
-          crc <= crc16_byte(crc, frame_byte);
-        end
-      end
-      if (elapsed == STEP_LAST) begin
-        sequence_number <= sequence_number + 8'd1;
-      end
+      sequence_number <= sequence_number + 8'd1;
     end
   end
 
