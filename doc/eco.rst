@@ -16,7 +16,7 @@ The ECO is kept as follows:
 File                           Contents
 =============================  ==========================================================================
 eco/rtl.patch                  the ECO revision's RTL change to the echo engine
-eco/tb.patch                   the testbench and reference model for the rule, and the run test=echo_reject
+eco/tb.patch                   the testbench and reference model for the rule, and test=echo_reject, the ECO's only run
 eco/stx_echo_reject.sv         the logic that the layout ECO inserts in front of the engine's registers
 flow/eco.tcl                   insertion, placement, clock, reset and scan hook-up, repair and global route
 flow/eco_route.tcl             detailed route, antenna check, fill and the written database

@@ -1,14 +1,13 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -67,7 +67,9 @@
+@@ -68,7 +68,8 @@
        "+test=dpll",
        "+test=relink",
        "+test=tx",
 -      "+test=ports"
 +      "+test=ports",
-+      "+test=echo_reject",
-+      "+test=echo_reject_meet"
++      "+test=echo_reject"
      ]
    },
    "spec": "doc/spec.rst",
@@ -392,12 +391,11 @@ diff -ruN a/tb/stx_tb.sv b/tb/stx_tb.sv
      rd_t(a_lane(l, L_RX_SYMBOLS), v, c0, c1);
      if (v[31:16] != 0 || !rx[l].symbols.check(v, c0 - 4, c1, FRAME_LAG, 16))
        fail($sformatf("lane %0d RX_SYMBOLS %0d, expected %0d to %0d (mod 2^16)", l, v,
-@@ -521,6 +524,8 @@
+@@ -522,6 +525,7 @@
        "relink":      test_relink();
        "tx":          test_tx();
        "ports":       test_ports();
 +      "echo_reject": test_echo_reject();
-+      "echo_reject_meet": test_echo_reject_meet();
        default: fail($sformatf("unknown test %s", test_name));
      endcase
      finish();
@@ -412,7 +410,7 @@ diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
        end
        wait_cycles(20 + rep * 7);
        check_lane_counters(l);
-@@ -1619,6 +1620,7 @@
+@@ -2174,6 +2175,7 @@
      rx[l].code_errors.clear(w0, w1, cycle, FRAME_LAG);
      rx[l].crc_errors.clear(w0, w1, cycle, FRAME_LAG);
      rx[l].lost.clear(w0, w1, cycle, FRAME_LAG);
@@ -420,7 +418,7 @@ diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
      wr_t(a_lane(l, L_RX_SYMBOLS), 0, w0, w1);
      rx[l].symbols.clear(w0, w1, cycle, 4);
      wr_t(a_lane(l, L_RX_GOOD), 0, w0, w1);
-@@ -1659,3 +1661,586 @@
+@@ -2214,3 +2216,605 @@
    end
    $display("%0d phase errors checked", phase_errors_checked);
  endtask
@@ -553,7 +551,7 @@ diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
 +  expect_reg(A_ECHO_REJECTS, 0, $sformatf("ECHO_REJECTS after a write of %08h", data));
 +endtask
 +
-+task automatic test_echo_reject();
++task automatic reject_rule_trials();
 +  longint c0, c1, read_max, bound_max, between_min, last_write;
 +
 +  // fill with distinct samples; below TOP_PORT a large one mid-window, and as the 128th on odd ports
@@ -996,7 +994,7 @@ diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
 +           $size(clear_offsets), counted, $size(clear_offsets) - counted, total_misses);
 +endtask
 +
-+task automatic test_echo_reject_meet();
++task automatic reject_meet_trials();
 +  start_links(1, 0);
 +  for (int l = 0; l < PORTS; l++)
 +    for (int i = 0; i < ECHO_WINDOW; i++)
@@ -1006,4 +1004,23 @@ diff -ruN a/tb/stx_tb_tests.svh b/tb/stx_tb_tests.svh
 +  reject_write_trials();
 +  reject_drop_trials();
 +  reject_clear_trials();
++endtask
++
++// BENCH RESTART
++// Every line card and lane model is built anew and both resets are applied as at power-up, because the models keep
++// their steering counts, lane queues, drops and rejection cycles through a core reset.
++task automatic restart_bench();
++  for (int l = 0; l < PORTS; l++) begin
++    rx[l] = new(env, l);
++    lc[l] = new(env, rx[l], l);
++  end
++  rejects_base = 0;
++  power_up();
++endtask
++
++// The rule and the meeting trials share one run, since the sign-off allows 12 runs.
++task automatic test_echo_reject();
++  reject_rule_trials();
++  restart_bench();
++  reject_meet_trials();
 +endtask

@@ -101,7 +101,7 @@ the echo engine, ``tag[0]`` inverted in the lane receiver), outside the lines th
 Known weaknesses of the ECO bench
 ---------------------------------
 
-The first ECO bench left three gaps, which the run test=echo_reject_meet now closes.
+The first ECO bench left three gaps, which the meeting trials of test=echo_reject now close.
 
 * ECHO_REJECTS written in the cycle of a rejection.
   The bench plans each transfer so that its unit sees it in a chosen core cycle, while every port's sample is
@@ -118,7 +118,7 @@ The first ECO bench left three gaps, which the run test=echo_reject_meet now clo
   The model now follows each lane's two-entry queue and the engine's fetch cycles, so it knows which samples are
   dropped and leaves them out of the window and of the rejection decisions.
   Every run compares RX_ERRORS.DROPS with it.
-  In test=echo_reject_meet every card answers each request twice, so 168 samples are dropped, rejected ones and
+  In the meeting trials every card answers each request twice, so 168 samples are dropped, rejected ones and
   accepted ones alike, and samples on the exact boundary then test the window that the drops left.
   Where a clear of unknown cycle leaves a queue's depth uncertain, a rejection check that meets a sample the queue
   may have dropped fails the run.
@@ -127,14 +127,15 @@ What remains open:
 
 * The planned transfers and the drop model rest on the bench's timing of the bridge, the register bus and the slot
   schedule after reset.
-  If these latencies change, test=echo_reject_meet fails rather than passes, and the bench's constants must follow.
+  If these latencies change, test=echo_reject fails rather than passes, and the bench's constants must follow.
 * A planned transfer needs an idle bus, so the bench leaves four hclk cycles before each one.
   Transfers back to back are not planned.
 * A loss of alignment is not among the clears tried, only ECHO_CLEAR and a disable.
 * The base bench's DELAY and ECHO_COUNT checks do not try the windows without the samples that a queue may have
   dropped.
   Such samples arise only where a clear of unknown cycle meets a full queue, which no run does.
-* The sign-off allows 12 runs, so the three groups of trials share one run.
+* The rule trials and the meeting trials share one run, because the sign-off allows 12 runs.
+  A hang in the rule trials ends the run before the meeting trials start, so their results are then unknown.
 
 The ECO RTL clears the window for a clear that the engine sees after the decision, but keeps that rejection counted,
 while the same late clear keeps an accepted sample out of ECHO_SAMPLES.
@@ -142,26 +143,63 @@ The specification said only that a slot cancelled by a clear neither accepts nor
 way for such a late clear.
 It and the register map now state the outcome that the RTL gives.
 
-All 12 runs of the ECO design passed the sign-off's design, bench and coverage checks on the patched sources
-(lines 100%, branches 394 of 395), and passed in the simulator's four-state mode too.
-test=echo_reject_meet takes 23,807 cycles, under 2 s in Verilator.
-It also passed on a synthesized ECO netlist of an earlier build with the kit's cell models.
-The sign-off's gate-level check, mutants and the rest were not rerun.
+One run for the rule and the meeting trials
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The meeting trials first stood in a run of their own, test=echo_reject_meet.
+Once the base bench gained test=gating, the base design had 11 runs and the ECO design 13, and the sign-off's design
+check failed with ``bench/runs: 13 runs (at most 12)``.
+The two ECO runs were therefore merged into test=echo_reject, which runs the rule trials, restarts the bench and then
+runs the meeting trials, and the ECO design lists 12 runs again.
+
+The restart builds every line card and lane model anew and applies both resets as at power-up.
+A core reset alone is not enough, because the models keep their steering counts, lane queues, drops and rejection
+cycles through it.
+With the meeting trials simply called after the rule trials, the run failed at the first check of the second part:
+
+::
+
+    ERROR cycle 35476: after the fill: bench formed 142 samples on port 0 for 381 steered replies
+
+Every check of both former runs is kept, and the merged run prints the same figures as the two did apart.
+
+=====================================  ================================  ================
+Figure                                 Runs apart                        test=echo_reject
+=====================================  ================================  ================
+Cycles                                 26,089 and 23,807                 49,897
+Writes in the cycle of a rejection     9 of 15                           9 of 15
+Samples dropped at full queues         168                               168
+Clears counted / cancelled / retried   5 / 7 / 1                         5 / 7 / 1
+=====================================  ================================  ================
+
+On the sources of commit 0625c8a, which holds the clock-gating RTL, all 12 runs of the ECO design passed the
+sign-off's design and bench checks.
+test=echo_reject took about 5 s in Verilator (374 us simulated) beside three other runs, and the 12 runs took about
+20 s together, under the 40 s that the sign-off asks for.
+It also passed in the simulator's four-state mode in 9 s, on those sources and on the RTL of commit a18eee2, before
+the gating change.
+The coverage check gave the same with the runs merged as apart, lines 839 of 839 and branches 383 of 384 (one else
+branch of the DPLL).
+test=echo_reject_meet also passed on a synthesized ECO netlist of an earlier build with the kit's cell models.
+The merged run was not tried on a netlist, and the sign-off's gate-level check, mutants and the rest were not rerun.
 
 Checks seen to fail
 ~~~~~~~~~~~~~~~~~~~
 
 Each new check was run on a bad input, a one-line change to a copy of the sources that ``make eco-source`` gives.
+The rule run and the meeting run are the former test=echo_reject and test=echo_reject_meet, and the merged run is
+the present test=echo_reject on the sources of commit 0625c8a.
 
-==================================================================  ================  =====================
-Change                                                              test=echo_reject  test=echo_reject_meet
-==================================================================  ================  =====================
-stx_echo.sv: the write wins over a rejection in its cycle           pass              fail
-stx_echo.sv: a rejection is counted in a slot that a clear cancels  pass              fail
-stx_lane_rx.sv: the full queue keeps the newest sample              pass              fail
-stx_lane_rx.sv: drops are not counted                               pass              fail
-bench: lane 0's queue depth made unknown while it overflows         not run           fail
-==================================================================  ================  =====================
+==================================================================  ================  ================  ================
+Change                                                              Rule run          Meeting run       Merged run
+==================================================================  ================  ================  ================
+stx_echo.sv: the write wins over a rejection in its cycle           pass              fail              fail
+stx_echo.sv: a rejection is counted in a slot that a clear cancels  pass              fail              fail
+stx_lane_rx.sv: the full queue keeps the newest sample              pass              fail              fail
+stx_lane_rx.sv: drops are not counted                               pass              fail              fail
+bench: lane 0's queue depth made unknown while it overflows         not run           fail              fail
+stx_echo.sv: the rejection compare is 42 bits wide                  fail              not run           fail
+==================================================================  ================  ================  ================
 
 The changed lines, in order:
 
@@ -171,17 +209,26 @@ The changed lines, in order:
     assign sample_reject = pick_found & pick_full & sample_high;
     if (sample && !echo_clear) begin            // was: if (push) begin, in front of queue_tail
     assign drop_event = 1'b0;
-    if (lane == 0 && env.cycle > 15300 && env.cycle < 15700) queue_lo = 0;    // in queue_push
+    if (lane == 0 && env.cycle > 41390 && env.cycle < 41790) queue_lo = 0;    // in queue_push
+    assign sample_high   = 42'({pick_sample, 10'b0}) > 42'(pick_sum) * 42'd9;
 
-The first message of test=echo_reject_meet in each case:
+In the runs apart the bench's change used cycles 15300 to 15700, where lane 0's queue overflows in
+test=echo_reject_meet.
+The first message of the merged run in each case:
 
 ::
 
-    ERROR cycle 10281: write 0: ECHO_REJECTS 6, written 0 cycles from a rejection in cycle 10243, read in 10269, expected 7
-    ERROR cycle 19505: ECHO_CLEAR of port 1 -2 cycles from a rejection: ECHO_REJECTS 1, expected 0
-    ERROR cycle 16127: after replies that overran the lane queues: DELAY(1) 000035f8, model 000035f9
-    ERROR cycle 16787: lane 0 RX_ERRORS.DROPS 0, model 10 to 10
-    ERROR cycle 15346: lane 0: sample 00007800 would be rejected, but the full queue may have dropped it
+    ERROR cycle 36376: write 0: ECHO_REJECTS 6, written 0 cycles from a rejection in cycle 36337, read in 36363, expected 7
+    ERROR cycle 45595: ECHO_CLEAR of port 1 -2 cycles from a rejection: ECHO_REJECTS 1, expected 0
+    ERROR cycle 42217: after replies that overran the lane queues: DELAY(1) 000035f8, model 000035f9
+    ERROR cycle 42877: lane 0 RX_ERRORS.DROPS 0, model 10 to 10
+    ERROR cycle 41436: lane 0: sample 00007800 would be rejected, but the full queue may have dropped it
+    ERROR cycle 11142: after samples on the boundary: DELAY(14) 7800dc8e, model 7810dad2
+
+The first five are the messages of test=echo_reject_meet, 26,090 cycles later, except that the first planned write
+now meets the next rejection, 4 cycles on.
+The last is the message of the former test=echo_reject, in the same cycle.
+On the first five changes the rule trials pass, and on the 42-bit compare the meeting trials pass.
 
 test=lane_enable, which overruns one queue, also fails on the uncounted drops, and passes with the queue that keeps
 the newest sample.
