@@ -81,6 +81,7 @@ module stx_dpll
   logic        bus_write;
   logic [3:0]  bus_offset;
   logic [31:0] bus_wdata;
+  logic        bus_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,11 +95,16 @@ module stx_dpll
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rb_valid) begin
-      bus_offset <= rb_addr[5:2];
-      bus_wdata  <= rb_wdata;
-    end
+  stx_clock_gate u_bus_gate (
+    .clk     (clk),
+    .enable  (rb_valid),
+    .test_en (test_en),
+    .gclk    (bus_clk)
+  );
+
+  always_ff @(posedge bus_clk) begin
+    bus_offset <= rb_addr[5:2];
+    bus_wdata  <= rb_wdata;
   end
 
   logic write_strobe;
@@ -107,36 +113,77 @@ module stx_dpll
   assign write_strobe = bus_hit && bus_write;
   assign read_strobe  = bus_hit && !bus_write;
 
-  // CONTROL AND GAINS
+  // CONTROL
   logic        enable;
   logic [1:0]  role;
-  logic [15:0] kp;
-  logic [15:0] ki;
-  logic [31:0] holdover_limit;
+  logic        write_control;
   logic        port_change;
 
-  assign port_change = write_strobe && bus_offset == REG_CONTROL && bus_wdata[7:4] != port_select;
+  assign write_control = write_strobe && bus_offset == REG_CONTROL;
+  assign port_change   = write_control && bus_wdata[7:4] != port_select;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      enable         <= 1'b0;
-      role           <= 2'd0;
-      port_select    <= 4'd0;
-      kp             <= 16'd0;
-      ki             <= 16'd0;
+      enable      <= 1'b0;
+      role        <= 2'd0;
+      port_select <= 4'd0;
+    end else if (write_control) begin
+      enable      <= bus_wdata[0];
+      role        <= bus_wdata[2:1];
+      port_select <= bus_wdata[7:4];
+    end
+  end
+
+  // LOOP REGISTERS
+  logic [15:0] kp;
+  logic [15:0] ki;
+  logic [31:0] holdover_limit;
+  logic        kp_clk;
+  logic        ki_clk;
+  logic        holdover_limit_clk;
+
+  stx_clock_gate u_kp_gate (
+    .clk     (clk),
+    .enable  ((write_strobe && bus_offset == REG_KP) || !rst_n),
+    .test_en (test_en),
+    .gclk    (kp_clk)
+  );
+
+  stx_clock_gate u_ki_gate (
+    .clk     (clk),
+    .enable  ((write_strobe && bus_offset == REG_KI) || !rst_n),
+    .test_en (test_en),
+    .gclk    (ki_clk)
+  );
+
+  stx_clock_gate u_holdover_limit_gate (
+    .clk     (clk),
+    .enable  ((write_strobe && bus_offset == REG_HOLDOVER_LIMIT) || !rst_n),
+    .test_en (test_en),
+    .gclk    (holdover_limit_clk)
+  );
+
+  always_ff @(posedge kp_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp <= 16'd0;
+    end else begin
+      kp <= bus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge ki_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ki <= 16'd0;
+    end else begin
+      ki <= bus_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge holdover_limit_clk or negedge rst_n) begin
+    if (!rst_n) begin
       holdover_limit <= 32'h0001_0000;
-    end else if (write_strobe) begin
-      case (bus_offset)
-        REG_CONTROL: begin
-          enable      <= bus_wdata[0];
-          role        <= bus_wdata[2:1];
-          port_select <= bus_wdata[7:4];
-        end
-        REG_KP:             kp             <= bus_wdata[15:0];
-        REG_KI:             ki             <= bus_wdata[15:0];
-        REG_HOLDOVER_LIMIT: holdover_limit <= bus_wdata;
-        default: ;
-      endcase
+    end else begin
+      holdover_limit <= bus_wdata;
     end
   end
 
@@ -144,7 +191,7 @@ module stx_dpll
 
   assign steer = role == ROLE_ACTIVE || role == ROLE_STANDBY;
 
-  // CLOCK GATE
+  // CHANNEL CLOCK GATE
   // The gate is held open during reset so that the gated registers also reset on a clock edge. A simulation that
   // starts with rst_n already low gives them no reset edge, and FREQ would keep its power-up value.
   logic gate_enable;
@@ -175,18 +222,20 @@ module stx_dpll
   logic [5:0]  count;                       // steps since the frame was taken, 0 when idle
   logic        busy;
   logic        accept;
+  logic        may_accept;
   logic        fields_in_use;
 
   assign quad = port_select[3:2];
   assign turn = q_fr_chan[quad] == 2'(CHANNEL);
 
-  // Header, on the ungated clock so that tags are followed while the channel is stopped
+  // Header, gated from the core clock so that tags are followed while the channel is stopped
   logic        record_new;
   logic        record_complete;             // fields loaded with this header
   logic        record_valid;
   logic [3:0]  record_port;
   logic [3:0]  record_tag;
   logic        record_aligned;
+  logic        record_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -202,12 +251,17 @@ module stx_dpll
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (turn) begin
-      record_port    <= q_fr_port[quad];
-      record_tag     <= q_fr_tag[quad];
-      record_aligned <= q_fr_aligned[quad];
-    end
+  stx_clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (turn),
+    .test_en (test_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    record_port    <= q_fr_port[quad];
+    record_tag     <= q_fr_tag[quad];
+    record_aligned <= q_fr_aligned[quad];
   end
 
   // Fields, held while the phase detector reads them
@@ -216,12 +270,22 @@ module stx_dpll
   logic [47:0] record_marker;
   logic [31:0] record_ns;
   logic [22:0] record_seconds;
+  logic        early_steps;
   logic        scale_seconds;
+  logic        fields_clk;
 
-  assign fields_in_use = accept || (busy && count <= 6'(STEP_SECONDS));
+  assign early_steps   = busy && count <= 6'(STEP_SECONDS);
+  assign fields_in_use = accept || early_steps;
   assign scale_seconds = accept || (busy && count < 6'(STEP_SECONDS));
 
-  always_ff @(posedge gclk) begin
+  stx_clock_gate u_fields_gate (
+    .clk     (gclk),
+    .enable  ((turn && !early_steps) || may_accept || (busy && count < 6'(STEP_SECONDS))),
+    .test_en (test_en),
+    .gclk    (fields_clk)
+  );
+
+  always_ff @(posedge fields_clk) begin
     if (turn && !fields_in_use) begin
       record_marker  <= q_fr_marker[quad];
       record_ns      <= q_fr_ns[quad];
@@ -240,6 +304,10 @@ module stx_dpll
   assign seen   = record_new && record_valid && record_port == port_select;
   assign fresh  = seen && tag_known && record_tag != last_tag;
   assign accept = fresh && record_complete && record_aligned && delay_valid[record_port] && enable && !busy;
+
+  // The gates take this superset of accept, formed from the channel's own registers, because the port's delay flag
+  // and the tag compare make accept too late for a gate enable. Their registers keep accept in their conditions.
+  assign may_accept = record_new && record_valid && record_complete && record_aligned && tag_known && enable && !busy;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -308,6 +376,8 @@ module stx_dpll
   logic [47:0] addend_z;
   logic        addend_carry;
   logic [47:0] error_sum;
+  logic        error_step;
+  logic        error_clk;
 
   assign delay_selected     = delay[record_port];
   assign error_multiplicand = {{16{phase_error[31]}}, phase_error};
@@ -345,8 +415,17 @@ module stx_dpll
 
   assign error_sum = addend_x + addend_y + addend_z + 48'(addend_carry);
 
-  always_ff @(posedge gclk) begin
-    if (accept || at_offset || at_marker || at_seconds || ((mult_kp || mult_ki) && filter_on)) begin
+  assign error_step = at_offset || at_marker || at_seconds || ((mult_kp || mult_ki) && filter_on);
+
+  stx_clock_gate u_error_gate (
+    .clk     (gclk),
+    .enable  (may_accept || error_step || at_filter || at_correction),
+    .test_en (test_en),
+    .gclk    (error_clk)
+  );
+
+  always_ff @(posedge error_clk) begin
+    if (accept || error_step) begin
       error <= error_sum;
     end else if (at_filter || at_correction) begin
       error <= '0;
@@ -366,31 +445,61 @@ module stx_dpll
   logic [21:0] correction;                  // e x KP / 2^21, rounded, added every cycle of the spread
   logic [31:0] freq;
   logic [47:0] freq_sum;
+  logic        phase_error_clk;
+  logic        correction_clk;
+  logic        freq_clk;
 
   assign error_small = error[47:JUMP_LIMIT_LOG2] == '0
                        || (error[47:JUMP_LIMIT_LOG2] == '1 && error[JUMP_LIMIT_LOG2-1:0] != '0);
   assign jump        = at_filter && steer && !error_small;
   assign freq_sum    = {{16{freq[31]}}, freq} + {{8{error[47]}}, error[47:8]} + 48'(error[7]);
 
-  always_ff @(posedge gclk or negedge rst_n) begin
+  stx_clock_gate u_phase_error_gate (
+    .clk     (gclk),
+    .enable  (at_filter || !rst_n),
+    .test_en (test_en),
+    .gclk    (phase_error_clk)
+  );
+
+  always_ff @(posedge phase_error_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase_error <= 32'd0;
       filter_on   <= 1'b0;
-      correction  <= 22'd0;
-      freq        <= 32'd0;
     end else begin
-      if (at_filter) begin
-        phase_error <= saturate(error);
-        filter_on   <= steer && error_small;
-      end
-      if (at_correction && filter_on) begin
-        correction <= error[42:21] + 22'(error[20]);
-      end else if (at_spread_end) begin
-        correction <= 22'd0;
-      end
-      if (at_freq && filter_on) begin
-        freq <= saturate(freq_sum);
-      end
+      phase_error <= saturate(error);
+      filter_on   <= steer && error_small;
+    end
+  end
+
+  stx_clock_gate u_correction_gate (
+    .clk     (gclk),
+    .enable  ((at_correction && filter_on) || at_spread_end || !rst_n),
+    .test_en (test_en),
+    .gclk    (correction_clk)
+  );
+
+  always_ff @(posedge correction_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      correction <= 22'd0;
+    end else if (at_spread_end) begin
+      correction <= 22'd0;
+    end else begin
+      correction <= error[42:21] + 22'(error[20]);
+    end
+  end
+
+  stx_clock_gate u_freq_gate (
+    .clk     (gclk),
+    .enable  ((at_freq && filter_on) || !rst_n),
+    .test_en (test_en),
+    .gclk    (freq_clk)
+  );
+
+  always_ff @(posedge freq_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      freq <= 32'd0;
+    end else begin
+      freq <= saturate(freq_sum);
     end
   end
 
@@ -433,30 +542,55 @@ module stx_dpll
   logic [31:0] accepted;
   logic [31:0] jumps;
   logic        jump_event;
+  logic        write_accepted;
+  logic        write_jumps;
+  logic        accepted_clk;
+  logic        jumps_clk;
 
-  assign jump_event = jump && enable;
+  assign jump_event     = jump && enable;
+  assign write_accepted = write_strobe && bus_offset == REG_ACCEPTED;
+  assign write_jumps    = write_strobe && bus_offset == REG_JUMPS;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  stx_clock_gate u_accepted_gate (
+    .clk     (clk),
+    .enable  (write_accepted || may_accept || !rst_n),
+    .test_en (test_en),
+    .gclk    (accepted_clk)
+  );
+
+  always_ff @(posedge accepted_clk or negedge rst_n) begin
     if (!rst_n) begin
       accepted <= 32'd0;
-      jumps    <= 32'd0;
-    end else begin
-      if (write_strobe && bus_offset == REG_ACCEPTED) begin
-        accepted <= 32'(accept);
-      end else if (accept) begin
-        accepted <= accepted + 32'd1;
-      end
-      if (write_strobe && bus_offset == REG_JUMPS) begin
-        jumps <= 32'(jump_event);
-      end else if (jump_event) begin
-        jumps <= jumps + 32'd1;
-      end
+    end else if (write_accepted) begin
+      accepted <= 32'(accept);
+    end else if (accept) begin
+      accepted <= accepted + 32'd1;
+    end
+  end
+
+  // The gate opens at every filter step, because the error compare behind a jump is too deep for its enable.
+  stx_clock_gate u_jumps_gate (
+    .clk     (clk),
+    .enable  (write_jumps || (at_filter && steer && enable) || !rst_n),
+    .test_en (test_en),
+    .gclk    (jumps_clk)
+  );
+
+  always_ff @(posedge jumps_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      jumps <= 32'd0;
+    end else if (write_jumps) begin
+      jumps <= 32'(jump_event);
+    end else if (jump_event) begin
+      jumps <= jumps + 32'd1;
     end
   end
 
   // READ DATA
   logic [15:0] time_high;
   logic [31:0] read_value;
+  logic        read_clk;
+  logic        snapshot_clk;
 
   always_comb begin
     case (bus_offset)
@@ -475,17 +609,33 @@ module stx_dpll
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  stx_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (bus_valid || !rst_n),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
-      rb_rdata  <= 32'd0;
+      rb_rdata <= 32'd0;
+    end else begin
+      rb_rdata <= read_strobe ? read_value : 32'd0;
+    end
+  end
+
+  stx_clock_gate u_snapshot_gate (
+    .clk     (clk),
+    .enable  ((read_strobe && bus_offset == REG_TIME_LO) || !rst_n),
+    .test_en (test_en),
+    .gclk    (snapshot_clk)
+  );
+
+  always_ff @(posedge snapshot_clk or negedge rst_n) begin
+    if (!rst_n) begin
       time_high <= 16'd0;
     end else begin
-      if (bus_valid) begin
-        rb_rdata <= read_strobe ? read_value : 32'd0;
-      end
-      if (read_strobe && bus_offset == REG_TIME_LO) begin
-        time_high <= chan_time[47:32];
-      end
+      time_high <= chan_time[47:32];
     end
   end
 

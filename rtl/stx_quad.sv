@@ -120,10 +120,19 @@ module stx_quad
 
   // READ DATA
   // The lanes answer in the cycle of the request; the answer is held until the next one.
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic read_clk;
+
+  stx_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (lane_rb_valid || !rst_n),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
     if (!rst_n) begin
       rb_rdata <= '0;
-    end else if (lane_rb_valid) begin
+    end else begin
       rb_rdata <= lane_rdata[0] | lane_rdata[1] | lane_rdata[2] | lane_rdata[3];
     end
   end
@@ -157,15 +166,24 @@ module stx_quad
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (turn_hit) begin
-      q_fr_port    <= turn_port;
-      q_fr_tag     <= fr_tag[turn_lane];
-      q_fr_aligned <= fr_aligned[turn_lane];
-      q_fr_marker  <= fr_marker[turn_lane];
-      q_fr_sec     <= fr_sec[turn_lane];
-      q_fr_ns      <= fr_ns[turn_lane];
-    end
+  // Frame registers
+  // The enable comes from the channels' select registers, since no register of the quad knows the selects ahead.
+  logic frame_clk;
+
+  stx_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (turn_hit),
+    .test_en (test_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk) begin
+    q_fr_port    <= turn_port;
+    q_fr_tag     <= fr_tag[turn_lane];
+    q_fr_aligned <= fr_aligned[turn_lane];
+    q_fr_marker  <= fr_marker[turn_lane];
+    q_fr_sec     <= fr_sec[turn_lane];
+    q_fr_ns      <= fr_ns[turn_lane];
   end
 
   // ECHO GATHER
@@ -200,10 +218,19 @@ module stx_quad
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (fetch_hit) begin
-      q_smp_data <= smp_data[fetch_lane];
-    end
+  // Sample data
+  // The port register has a reset, which this gate must not take, so it keeps its multiplexer.
+  logic sample_clk;
+
+  stx_clock_gate u_sample_gate (
+    .clk     (clk),
+    .enable  (fetch_hit),
+    .test_en (test_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    q_smp_data <= smp_data[fetch_lane];
   end
 
 endmodule
