@@ -52,11 +52,60 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_diameter \
   -max_skew $clock_max_skew
 
-# Each macro then joins the branch of its capture flops one buffer ahead of them, where the kit's fanout limit
-# allows, else the emptiest leaf of its capture flops. The earlier edge adds to the DOUT path and to the hold of the
-# macro's inputs.
+# Each macro then joins the tree on an ungated net ahead of its capture flops, the nearest one with room under the
+# kit's fanout limit and with the clock's own polarity. The capture flops sit behind their own gate, which must not
+# stop the macro's clock. The earlier edge adds to the DOUT path and to the hold of the macro's inputs.
 proc loads {net} {
   expr {[llength [$net getITerms]] - 1}
+}
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+# One step towards the root: the net ahead of the net's driver, and whether that driver inverts, gates or buffers.
+proc step_up {net} {
+  set inst [driver_of $net]
+  if {$inst eq ""} {
+    return {}
+  }
+  set master [[$inst getMaster] getName]
+  if {$master in $::clock_gate_cells} {
+    return [list [[$inst findITerm CLK] getNet] gate]
+  }
+  if {[regexp {_buf_} $master]} {
+    return [list [[$inst findITerm A] getNet] buffer]
+  }
+  if {[regexp {_inv_} $master]} {
+    return [list [[$inst findITerm A] getNet] inverter]
+  }
+  return {}
+}
+proc gated {net} {
+  while {[llength [set up [step_up $net]]]} {
+    lassign $up net kind
+    if {$kind eq "gate"} {
+      return 1
+    }
+  }
+  return 0
+}
+proc ungated_branch {leaf} {
+  set net $leaf
+  set inverted 0
+  while {[llength [set up [step_up $net]]]} {
+    lassign $up net kind
+    if {$kind eq "inverter"} {
+      set inverted [expr {!$inverted}]
+    }
+    if {!$inverted && [loads $net] < $::clock_max_fanout && ![gated $net]} {
+      return $net
+    }
+  }
+  return ""
 }
 foreach macro $macros {
   set leaves {}
@@ -70,25 +119,11 @@ foreach macro $macros {
   }
   set branch ""
   foreach {leaf count} [lsort -stride 2 -index 1 -integer -decreasing $leaves] {
-    foreach iterm [$leaf getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [regexp {_buf_|_inv_} [[$inst getMaster] getName]]} {
-        set parent [[$inst findITerm A] getNet]
-        if {[loads $parent] < $clock_max_fanout} {
-          set branch $parent
-        }
-      }
-    }
+    set branch [ungated_branch $leaf]
     if {$branch ne ""} break
   }
-  if {$branch eq ""} {
-    set emptiest [lindex [lsort -command {apply {{a b} {expr {[loads $a] - [loads $b]}}}} [dict keys $leaves]] 0]
-    if {[loads $emptiest] < $clock_leaf_sinks} {
-      set branch $emptiest
-    }
-  }
   if {$branch eq "" || $branch eq [dict get $sram_clock $macro]} {
-    error "[$macro getName]: no branch of its capture flops can take its clock pin"
+    error "[$macro getName]: no ungated branch ahead of its capture flops can take its clock pin"
   }
   [$macro findITerm A_CLK] connect $branch
   puts "[$macro getName] clocked from [$branch getName], [loads $branch] loads"
