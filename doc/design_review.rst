@@ -154,7 +154,7 @@ The second pass read the specification with the first pass's fixes in it.
    * - G2
      - serious
      - The ECO's 8 new flops on one leaf of 6 sinks give 14 loads against the kit's fanout limit of 8.
-     - The new flops spread over existing leaves of the echo engine's ungated branch, at most two on a leaf.
+     - The new flops spread over existing leaves of the echo engine's ungated branch, none above the fanout limit.
      - The ECO revision's sign-off: electrical (fanout) and frozen clock tree
    * - G3
      - serious

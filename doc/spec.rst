@@ -543,8 +543,8 @@ The gate opens on enable and the lane's state is cleared in the first cycle; mar
 Local time, every port register, the synchronizers, the lane and channel control registers and the free-running
 schedule counters stay on ungated branches.
 The ECO revision adds no gate: the reject counter's flops hang on existing leaves of the echo engine's ungated branch,
-at most two on a leaf, and keep their load enable as a multiplexer.
-Leaves are built with at most 6 sinks against the kit's fanout limit of 8 to leave that room.
+spread so that no leaf goes above the kit's fanout limit of 8, and keep their load enable as a multiplexer.
+Leaves are built with at most 6 sinks to leave that room.
 
 Floorplan
 ~~~~~~~~~
