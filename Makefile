@@ -11,7 +11,8 @@ export BUILD_DIR
 
 .PHONY: eco-source ci ci-function ci-eco-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
   check-floorplan test-check-floorplan picture clean cts droute gds final-report \
-  layout-picture clock-check test-clock-check views signoff signoff-base signoff-eco
+  layout-picture clock-check test-clock-check views signoff signoff-base signoff-eco signoff-base-checks \
+  signoff-eco-checks
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
 # its constraint, floorplan and equivalence checks.
@@ -113,14 +114,24 @@ views: $(BUILD_DIR)/final.gds
 
 # From a clean checkout to the GDS of both revisions, then the whole sign-off and the project's own checks of each.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the sign-off's record check.
-SIGNOFF_CORES ?= 8
+# The two revisions' sign-off runs go side by side once both are built, since each is mostly the kit's DRC on one core.
+SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
-signoff: signoff-base signoff-eco
+signoff: signoff-base-checks signoff-eco-checks
+	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff.log 2>&1 & base=$$!; \
+	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
+	wait $$base; wait $$eco
+	tail -n 1 $(BUILD_DIR)/signoff.log $(ECO_DIR)/signoff.log
+	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
+	tail -n 1 $(ECO_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 
-signoff-base: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan clock-check \
-  test-clock-check views scan-shift scan-shift-final test-scan-shift reset-x reset-x-gate test-reset-x
+signoff-base: signoff-base-checks
 	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log
 	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
+
+signoff-base-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan \
+  clock-check test-clock-check clock-gates-final views scan-shift scan-shift-final test-scan-shift reset-x reset-x-gate \
+  test-reset-x
 
 # Grid connectivity and the static drop on the placed cells.
 power-grid: $(BUILD_DIR)/5_place.odb
@@ -308,6 +319,8 @@ eco-reset-x: $(ECO_DIR)/design.json
 eco-views: $(ECO_DIR)/final.gds
 	$(call write_views,$(ECO_DIR))
 
-signoff-eco: $(ECO_DIR)/final.gds $(ECO_DIR)/final_timing.txt eco-equiv eco-scan-shift eco-reset-x eco-views
+signoff-eco: signoff-eco-checks
 	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_DIR)/signoff.log
 	tail -n 1 $(ECO_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
+
+signoff-eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/final_timing.txt eco-equiv eco-scan-shift eco-reset-x eco-views
