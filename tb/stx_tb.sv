@@ -152,6 +152,7 @@ module stx_tb;
   logic [79:0] tod_now = {48'h0000_0000_2A17, 32'd999_999_000};
   bit          tod_valid_now = 1;
   int          tod_phase = 0;
+  logic [79:0] tod_set [longint];        // ToD to put on the bus in a given cycle, the steps going on from it
 
   function automatic logic [79:0] tod_next(input logic [79:0] t);
     longint step;
@@ -225,7 +226,12 @@ module stx_tb;
       end
       serdes_rx_data <= rx_word;
       serdes_rx_phase <= rx_phase;
-      tod_now = tod_next(tod_now);
+      if (tod_set.exists(cycle)) begin
+        tod_now = tod_set[cycle];
+        tod_set.delete(cycle);
+      end else begin
+        tod_now = tod_next(tod_now);
+      end
       env.tod[cycle % RING] = tod_now;
       env.tod_valid[cycle % RING] = tod_valid_now;
       tbus_tod <= tod_now;

@@ -1431,6 +1431,179 @@ task automatic test_relink();
   end
 endtask
 
+// TOD CARRY AT THE FRAME'S SAMPLE
+// In cycle m-4 of a planned frame of each lane the time bus is set a few nanoseconds before the end of a second: once
+// so that the 30 ns advance carries into the seconds, once to end at 999 999 999 ns. The seconds end in up to four
+// bytes of ones, so the carry ripples through them.
+function automatic logic [47:0] carry_seconds(input int l);
+  case (l % 5)
+    0: return 48'h0000_1234_5678;
+    1: return 48'h0000_1234_56FF;
+    2: return 48'h0000_1234_FFFF;
+    3: return 48'h0000_12FF_FFFF;
+    default: return 48'h00FF_FFFF_FFFF;
+  endcase
+endfunction
+
+task automatic tx_tod_carry();
+  longint      seen [PORTS];
+  longint      planned [PORTS];   // marker cycle of the planned frame, -1 none
+  logic [79:0] sample [PORTS];
+  int          trials [PORTS];
+  int          remaining, carries;
+  longint      limit;
+  for (int l = 0; l < PORTS; l++) begin
+    seen[l] = lc[l].mon_prev_marker;
+    planned[l] = -1;
+    trials[l] = 0;
+  end
+  remaining = 2 * PORTS;
+  carries = 0;
+  limit = cycle + 3000;
+  while (remaining > 0 && cycle < limit) begin
+    next_edge();
+    for (int l = 0; l < PORTS; l++) begin
+      // the planned frame as received
+      if (planned[l] >= 0 && lc[l].mon_marker == planned[l] && !lc[l].mon_in_frame) begin
+        frame_t f;
+        logic [79:0] expected;
+        f = unpack_frame(lc[l].mon_fb);
+        expected = tod_add(sample[l], 30);
+        if (env.tod[(planned[l] - 4) % RING] !== sample[l])
+          fail($sformatf("lane %0d: the ToD of cycle %0d was not set; the case is not set up", l, planned[l] - 4));
+        if ({f.seconds, f.nanoseconds} !== expected)
+          fail($sformatf("lane %0d: frame at %0d carries ToD %012h.%09d, sampled at %012h.%09d, expected %012h.%09d", l,
+                         planned[l], f.seconds, f.nanoseconds, sample[l][79:32], sample[l][31:0], expected[79:32],
+                         expected[31:0]));
+        if (expected[79:32] != sample[l][79:32]) carries++;
+        planned[l] = -1;
+        trials[l]++;
+        remaining--;
+      end else if (planned[l] >= 0 && cycle > planned[l] + 40) begin
+        fail($sformatf("lane %0d: no frame received from the marker planned at %0d", l, planned[l]));
+        planned[l] = -1;
+        trials[l]++;
+        remaining--;
+      end
+
+      // plan the frame after the marker just seen, clear of other lanes' planned samples
+      if (lc[l].mon_prev_marker != seen[l]) begin
+        seen[l] = lc[l].mon_prev_marker;
+        if (planned[l] < 0 && trials[l] < 2) begin
+          longint at;
+          bit clash;
+          int before_end;
+          at = seen[l] + lc[l].fi_eff() - 4;
+          clash = 0;
+          foreach (tod_set[c]) if (c > at - 8 && c < at + 8) clash = 1;
+          if (!clash) begin
+            before_end = trials[l] == 0 ? 30 - (7 * l) % 30 : 31;
+            sample[l] = {carry_seconds(l), 32'(BILLION - before_end)};
+            tod_set[at] = sample[l];
+            planned[l] = at + 4;
+          end
+        end
+      end
+    end
+  end
+  if (remaining != 0) fail($sformatf("%0d planned ToD frames not received", remaining));
+  if (carries != PORTS) fail($sformatf("%0d frames carried into the seconds, expected %0d", carries, PORTS));
+  $display("ToD near the end of a second: %0d frames checked, %0d carried into the seconds", 2 * PORTS - remaining,
+           carries);
+endtask
+
+// REQUESTS THAT FAIL THEIR CHECK
+// Between two frames of its lane each card sends a good request and then a request with a CRC error (even lanes) or a
+// code error (odd lanes). The bad request is dropped, so the reply must carry the good one's t1 and the turnaround
+// from its marker.
+task automatic tx_bad_requests();
+  int       state [PORTS];       // 0 wait for a marker, 1 good request, 2 bad request, 3 reply, 4 done
+  longint   seen [PORTS];
+  longint   decide [PORTS];
+  int       sent [PORTS];
+  longint   bad [PORTS];
+  longint   bad_end [PORTS];
+  bit       taken [PORTS];
+  request_t good [PORTS];
+  int       remaining;
+  longint   limit;
+  for (int l = 0; l < PORTS; l++) begin
+    state[l] = 0;
+    seen[l] = lc[l].mon_prev_marker;
+    taken[l] = 0;
+  end
+  remaining = PORTS;
+  limit = cycle + 2000;
+  while (remaining > 0 && cycle < limit) begin
+    next_edge();
+    for (int l = 0; l < PORTS; l++) begin
+      longint errors;
+      errors = rx[l].code_errors.lo + rx[l].crc_errors.lo;
+      case (state[l])
+        // the good request starts about 110 cycles before the decision, the bad one 48 after it
+        0: if (lc[l].mon_prev_marker != seen[l]) begin
+          decide[l] = lc[l].mon_prev_marker + lc[l].fi_eff() - 4;
+          sent[l] = lc[l].frames_sent;
+          bad[l] = errors;
+          bad_end[l] = -1;
+          lc[l].reply_on = 0;
+          lc[l].request_every = 1;
+          lc[l].fi_sym = 48;
+          lc[l].next_frame = lc[l].nsym + (decide[l] - 110 - cycle);
+          state[l] = 1;
+        end
+        1: if (lc[l].frames_sent != sent[l]) begin
+          lc[l].inject = l % 2 ? 1 : 2;
+          lc[l].inject_byte = 2 + l;
+          state[l] = 2;
+        end
+        2: if (lc[l].frames_sent == sent[l] + 2) begin
+          lc[l].tx_on = 0;
+          state[l] = 3;
+        end
+        3: begin
+          if (bad_end[l] < 0 && errors != bad[l]) bad_end[l] = cycle;
+          if (!taken[l] && cycle >= decide[l]) begin
+            taken[l] = 1;
+            if (rx[l].requests.size() == 0 || errors != bad[l] + 1 || bad_end[l] < 0 || bad_end[l] > decide[l] - 20 ||
+                rx[l].requests[rx[l].requests.size() - 1].end_cycle > bad_end[l] - 24) begin
+              fail($sformatf("lane %0d: no good request followed by a bad one before the decision at %0d", l,
+                             decide[l]));
+              good[l].t1 = 'x;
+            end else begin
+              good[l] = rx[l].requests[rx[l].requests.size() - 1];
+            end
+          end
+          if (taken[l] && lc[l].mon_marker == decide[l] + 4 && !lc[l].mon_in_frame) begin
+            frame_t f;
+            logic [31:0] turn;
+            f = unpack_frame(lc[l].mon_fb);
+            turn = time32(env.lt(decide[l] + 4)) - time32(good[l].stamp);
+            if (f.echo != 2'd2 || f.t1 !== good[l].t1 || f.turnaround !== turn)
+              fail($sformatf("lane %0d: frame at %0d after a bad request: echo %0d t1 %08h turnaround %08h, expected 2 %08h %08h",
+                             l, decide[l] + 4, f.echo, f.t1, f.turnaround, good[l].t1, turn));
+            lc[l].reply_on = 1;
+            lc[l].request_every = 3;
+            lc[l].fi_sym = 32;
+            lc[l].next_frame = lc[l].nsym + 2;
+            lc[l].tx_on = 1;
+            state[l] = 4;
+            remaining--;
+          end else if (cycle > decide[l] + 40) begin
+            fail($sformatf("lane %0d: no frame received from the marker at %0d", l, decide[l] + 4));
+            state[l] = 4;
+            remaining--;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+  if (remaining != 0) fail($sformatf("%0d lanes did not finish the bad request case", remaining));
+  wait_cycles(100);
+  for (int l = 0; l < PORTS; l++) check_lane_counters(l);
+endtask
+
 // TRANSMITTER: REPLIES, REQUEST RULES, INTERVAL CHANGES, TOD VALID
 task automatic test_tx();
   logic [31:0] v;
@@ -1516,6 +1689,10 @@ task automatic test_tx();
                        150 + 10 * l));
     end
   end
+
+  // the same long intervals: ToD near the end of a second, bad requests before a reply
+  tx_tod_carry();
+  tx_bad_requests();
 endtask
 
 // CLOCK GATING: DISABLED UNITS ON THE REGISTER BUS
@@ -2115,6 +2292,65 @@ task automatic check_monitor_phase_error(input int c, input int port, input logi
   phase_errors_checked++;
 endtask
 
+// RX_STAMP ACROSS THE CHANGE OF ITS HIGH WORD
+// Every lane's low word is read before the markers' pin times reach 2^32 units, and its high word after the change,
+// with reads of the lane's STATUS and RX_CAPTURE and of the previous lane's low word in between. A second read of the
+// low word then takes the new high word.
+bit stamp_crossing_done = 0;
+
+function automatic longint stamp_of_low_word(input int l, input logic [31:0] lo);
+  stamp_of_low_word = -1;
+  foreach (rx[l].markers[i]) if (rx[l].markers[i].m[31:0] == lo) stamp_of_low_word = rx[l].markers[i].m;
+endfunction
+
+task automatic check_stamp_crossing();
+  logic [31:0] lo [PORTS];
+  logic [31:0] hi, x;
+  longint edge_cycle, limit, m;
+  bit changed;
+  stamp_crossing_done = 1;
+  edge_cycle = env.rst_edge + 1 + 8739;     // first cycle with LT[47:32] = 1
+  while (cycle < edge_cycle - 380) @(posedge core_clk);
+
+  // low words before the change
+  for (int l = 0; l < PORTS; l++) begin
+    rd(a_lane(l, L_RX_STAMP_LO), lo[l]);
+    if (rx[l].stamp.now_value[47:32] != 0)
+      fail($sformatf("lane %0d: the stamp's high word changed before its low word was read; the case is not set up",
+                     l));
+  end
+
+  // every lane's stamp has the new high word
+  limit = cycle + 300;
+  do begin
+    next_edge();
+    changed = 1;
+    for (int l = 0; l < PORTS; l++) if (rx[l].stamp.now_value[47:32] == 0) changed = 0;
+  end while (!changed && cycle < limit);
+  if (!changed) fail("some lane had no marker with the new high word within 300 cycles");
+  wait_cycles(8);
+
+  // high words after reads of the same lane's other registers
+  for (int l = 0; l < PORTS; l++) begin
+    rd(a_lane(l, L_STATUS), x);
+    rd(a_lane(l, L_RX_CAPTURE), x);
+    if (l > 0) rd(a_lane(l - 1, L_RX_STAMP_LO), x);
+    rd(a_lane(l, L_RX_STAMP_HI), hi);
+    m = stamp_of_low_word(l, lo[l]);
+    if (m < 0 || {hi, lo[l]} !== {16'h0, m[47:0]})
+      fail($sformatf("lane %0d RX_STAMP %04h_%08h, low word read before the high word changed, model %012h", l, hi,
+                     lo[l], m));
+
+    // a second low word read replaces the snapshot
+    rd(a_lane(l, L_RX_STAMP_LO), lo[l]);
+    rd(a_lane(l, L_RX_STAMP_HI), hi);
+    m = stamp_of_low_word(l, lo[l]);
+    if (m < 0 || m[47:32] == 0 || {hi, lo[l]} !== {16'h0, m[47:0]})
+      fail($sformatf("lane %0d RX_STAMP %04h_%08h, low word read again after the change, model %012h", l, hi, lo[l],
+                     m));
+  end
+endtask
+
 task automatic test_ports();
   logic [31:0] v, pe, d0, d1, a0, a1;
   longint fill_start, w0, w1;
@@ -2125,6 +2361,7 @@ task automatic test_ports();
   start_links(1, 1);
   fill_start = cycle;
   while (cycle < fill_start + 128 * 64 + 900) begin
+    if (!stamp_crossing_done && cycle > env.rst_edge + 8739 - 800) check_stamp_crossing();
     check_lane_stamp(cycle % PORTS);
     wait_cycles(300);
   end
