@@ -52,14 +52,18 @@ Total                          94,293  17,755  2,063,514
 Outline
 -------
 
-The floorplan script sizes the core so that standard cells (after the scan swap, tie cells counted) and macros fill
-52% of it, with an aspect of 1.6:1 and the long side south:
+The outline was derived at RTL freeze from the frozen netlist: standard cells (after the scan swap, tie cells
+counted) and macros fill 52% of the core, with an aspect of 1.6:1 and the long side south:
 
     (1,998,727 + 395,908) um2 / 0.52 = 4,606,934 um2, a core of 2,714.4 x 1,697.2 um
 
 The die adds two rows above and below and 4.8 um at each side: 2,724.0 x 1,712.3 um.
+That outline is now fixed in the flow's settings and no longer follows the netlist.
 The south band, where the four quads are placed, is 983 um deep.
-Utilization is 54% after routing, with clock, repair and hold buffers.
+
+Clock gating throughout removed most of the enable multiplexers after freeze.
+The same core then holds 1,854,192 um2 of standard cells and the macros at the start, 48.8%, and 51% after routing
+with clock, repair and hold buffers (run G3 in the run table).
 
 Regions
 -------
