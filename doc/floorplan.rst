@@ -109,10 +109,11 @@ Scan and clock gating
 ---------------------
 
 Every flop is a scan flop.
-There are 32 chains: chain 0 holds the 108 flops of the ``hclk`` domain, chains 1 to 31 the 17,647 of the
-``core_clk`` domain (570 each, 547 in the last), stitched by location after the first global placement.
+There are 32 chains: chain 0 holds the 108 flops of the ``hclk`` domain, chains 1 to 31 the 17,655 of the
+``core_clk`` domain (570 each, 555 in the last), stitched by location after the first global placement.
 No chain ends on a synchronizer's first stage.
-Clock gates stop each disabled lane's receiver and transmitter and each disabled DPLL channel; their test enable is
+Clock gates stop each disabled lane's receiver and transmitter and each disabled DPLL channel, and 415 more gate
+register groups by their own load enables (specification, Clock gating); the test enable of every gate is
 ``scan_en``.
 Clock-tree leaves carry at most 6 sinks, against the kit's fanout limit of 8, so that the ECO's new flops can hang on
 existing leaves.
