@@ -59,7 +59,8 @@ counted) and macros fill 52% of the core, with an aspect of 1.6:1 and the long s
 
 The die adds two rows above and below and 4.8 um at each side: 2,724.0 x 1,712.3 um.
 That outline is now fixed in the flow's settings and no longer follows the netlist.
-The south band, where the four quads are placed, is 983 um deep.
+The south band, where the four quads are placed, was 983 um deep at freeze and is 911 um deep after clock gating,
+since the floorplan script sizes it from the lanes' cell area.
 
 Clock gating throughout removed most of the enable multiplexers after freeze.
 The same core then holds 1,854,192 um2 of standard cells and the macros at the start, 48.8%, and 51% after routing
