@@ -64,7 +64,7 @@ since the floorplan script sizes it from the lanes' cell area.
 
 Clock gating throughout removed most of the enable multiplexers after freeze.
 The same core then holds 1,854,192 um2 of standard cells and the macros at the start, 48.8%, and 51% after routing
-with clock, repair and hold buffers (run G3 in the run table).
+with clock, repair and hold buffers (run CG3 in the run table).
 
 Regions
 -------

@@ -21,6 +21,10 @@ R1     S4, flow of 544cb30         sign-off                 +0.402     0        
 R2     R1 rebuilt at 37c634c       sign-off, PASS           +0.402     0          +0.056     22        0      2.464     base_signoff.rst
 E1     ECO on R2, at a5b11b1       sign-off, DRC stopped    +0.258     0          +0.057     -         0      2.470     eco.rst
 E2     E1, DRC at release scope    sign-off, PASS           +0.258     0          +0.057     -         0      2.470     eco.rst
+E3     E2 with extra DRC rules     sign-off, DRC stopped    not read   not read   not read   -         -      2.470     eco.rst
+CG1    gating, lanes and echo      GDS (50f7822)            +0.514     0          +0.051     41        0      2.382     clock_gating.rst
+CG2    gating, every unit          GDS (8d535fe)            -2.272     -571.2     +0.058     6         0      not kept  clock_gating.rst
+CG3    CG2, SRAM clock ungated     GDS (f680a42)            +0.310     0          +0.067     72        0      2.333     clock_gating.rst
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those

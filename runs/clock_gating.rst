@@ -1,5 +1,5 @@
-Clock gating throughout (G1 to G3)
-==================================
+Clock gating throughout (CG1 to CG3)
+====================================
 
 The signed-off base revision (R2) gated only each disabled lane and DPLL channel.
 With all 16 lanes and both channels enabled no clock was gated, and every register with a load enable recirculated
@@ -12,11 +12,11 @@ the one fixed at freeze.
 Runs
 ----
 
-G1 is the flow at 50f7822, with the lanes, echo engine, register root, local time and bridge gated and the quads and
+CG1 is the flow at 50f7822, with the lanes, echo engine, register root, local time and bridge gated and the quads and
 channels not yet.
-It met setup by 0.514 ns and hold by 0.067 ns and routed without a violation.
+It met setup by 0.514 ns and hold by 0.051 ns and routed without a violation.
 
-G2 is the flow with every unit gated (8d535fe).
+CG2 is the flow with every unit gated (8d535fe).
 Setup missed by 2.272 ns (TNS -571 ns) on every SRAM's DOUT path:
 
 .. code-block:: text
@@ -34,7 +34,7 @@ from that gate's output: its clock was stopped with its capture flops, and timed
 The script now walks from the capture flops' leaf towards the root, past their gate, to the first net that is
 ungated, of the clock's own polarity and under the fanout limit (f680a42).
 
-G3 is the flow at f680a42.
+CG3 is the flow at f680a42.
 Each macro now hangs on a core_clk leaf with one other load, setup is met by 0.310 ns and hold by 0.067 ns, and the
 router and antenna checker report no violation.
 
@@ -43,11 +43,11 @@ Figures
 
 The clock-gate report (``make clock-gates-final``) reads the routed netlist.
 Power is the sign-off command's figure on the bench's workload run, from ``signoff run signoff/stx.toml --only
-slack,clocks,electrical,power`` on G3's layout; the split by cell kind is summed from its instance table.
+slack,clocks,electrical,power`` on CG3's layout; the split by cell kind is summed from its instance table.
 R2's split is not kept, so the split of the ECO revision's run on R2's layout (E3, same workload, 142.2 mW) stands in.
 
 ============================================  ==================  ==================
-Figure                                        R2 (before)         G3 (after)
+Figure                                        R2 (before)         CG3 (after)
 ============================================  ==================  ==================
 Instances after synthesis                     94,293              81,512
 Instances after routing, without fill         109,838             100,769
@@ -69,7 +69,7 @@ The clock tree, from ``make clock-check`` (mean arrival of the registers, their 
 from the mean, against 0.150 ns):
 
 ========  ======  =============  =============  =============  =============
-Clock     Corner  R2 mean, ns    G3 mean, ns    R2 skew/worst  G3 skew/worst
+Clock     Corner  R2 mean, ns    CG3 mean, ns    R2 skew/worst  CG3 skew/worst
 ========  ======  =============  =============  =============  =============
 core_clk  slow    1.683          2.280          0.171/0.034    0.206/0.058
 core_clk  fast    0.827          1.086          0.150/0.042    0.140/0.048
@@ -82,4 +82,4 @@ in front of output ports and leaves the SRAMs out.
 Insertion delay grew by about 0.6 ns at the slow corner, since gated registers sit one gate and a subtree further
 from the root; the tree builder balanced the ungated port registers to within 0.058 ns of the mean.
 
-Not measured here: the static drop, DRC and LVS of G3, which the whole sign-off runs.
+Not measured here: the static drop, DRC and LVS of CG3, which the whole sign-off runs.

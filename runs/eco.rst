@@ -17,6 +17,13 @@ At that commit the setting stood in the shared file signoff/stx_common.toml; it 
 afterwards, since the base run R2 had passed with the extra rules in.
 E2 ended in SIGNOFF PASS, and its ECO layout, timing and bench figures equal E1's.
 
+E3 signs off the same ECO layout with the kit's extra DRC rules in, as both revisions are now checked: the sign-off of
+``stx_eco`` alone on 4 cores, at commit a8ab660, on copies of E2's ECO build and base DEF.
+Every check but DRC passed.
+Its DRC was stopped 2 hours 25 minutes in, to free memory and cores for the whole sign-off runs of the gated design
+(R3, E4), which check both revisions with those rules: the well rules had not ended, parts 1, 2 and 3 of the extra
+rules had finished without a marker, and the main deck and parts 0, 4 and 5 were stopped.
+
 Cause and fix on the way
 ------------------------
 
