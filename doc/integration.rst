@@ -6,18 +6,17 @@ It faces the SerDes bank on its south edge, the clock synthesizer and the PTP un
 fabric on its west edge.
 Its two clocks are ``core_clk`` (7.5 ns) and ``hclk`` (10 ns), and it holds eight RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAMs in two clusters along the north edge.
+Every register group with a load enable is clocked through its own clock gate (specification, Clock gating).
 
-We hand the block over as two revisions:
+We hand the block over as two revisions, both built by ``make signoff`` from a clean checkout of commit 0246fba:
 
-* the base revision, signed off by run R2, with its database, GDS and views,
-* the ECO revision, signed off by run E2, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
+* the base revision, run R3, with its database, GDS and views,
+* the ECO revision, run E4, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
   with its views and its equivalence proof.
 
 Both share the outline, the pins, the SerDes-edge pin order and the power grid.
-Runs are named as in the run table (Runs).
-A change that adds clock gating throughout the block is in progress.
-It will move power, cell counts, insertion delay and slack, so each of these stands in one table below, with the run
-that gave it.
+R2 and E2 are the signed-off runs of the two revisions before clock gating, as named in the run table (Runs).
+Power, cell counts, insertion delay and slack each stand in one table below, with the run that gave them.
 Positions are in um from the lower-left corner of the die, and pin positions are pin centres.
 
 Outline and pins
@@ -43,13 +42,13 @@ South   Metal2     448    ``serdes_rx_data``, ``serdes_rx_phase``,          x 7.
 North   Metal2     171    ``tbus_tod``, ``tbus_tod_valid``,                 x 1,123.68 to 1,600.80
                           ``core_rst_n``, ``core_clk``, ``tbus_time``,
                           ``tbus_freq``, ``tbus_status``
-West    Metal3     96     ``hclk``, ``hresetn``, ``ahb_*``                  y 992.46 to 1,370.04
-East    Metal3     66     ``scan_en``, ``test_mode``, ``scan_in``,          y 993.30 to 1,369.20
+West    Metal3     96     ``hclk``, ``hresetn``, ``ahb_*``                  y 921.06 to 1,369.62
+East    Metal3     66     ``scan_en``, ``test_mode``, ``scan_in``,          y 921.90 to 1,368.78
                           ``scan_out``
 ======  =========  =====  ================================================  ===============================
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps (see Power).
-Pin positions were read from the routed databases of R2 and E2, which agree.
+Pin positions were read from the routed databases of R3 and E4, which agree.
 
 SerDes-edge pin order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -58,14 +57,14 @@ Lane n owns a slice of the south edge, 169.65 um wide (the core width over 16), 
 Its 28 pins run west to east in the order ``serdes_rx_data[10n]`` to ``[10n+9]``, ``serdes_rx_phase[8n]`` to
 ``[8n+7]`` and ``serdes_tx_data[10n]`` to ``[10n+9]``, about 6.06 um apart (5.76 to 6.24 um, on the Metal2 track
 grid).
-Each lane's port registers lie under its pins, within 30 um of the south edge.
+Each lane's port registers lie under its pins, within 34 um of the south edge.
 
 The pin-order table of this repository lists all 448 pins west to east, with their order, port, lane, position and
 layer.
 It is generated from the layout by ``make pin-order``, never edited by hand.
 ``make ci`` generates it again from the placed layout and fails on any difference from the committed table, and the
 ECO's sign-off holds the pins and the pin order of the routed base.
-Generated from the routed databases of R2 and E2, the table is the same as the committed one.
+The pins of the routed databases of R3 and E4 match the committed table in order, position and layer.
 
 Keep-outs
 ~~~~~~~~~
@@ -122,10 +121,10 @@ Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
 ========================================  ===========  ===========
-Figure                                    R2 (base)    E2 (ECO)
+Figure                                    R3 (base)    E4 (ECO)
 ========================================  ===========  ===========
-Power, workload, typical corner           142.0 mW     142.2 mW
-Static drop, VDD                          0.10%        0.10%
+Power, workload, typical corner           69.4 mW      69.5 mW
+Static drop, VDD                          0.09%        0.09%
 Static drop, VSS                          0.12%        0.12%
 ========================================  ===========  ===========
 
@@ -138,40 +137,62 @@ Clocks
 ------
 
 ``core_clk`` enters at the centre of the north edge (x = 1,365.12 um, Metal2), beside ``core_rst_n``.
-``hclk`` enters at the bottom of the west pin row (y = 992.46 um, Metal3), beside ``hresetn``.
+``hclk`` enters at the bottom of the west pin row (y = 921.06 um, Metal3), beside ``hresetn``.
 
 The two clocks are asynchronous, and the chip may take them from unrelated sources.
 No port is timed against both, and every crossing inside the block passes the register handshake or the core-reset
 flag, each through a two-flop synchronizer (specification, Registers and the AHB-Lite bridge).
 The crossing wires are bounded inside the block, so the chip needs no timing relation between the clocks.
 
+Clock gates
+~~~~~~~~~~~
+
+Both revisions hold 433 clock gates (``sg13g2_slgcp_1``).
+Of these, 18 stop a disabled lane or DPLL channel, and 415 clock a register group only in the cycles in which it
+loads.
+In R3, 15,951 flops sit behind a gate, 13,201 of them behind a group gate, and the ECO's eight new flops sit on
+ungated leaves.
+
+``scan_en`` drives the test enable of each gate.
+It is 0 in functional mode and in a capture cycle, where each gate follows its enable, and 1 in a shift, where it
+holds all gates open so that the chains shift through them.
+The gates need nothing from the chip, but they place the gated registers one gate and a subtree further from the
+clock pins, which is why the insertion delay below is higher than before clock gating.
+
 Insertion delay
 ~~~~~~~~~~~~~~~
 
 The port budgets count from the mean clock arrival at the registers (see Port timing), so the chip balances the
 block's clock pins against the SerDes bank, the clock synthesizer and the AHB-Lite fabric with these delays.
-Every port register sits on an ungated branch.
+Every port register sits on an ungated branch but the 32 AHB-Lite write-data registers (``u_bridge.req_wdata``),
+which sit behind the bridge's request gate and are counted in the ranges below.
 
 =========  ======  ==============  ==================  ==============  ==================
-Clock      Corner  R2 mean, all    R2 port registers   E2 mean, all    E2 port registers
+Clock      Corner  R3 mean, all    R3 port registers   E4 mean, all    E4 port registers
                    registers (ns)  (ns)                registers (ns)  (ns)
 =========  ======  ==============  ==================  ==============  ==================
-core_clk   slow    1.538           1.507 to 1.566      1.540           1.508 to 1.567
-core_clk   fast    0.684           0.666 to 0.695      0.685           0.666 to 0.696
-hclk       slow    0.452           0.448 to 0.455      0.452           0.448 to 0.455
-hclk       fast    0.194           0.192 to 0.195      0.194           0.192 to 0.195
+core_clk   slow    2.103           2.044 to 2.178      2.104           2.045 to 2.178
+core_clk   fast    0.924           0.902 to 0.952      0.924           0.903 to 0.955
+hclk       slow    0.648           0.642 to 0.654      0.648           0.642 to 0.654
+hclk       fast    0.278           0.275 to 0.281      0.278           0.275 to 0.281
 =========  ======  ==============  ==================  ==============  ==================
 
 Each delay runs from the clock pin to a register's clock pin, taken midway between its early and late arrival, with
 the ports driven as in Port timing.
 They were measured on the routed database of each run with the flow's nominal extraction, at the slow
 (1.08 V, 125 C) and fast (1.32 V, -40 C) libraries.
-All registers are the 17,647 ``core_clk`` flops of R2 (17,655 in E2) with the eight SRAMs, and the 108 ``hclk``
-flops, clock gates aside.
+All registers are the 17,655 ``core_clk`` flops of R3 (17,663 in E4) and the 108 ``hclk`` flops, with the clock
+gates and SRAMs aside, as in the mean that the written SDC view refers to.
 The port registers are the 617 ``core_clk`` and 84 ``hclk`` registers behind an input or in front of an output of
 the SerDes, time bus and AHB-Lite ports.
 The requirement puts them within 2% of the period of the mean (0.150 ns on ``core_clk``, 0.200 ns on ``hclk``).
+The flow's own clock check reads the tree before routing, with estimated wires, and gives a ``core_clk`` mean of
+2.280 ns at the slow corner and 1.086 ns at the fast one for R3.
+The routed figures above are the ones to balance against.
+
 The Liberty views also carry the tree's shortest and longest insertion at each corner, as clock-tree path arcs.
+These arcs leave out the 5% derates (see Port timing), and the shortest of them ends at an SRAM's clock pin, not at
+a register.
 
 Resets
 ------
@@ -240,6 +261,13 @@ The timing assumes that a ``sg13g2_buf_4`` drives every input, clock pins includ
 Cells and nets carry 5% early and late derates.
 The Liberty views leave the input driver out, so a chip timing run adds its own.
 
+The Liberty views' setup and hold arcs include the derates, but their clock-to-output and clock-tree path arcs do
+not.
+A chip timing run on the views as they are reads the outputs' setup margins up to 0.10 ns too good at the slow
+corner and their hold margins up to 0.035 ns too good at the fast corner.
+The chip must therefore apply the block's 5% early and late derates to the block's instance in its own timing run,
+or time the block flat from its netlist and SPEF.
+
 In each mode the pins are timed as follows:
 
 ===========================================  ==========================  ==========================
@@ -258,13 +286,16 @@ Removal is not checked from ``core_rst_n``, nor from ``hresetn`` in shift.
 Worst slack from the sign-off timing, setup at the slow corner and hold at the fast one:
 
 =====================  ==========  ==========
-Check                  R2 (ns)     E2 (ns)
+Check                  R3 (ns)     E4 (ns)
 =====================  ==========  ==========
-Setup, functional      +0.402      +0.258
-Hold, functional       +0.056      +0.057
-Setup, shift           +6.111      +6.11
-Hold, shift            +0.056      +0.057
+Setup, functional      +0.226      +0.071
+Hold, functional       +0.085      +0.081
+Setup, shift           +5.953      +5.953
+Hold, shift            +0.085      +0.081
 =====================  ==========  ==========
+
+The worst setup path of both revisions runs inside the echo engine (``u_echo.work_port[2]`` to
+``u_echo.old_sample[15]``), and the worst hold path ends at an SRAM's data input.
 
 Test
 ----
@@ -289,15 +320,15 @@ The tester drives ``scan_in`` and strobes ``scan_out`` a quarter of the period (
 The functional inputs are not loaded in a shift, and the outputs are not strobed.
 
 ==========  =========  ===========  ===========
-Chain       Clock      Flops, R2    Flops, E2
+Chain       Clock      Flops, R3    Flops, E4
 ==========  =========  ===========  ===========
 0           hclk       108          108
 1 to 30     core_clk   570 each     570 each
-31          core_clk   547          555
-Total                  17,755       17,763
+31          core_clk   555          563
+Total                  17,763       17,771
 ==========  =========  ===========  ===========
 
-The lengths were traced on the routed netlists of R2 and E2 and agree with each run's chain report.
+The lengths were traced on the routed netlists of R3 and E4 and agree with each run's chain report.
 No chain crosses between the clocks, none inverts its data, and none ends on a synchronizer's first stage.
 A load takes 570 shift cycles, 22.8 us at 25 MHz.
 The ECO's eight new flops join chain 31.
@@ -313,22 +344,21 @@ decap cells, because they break the Metal1 spacing rule M1.b.
 It carries no metal fill, so the chip's fill is expected to cover the outline as well.
 The kit's density rules therefore belong to the chip and are checked after its fill.
 
-==================================================  ===================  ===================
-Check                                               R2 (base)            E2 (ECO)
-==================================================  ===================  ===================
-DRC, the kit's front-end and back-end decks         pass, no marker      pass, no marker
-DRC, well rules                                     pass, no marker      pass, no marker
-DRC, the kit's extra rules (parts 0 to 5)           pass, no marker      not run
-DRC, density rules                                  not run              not run
-LVS, SRAMs as black boxes                           pass                 pass
-Antenna                                             pass                 pass
-Router's own DRC                                    0 violations         0 violations
-Equivalence of the netlists with the RTL            pass                 pass
-==================================================  ===================  ===================
+==================================================  ========================  ========================
+Check                                               Base                      ECO
+==================================================  ========================  ========================
+DRC, the kit's front-end and back-end decks         pass, no marker (R2)      pass, no marker (E2)
+DRC, well rules                                     pass, no marker (R2)      pass, no marker (E2)
+DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R2)      not run (E2)
+DRC, density rules                                  not run (R3)              not run (E4)
+LVS, SRAMs as black boxes                           pass (R3)                 pass (E4)
+Antenna                                             pass (R3)                 pass (E4)
+Router's own DRC                                    0 violations (R3)         0 violations (E4)
+Equivalence of the netlists with the RTL            pass (R3)                 pass (E4)
+==================================================  ========================  ========================
 
-A run of the ECO revision with the kit's extra rules is pending.
-Run E1, on the same ECO layout, finished the back-end deck and parts 1 and 2 of the extra rules without a marker
-before it was stopped.
+The DRC rows marked R2 and E2 give the verdicts on the layouts before clock gating, because the DRC of R3 and E4,
+with the extra rules on both revisions, had not finished.
 The SRAMs are the kit's and are checked at their pins only.
 The sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0, and leave the scan
 outputs out.
@@ -363,13 +393,14 @@ GDS                    ``stx.gds``                         the routed block with
 LEF                    ``stx.lef``                         an abstract with the pins and their antenna data, the
                                                            TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
 Liberty                ``stx_slow.lib``, ``stx_typ.lib``,  one timing model for each corner, from the SPEF below,
-                       ``stx_fast.lib``                    without the input driver and without power
+                       ``stx_fast.lib``                    without the input driver and without power, and without
+                                                           the derates on its clock-to-output and clock-tree path arcs
 Netlist                ``stx.v``                           the routed flat netlist, fill and antenna cells included
 SPEF                   ``stx.spef``                        the flow's extraction at nominal RC
 SDC, functional mode   ``stx.sdc``                         the functional constraints as read after the clock tree,
                                                            with propagated clocks and the reference pins resolved
-SDC, shift mode        ``constraints/stx_shift.sdc``       the committed constraints, which the views target does not
-                                                           rewrite
+SDC, shift mode        ``stx_shift.sdc``                   the shift constraints as read after the clock tree, with
+                                                           propagated clocks, written in a session of their own
 Equivalence (ECO)      ``build/eco/equiv/report.json``     the proof of the routed ECO netlist against the ECO
                                                            revision's RTL
 =====================  ==================================  =============================================================
@@ -377,8 +408,8 @@ Equivalence (ECO)      ``build/eco/equiv/report.json``     the proof of the rout
 ==============================  =======================  ============================================================
 Revision                        Views in                 Targets
 ==============================  =======================  ============================================================
-Base (R2)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
-ECO (E2)                        ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
+Base (R3)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
+ECO (E4)                        ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
                                                          ``make signoff-eco`` with the sign-off
 ==============================  =======================  ============================================================
 
@@ -392,22 +423,26 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ========================================  ==========================  ==========================================
-Item                                      Base (R2)                   ECO (E2)
+Item                                      Base (R3)                   ECO (E4)
 ========================================  ==========================  ==========================================
 ECHO_REJECTS (0x084)                      reserved, reads 0, writes   [7:0] rejected samples, saturating at
                                           ignored                     255, cleared by any write
 ID (0x000)                                0x5354_0001                 0x5354_0001
-Instances, fill aside                     112,717                     113,233 (516 added, none moved)
-Standard-cell area                        2.0682 mm2                  2.0738 mm2
-Nets rerouted by the ECO                                              971
+Instances, fill aside                     100,769                     101,164 (395 added, none moved)
+Standard-cell area                        1.9371 mm2                  1.9417 mm2
+Nets rerouted by the ECO                                              883
 Clock tree                                                            the same, with 8 new sinks on existing
                                                                       leaves
 ========================================  ==========================  ==========================================
 
 The ports are the same in both revisions.
-The two LEF views are identical but for their header line, and the pin-order table is the same for both layouts.
-The port arcs compared between the two revisions' Liberty views differ by at most 8 ps at the slow corner and 3 ps
-at the fast one, and by under 1 ps on the SerDes pins.
+The two LEF views are identical to the byte, and so are the two revisions' SDC views.
+The pin-order table is the same for both layouts.
+The port arcs of the two revisions' Liberty views differ by under 1 ps on the SerDes and AHB-Lite pins.
+The time-bus arcs differ by up to 26 ps and the ``scan_out`` arcs by up to 177 ps at the slow corner (11 ps and
+72 ps at the fast one).
+The largest ``scan_out`` change is chain 27's, whose last flop (``u_echo.pick_sample[0]``) now also drives the ECO's
+compare logic.
 The ECO keeps the base's outline, pins, placement, clock tree and power grid, and its sign-off holds the ports, the
 pin order, the placement, the clock tree and TopMetal1 to the routed base.
 Software cannot tell the revisions apart by the ID register, only by ECHO_REJECTS (STX backplane timing transceiver:
@@ -417,5 +452,7 @@ Open points
 -----------
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
+* The Liberty views' clock-to-output and clock-tree path arcs leave out the 5% derates, which the chip's timing run
+  must add (see Port timing).
 * The SPEF view is extracted at nominal RC.
   The sign-off times the slow corner at 1.12 times and the fast corner at 0.88 times its capacitance.
