@@ -131,7 +131,7 @@ signoff-base: signoff-base-checks
 
 signoff-base-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan \
   clock-check test-clock-check clock-gates-final views scan-shift scan-shift-final test-scan-shift reset-x reset-x-gate \
-  test-reset-x
+  test-reset-x mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end test-mutant-equiv
 
 # Grid connectivity and the static drop on the placed cells.
 power-grid: $(BUILD_DIR)/5_place.odb
@@ -234,6 +234,60 @@ test-reset-x: $(DESIGN_JSON) $(RTL)
 	! $(SIM_RESET_X) -p tests/cases/active_no_reset.patch $(DESIGN_JSON) $(CHECK_DIR)/reset_x_case
 	grep -q '^FAIL tbus_status unknown' $(CHECK_DIR)/reset_x_case/sim.log
 
+# SURVIVING MUTANTS
+# A survivor of the sign-off's mutant check that changes no output from reset is kept as a patch of the RTL. The
+# patched RTL is synthesized in a folder of its own, and its netlist must be proved equal to the RTL from reset. The
+# echo engine's mutant is proved on that unit alone, whose one clock lets its reset be held over clock ticks.
+MUTANT_DIR = $(CHECK_DIR)/mutants
+
+define mutant_netlist
+	rm -rf $(2)
+	mkdir -p $(2)/source
+	cp -r rtl $(2)/source/
+	patch -s -d $(2)/source -p1 < $(1)
+	sed -e 's#"rtl/#"$(2)/source/rtl/#' -e '0,/"top": "[a-z_]*"/s//"top": "$(3)"/' $(DESIGN_JSON) > $(2)/design.json
+	$(SYNTH) tools/synth.tcl $(2)/design.json $(2)/synth $(FUNC_SDC) > $(2)/synth.log 2>&1
+endef
+
+.PHONY: mutant-equiv mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end \
+  mutant-equiv-lane-tag test-mutant-equiv
+
+mutant-equiv: mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end mutant-equiv-lane-tag
+
+mutant-equiv-echo-read-done: tests/cases/mutant_echo_read_done_no_reset.patch $(DESIGN_JSON) $(RTL) tools/synth.tcl
+	$(call mutant_netlist,$<,$(MUTANT_DIR)/echo_read_done_no_reset,stx_echo)
+	$(EQUIV_RUN) -u stx_echo $(DESIGN_JSON) $(MUTANT_DIR)/echo_read_done_no_reset/synth/synth.v \
+	  $(MUTANT_DIR)/echo_read_done_no_reset/equiv $(MUTANT_DIR)/echo_read_done_no_reset/synth/stages
+	grep -q '^EQUIV EQUAL$$' $(MUTANT_DIR)/echo_read_done_no_reset/equiv/verdict.txt
+
+mutant-equiv-lane-frame-end: tests/cases/mutant_lane_frame_end_cut_stuck.patch $(DESIGN_JSON) $(RTL) tools/synth.tcl
+	$(call mutant_netlist,$<,$(MUTANT_DIR)/lane_frame_end_cut_stuck,stx_lane)
+	$(EQUIV_RUN) -u stx_lane $(DESIGN_JSON) $(MUTANT_DIR)/lane_frame_end_cut_stuck/synth/synth.v \
+	  $(MUTANT_DIR)/lane_frame_end_cut_stuck/equiv $(MUTANT_DIR)/lane_frame_end_cut_stuck/synth/stages
+	grep -q '^EQUIV EQUAL$$' $(MUTANT_DIR)/lane_frame_end_cut_stuck/equiv/verdict.txt
+
+mutant-equiv-echo-refresh: tests/cases/mutant_echo_refresh_no_reset.patch $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
+	$(call mutant_netlist,$<,$(MUTANT_DIR)/echo_refresh_no_reset,stx_echo)
+	$(EQUIV_RUN) -u stx_echo $(DESIGN_JSON) $(MUTANT_DIR)/echo_refresh_no_reset/synth/synth.v \
+	  $(MUTANT_DIR)/echo_refresh_no_reset/equiv $(MUTANT_DIR)/echo_refresh_no_reset/synth/stages
+	grep -q '^EQUIV EQUAL$$' $(MUTANT_DIR)/echo_refresh_no_reset/equiv/verdict.txt
+
+# The lane tag's proof needs the whole block and ends without an answer, so the sign-off does not wait for it.
+mutant-equiv-lane-tag: tests/cases/mutant_lane_tag_inverted.patch $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
+	$(call mutant_netlist,$<,$(MUTANT_DIR)/lane_tag_inverted,stx)
+	$(EQUIV_RUN) $(DESIGN_JSON) $(MUTANT_DIR)/lane_tag_inverted/synth/synth.v $(MUTANT_DIR)/lane_tag_inverted/equiv \
+	  $(MUTANT_DIR)/lane_tag_inverted/synth/stages
+	grep -q '^EQUIV EQUAL$$' $(MUTANT_DIR)/lane_tag_inverted/equiv/verdict.txt
+
+# The echo engine's proof must refute the case kept for it, a mutant that republishes the delay after an ASYM write
+# only in the port's next slot.
+test-mutant-equiv: tests/cases/mutant_echo_refresh_never_set.patch $(DESIGN_JSON) $(RTL) $(FUNC_SDC) \
+  tools/synth.tcl
+	$(call mutant_netlist,$<,$(MUTANT_DIR)/echo_refresh_never_set,stx_echo)
+	! $(EQUIV_RUN) -u stx_echo $(DESIGN_JSON) $(MUTANT_DIR)/echo_refresh_never_set/synth/synth.v \
+	  $(MUTANT_DIR)/echo_refresh_never_set/equiv $(MUTANT_DIR)/echo_refresh_never_set/synth/stages
+	grep -q '^EQUIV NOT EQUAL$$' $(MUTANT_DIR)/echo_refresh_never_set/equiv/verdict.txt
+
 # SERDES PIN ORDER
 # The pin order handed to chip integration is generated from the layout; CI holds the committed copy to it.
 pin-order: $(BUILD_DIR)/final.def
@@ -274,7 +328,7 @@ ECO_BASE = $(BUILD_DIR)/final.odb
 ECO_LOGIC_PERIOD = 6.0
 ECO_ENV = BUILD_DIR=$(ECO_DIR) ECO_BASE=$(ECO_BASE) ECO_LOGIC=$(ECO_DIR)/eco_logic.v ECO_NAMES=$(ECO_DIR)/synth/synth.v
 
-.PHONY: eco-synth eco eco-gds eco-equiv eco-scan-shift eco-reset-x eco-views
+.PHONY: eco-synth eco eco-gds eco-equiv test-eco-equiv test-eco-equiv-unit eco-scan-shift eco-reset-x eco-views
 
 eco-synth: $(ECO_DIR)/eco_logic.v $(ECO_DIR)/synth/synth.v
 eco: $(ECO_DIR)/final.odb $(ECO_DIR)/final_timing.txt
@@ -308,6 +362,42 @@ $(ECO_DIR)/final.gds: $(ECO_DIR)/final.odb flow/stream.py
 eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/synth.v
 	$(EQUIV_RUN) $(ECO_DIR)/design.json $(ECO_DIR)/final.v $(ECO_DIR)/equiv $(ECO_DIR)/synth/stages
 
+# The same proof must refute the ECO RTL with the reject counter leaving reset at 1, on sources of its own, and only
+# a refutation passes. ECO_EQUIV_CASE=tests/cases/eco_reject_threshold.patch tries the threshold raised by one, which
+# differs only once a window is full.
+ECO_CASE_DIR = $(ECO_DIR)/equiv_case
+ECO_EQUIV_CASE ?= tests/cases/eco_reject_count_reset.patch
+
+test-eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/synth.v $(ECO_DIR)/design.json $(ECO_EQUIV_CASE)
+	rm -rf $(ECO_CASE_DIR)/source
+	mkdir -p $(ECO_CASE_DIR)
+	cp -r $(ECO_DIR)/source $(ECO_CASE_DIR)/source
+	patch -s -d $(ECO_CASE_DIR)/source -p1 < $(ECO_EQUIV_CASE)
+	python3 scripts/eco_design.py $(ECO_CASE_DIR)/source/$(notdir $(DESIGN_JSON)) $(ECO_CASE_DIR)/source \
+	  $(ECO_CASE_DIR)/design.json
+	! $(EQUIV_RUN) $(ECO_CASE_DIR)/design.json $(ECO_DIR)/final.v $(ECO_CASE_DIR)/equiv $(ECO_DIR)/synth/stages
+	grep -q '^EQUIV NOT EQUAL$$' $(ECO_CASE_DIR)/equiv/verdict.txt
+
+# On the whole block the proof above gives no answer on that case within its budget (runs/eco.rst), so it is not a
+# prerequisite of the sign-off. The echo engine alone, which holds all of the ECO's logic, is proved equal to the ECO
+# revision's RTL and must refute the same case with a difference from reset.
+ECO_UNIT_DIR = $(ECO_DIR)/equiv_unit
+
+test-eco-equiv-unit: $(ECO_DIR)/design.json $(ECO_EQUIV_CASE) tools/synth.tcl
+	rm -rf $(ECO_UNIT_DIR)
+	mkdir -p $(ECO_UNIT_DIR)/case
+	cp -r $(ECO_DIR)/source/rtl $(ECO_UNIT_DIR)/case/
+	patch -s -d $(ECO_UNIT_DIR)/case -p1 < $(ECO_EQUIV_CASE)
+	sed -e '0,/"top": "[a-z_]*"/s//"top": "stx_echo"/' $(ECO_DIR)/design.json > $(ECO_UNIT_DIR)/unit.json
+	sed -e 's#"$(ECO_DIR)/source/rtl/#"$(ECO_UNIT_DIR)/case/rtl/#' $(ECO_DIR)/design.json > $(ECO_UNIT_DIR)/case.json
+	$(SYNTH) tools/synth.tcl $(ECO_UNIT_DIR)/unit.json $(ECO_UNIT_DIR)/synth $(FUNC_SDC) > $(ECO_UNIT_DIR)/synth.log 2>&1
+	$(EQUIV_RUN) -u stx_echo $(ECO_DIR)/design.json $(ECO_UNIT_DIR)/synth/synth.v $(ECO_UNIT_DIR)/equiv \
+	  $(ECO_UNIT_DIR)/synth/stages
+	grep -q '^EQUIV EQUAL$$' $(ECO_UNIT_DIR)/equiv/verdict.txt
+	! $(EQUIV_RUN) -u stx_echo $(ECO_UNIT_DIR)/case.json $(ECO_UNIT_DIR)/synth/synth.v $(ECO_UNIT_DIR)/equiv_case \
+	  $(ECO_UNIT_DIR)/synth/stages
+	grep -q '^EQUIV NOT EQUAL$$' $(ECO_UNIT_DIR)/equiv_case/verdict.txt
+
 # Every chain flushed on the routed ECO netlist, against the chain report that the ECO writes.
 eco-scan-shift: $(ECO_DIR)/final.odb
 	$(SIM_SCAN) $(ECO_DIR)/final.v $(ECO_DIR)/scan_chains.txt $(CHECK_DIR)/eco_scan_shift
@@ -323,4 +413,5 @@ signoff-eco: signoff-eco-checks
 	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_DIR)/signoff.log
 	tail -n 1 $(ECO_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 
-signoff-eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/final_timing.txt eco-equiv eco-scan-shift eco-reset-x eco-views
+signoff-eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/final_timing.txt eco-equiv test-eco-equiv-unit eco-scan-shift \
+  eco-reset-x eco-views

@@ -60,11 +60,45 @@ Own checks
 ----------
 
 * ``make eco-equiv``: the equivalence tool proved the routed ECO netlist equal to the ECO revision's RTL in 200 s.
-  On a bad input, the same netlist against the base revision's RTL, it gave no answer within its budget
-  (28 minutes), which the target counts as a failure; it found no counterexample either, so that run shows only that
-  the proof does not pass, not where the designs part.
+* ``make test-eco-equiv`` runs the same proof of the same netlist against a copy of the ECO sources with a bad input
+  from tests/cases, and passes only on a refutation.
+  The proof script writes its verdict to ``verdict.txt`` in the proof's folder (``EQUIV EQUAL``, ``EQUIV NOT EQUAL``
+  with each difference, or ``EQUIV NO ANSWER``), and a run without an answer fails the target.
+  No bad input has been refuted yet, so this target fails, and with it ``make signoff`` and ``make signoff-eco``.
 * ``make eco-scan-shift``: all 32 chains flush on the routed ECO netlist, chain 31 with its 8 new flops (555 flops).
 * ``make eco-reset-x``: no output is unknown after reset on the ECO revision's RTL.
+
+Bad inputs for the equivalence proof
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The first row is the earlier run of ``make eco-equiv`` against the base revision's RTL.
+The other two are ``make test-eco-equiv EQUIV_THREADS=4``, with ``ECO_EQUIV_CASE`` naming the patch, on the routed
+ECO netlist of the RTL before clock gating.
+
+================================  ===========================================  ==========  ========
+Bad input                         Earliest difference at an output             Verdict     Run time
+================================  ===========================================  ==========  ========
+base revision's RTL               first rejection, once a window is full       no answer   28 min
+eco_reject_threshold.patch        a sample between 9/8 and 10/8 of the mean    no answer   1,701 s
+eco_reject_count_reset.patch      a read of ECHO_REJECTS after reset           no answer   1,490 s
+================================  ===========================================  ==========  ========
+
+A window is full after 128 samples of one port, and a port has one slot every 64 cycles, so the threshold case can
+part the designs no earlier than 8,192 cycles after reset.
+The reject counter's reset value shows in a single bus read, yet no run to it was found either.
+In each run the search for a relation between the registers used its whole share of the budget, and the search for a
+run from reset on which the designs part found none.
+The proof of the routed ECO netlist has therefore not been seen to refute a bad input.
+A saturation value moved by one was not tried, since it shows only after 255 rejections.
+These runs had 4 threads, where the proof takes 8 by default; more threads or a larger budget were not tried.
+
+The echo engine alone holds all of the ECO's logic, and there the same proof decides at once.
+``make test-eco-equiv-unit`` synthesizes the ECO revision's ``stx_echo`` by itself and runs the proof with ``-u
+stx_echo`` (its reset held over four clock ticks): against the ECO revision's RTL it is EQUIVALENT, and against the
+same RTL with eco_reject_count_reset.patch it is NOT EQUIVALENT, with ``difference at rb_rdata[0] in frame 12 from
+reset``; both proofs and the unit's synthesis took 24 s at commit abbfd65's script on the gated RTL.
+That target is a prerequisite of the ECO revision's sign-off, and ``make test-eco-equiv`` on the whole block stays a
+listed miss, with no answer.
 
 Sign-off
 --------
@@ -104,6 +138,91 @@ Sign-off
 
 The two surviving mutants of the ECO bench's draw are those of the base revision (``refresh_pending`` never reset in
 the echo engine, ``tag[0]`` inverted in the lane receiver), outside the lines that the ECO changes.
+
+Surviving mutants
+-----------------
+
+The base configuration's mutant check (``signoff run signoff/stx.toml --only mutants -j 4``) was run on the RTL
+before clock gating (commit a18eee2, 547 s) and after it (commit 599d390, 610 s, whose RTL is still current).
+Both runs leave the two survivors above, and the gated RTL adds two of its own, covered at the end of this section.
+
+===================================  =======  =======  ==================================================
+Survivor                             a18eee2  599d390  Change
+===================================  =======  =======  ==================================================
+``u_echo.refresh_pending``           0        0        never reset
+``tag[0]`` of lane 1 in quad 1       26       29       inverted at the register's output
+``read_done`` of one echo bank       -        13       never reset
+``cut`` in a lane's ``frame_end``    -        103      stuck at 1 (control draw)
+===================================  =======  =======  ==================================================
+
+Neither of the first two changes an output from reset, so no bench run can catch them:
+
+* The check ties the clear of ``refresh_pending`` off, so the flag is clocked through the engine's reset.
+  While that reset is held, ``phase`` stays 0 and ``bus_valid`` low, so a pending refresh is taken at the first clock
+  edge and clears the flag, and no ASYM write can set it.
+  The engine's reset leaves its synchronizer only after clock edges, so the flag is low when the reset ends, as in
+  the RTL.
+* With bit 0 inverted at the register's output, which both the frame record and the increment read, a lane's tag
+  counts 1, 3, 5 and so on instead of 0, 1, 2.
+  A channel only asks whether the tag differs from the one it saw at its previous turn, two cycles earlier.
+  A frame takes at least 22 cycles, so the two tags are at most one step apart, and both sequences show that step as
+  a change.
+
+Each survivor is kept as a patch of the RTL in tests/cases, and its target synthesizes the patched copy and proves it
+equal to the RTL from reset.
+The runs below used ``EQUIV_THREADS=4`` on the RTL of 599d390, and the times are the equivalence tool's.
+
+=============================  ===================================  ===================  ==========  =======
+Target                         Patch                                Proof                Verdict     Time
+=============================  ===================================  ===================  ==========  =======
+mutant-equiv-echo-refresh      mutant_echo_refresh_no_reset.patch   echo engine alone    equal       61 s
+test-mutant-equiv              mutant_echo_refresh_never_set.patch  echo engine alone    not equal   10 s
+mutant-equiv-lane-tag          mutant_lane_tag_inverted.patch       whole block          no answer   1,590 s
+=============================  ===================================  ===================  ==========  =======
+
+The case of test-mutant-equiv keeps an ASYM write from setting ``refresh_pending``, so the new delay reaches DELAY only
+in the port's next slot.
+The proof parts it from the RTL at bit 0 of port 8's delay, 14 frames after reset, so the echo engine's proof is seen
+to refute a mutant that does change an output.
+Both echo targets were run again at commit 0bb8ed9, with the same RTL, and gave the same verdicts in 64 s and 12 s.
+Together they take under a minute and a half with synthesis, and ``make signoff`` waits for them.
+
+The echo engine's mutant is proved on that unit alone, from its reset held over four clock ticks, with ``test_en``
+low and every input free afterwards.
+On the whole block the same patch gave no answer three times: set up as the other proofs (1,635 s), with both resets
+held over three rounds of both clocks (26 minutes), both on the RTL before clock gating, and on the gated RTL with
+``test_mode`` held low and each reset's release taken as timed as well (1,531 s).
+The tool reports the block's start as both resets applied at once with no clock tick counted, where the unit's reset
+is held over four ticks of its one clock.
+In none of the three runs did it find a relation between the registers within its budget, and why it finds one on
+the unit and not on the block is not known.
+The unit's proof leaves the reset synchronizer out and rests on the engine's reset being held over a clock edge,
+which the synchronizer gives in functional mode.
+With ``test_mode`` at 1 a reset can end without an edge; the refresh then taken republishes port 0's delay from a zero
+sum and a zero ASYM, which is the delay's reset value, but no run covers that case.
+
+The two survivors of the gated RTL are proved the same way, each on its unit alone, on the RTL of 599d390:
+
+=============================  ======================================  ===================  ==========  =======
+Target                         Patch                                   Proof                Verdict     Time
+=============================  ======================================  ===================  ==========  =======
+mutant-equiv-echo-read-done    mutant_echo_read_done_no_reset.patch    echo engine alone    equal       8 min
+mutant-equiv-lane-frame-end    mutant_lane_frame_end_cut_stuck.patch   lane alone           equal       25 s
+=============================  ======================================  ===================  ==========  =======
+
+``read_done`` only opens its bank's DOUT capture gate, and the captured word is read only in the cycle after the bank's
+own read, by which time the flop holds that read.
+``frame_end`` is the wider gate enable of a lane's frame and error counters, which keep their exact load conditions,
+so a gate open in more cycles changes no register.
+Both runs had 2 threads; make signoff waits for both targets.
+
+Open:
+
+* The tag mutant stays a survivor with no proof.
+  Its target is kept and fails, and the sign-off does not wait for it.
+  A proof of the tag alone would need the lanes, the gather and the channels, which is the whole block.
+* The tag patch inverts the bit in every lane, where the check's mutant sits in one.
+* The bench is unchanged, and the ECO configuration's mutant check was not rerun.
 
 Known weaknesses of the ECO bench
 ---------------------------------
