@@ -128,6 +128,52 @@ Second review
      - A channel takes no frame for 48 cycles after one is taken, whatever the select does.
      - ``test=dpll``: select changed within a few cycles of a taken frame
 
+Review of the signed-off state
+------------------------------
+
+After the base revision (R2) and the ECO revision (E2) were signed off, a review of the landed state found six gaps.
+Each is closed by a change and a test or run, or stands as a listed miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 30
+
+   * - #
+     - Severity
+     - Finding
+     - Fix
+     - Covered by
+   * - C1
+     - serious
+     - Clock gates closed only while a lane or channel was disabled, so in normal operation no clock was gated and every register with a load enable recirculated through a multiplexer.
+     - Every register group of 8 flops or more is gated by its own load enable (specification, Clock gating), after the review below.
+     - The clock-gate report, the bench, the equivalence proofs and the sign-off's power figure (runs CG1 to CG3, R3)
+   * - C2
+     - serious
+     - The floorplan sized the core from each run's cell area, so any RTL change moved the die.
+     - The outline fixed at freeze stands in the flow's settings; the locked limits hold the die area as a goal.
+     - The sign-off's goals check on R3 and E4
+   * - C3
+     - serious
+     - The ECO revision's DRC left out the kit's extra rules that the base ran.
+     - Both configurations run every rule set.
+     - DRC of R3 and E4
+   * - C4
+     - minor
+     - The ECO equivalence proof had no refuted bad input.
+     - The ECO RTL with the reject counter leaving reset at 1 is kept as a case; the echo engine's proof refutes it, the whole block's gives no answer.
+     - ``make test-eco-equiv-unit``; ``make test-eco-equiv`` stays a listed miss
+   * - C5
+     - minor
+     - The ECO bench met a write or a clear on a rejection only by chance and ignored lane-queue drops.
+     - Directed meeting trials and a model of the drops; the outcomes are in the register map.
+     - ``test=echo_reject``
+   * - C6
+     - minor
+     - Two surviving mutants were argued, not shown.
+     - Survivors are proved equivalent from reset where they are, or get a better test.
+     - The mutant targets of the Makefile; the tag mutant stays a survivor
+
 Clock gating review
 -------------------
 
