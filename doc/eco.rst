@@ -59,27 +59,28 @@ cell in place:
 Figures
 -------
 
-These figures are from run E1 (runs/), ``make signoff-eco`` on a clean checkout of commit a5b11b1, on the base layout of
-R2; its ECO layout is byte for byte the one that the ECO script at commit 6453b48 gave.
+These figures are from run E4 (runs/), the ECO that ``make signoff`` laid on the base layout of R3 from a clean
+checkout of commit 0246fba, with clock gating throughout.
+E1 and E2 laid the same ECO on R2's layout, before clock gating, and added 516 cells.
 
 ==============================  ========================  ========================
-Figure                          Base (R2)                 ECO (E1)
+Figure                          Base (R3)                 ECO (E4)
 ==============================  ========================  ========================
-Cells added                     -                         516 (356 logic, 8 flops)
+Cells added                     -                         395 (356 logic, 8 flops)
 Existing cells moved            -                         0, none resized or removed
-Nets rerouted                   -                         971
+Nets rerouted                   -                         883
 Router DRC violations           0                         0
 Antenna violations              0                         0
-Setup WNS, slow, flow           +0.400 ns                 +0.250 ns
-Hold WNS, fast, flow            +0.052 ns                 +0.051 ns
+Setup WNS, slow, flow           +0.310 ns                 +0.142 ns
+Hold WNS, fast, flow            +0.067 ns                 +0.067 ns
 Equivalence with the RTL        proved (CI, placed)       proved (routed netlist)
 Scan flush, routed netlist      32 chains pass            32 chains pass
 ==============================  ========================  ========================
 
-"flow" marks the flow's own extraction and timing; the sign-off's figures, setup +0.258 ns and hold +0.057 ns, are in
-runs/.
-Three clock leaves now carry 8 sinks, the kit's fanout limit, and five reset nets and three scan-enable nets carry 8
-loads.
+"flow" marks the flow's own extraction and timing; the sign-off's figures, setup +0.071 ns and hold +0.081 ns for
+the ECO, are in runs/.
+The new flops hang on three ungated leaves of the echo engine: two of them now carry 8 sinks, the kit's fanout limit,
+and two reset nets and two scan-enable nets carry 8 loads.
 
 Sign-off
 --------
@@ -87,6 +88,4 @@ Sign-off
 ``make signoff-eco`` runs the whole sign-off of ``stx_eco`` at the base's locked limits, with the routed base as the
 frozen start (placement, clock tree, ports, pins, pin order, outline and TopMetal1 kept; the counter's eight flops are
 the only new clock-tree sinks) and at most 300 moved cells as its own target.
-Run E2 ended in SIGNOFF PASS.
-Its DRC left out the kit's extra rules, as the sign-off does at a release above 10,000 cells, because their part 0
-alone takes about 3 hours here; the base revision's run R2 passed with them.
+Run E2 ended in SIGNOFF PASS on R2's layout without the kit's extra DRC rules; run E4 runs every rule set on R3's.
