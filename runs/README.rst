@@ -25,6 +25,8 @@ E3     E2 with extra DRC rules     sign-off, DRC stopped    not read   not read 
 CG1    gating, lanes and echo      GDS (50f7822)            +0.514     0          +0.051     41        0      2.382     clock_gating.rst
 CG2    gating, every unit          GDS (8d535fe)            -2.272     -571.2     +0.058     6         0      not kept  clock_gating.rst
 CG3    CG2, SRAM clock ungated     GDS (f680a42)            +0.310     0          +0.067     72        0      2.333     clock_gating.rst
+R3     CG3 from 0246fba            sign-off, DRC running    +0.226     0          +0.085     72        0      2.333     closure.rst
+E4     ECO on R3                   sign-off, DRC running    +0.071     0          +0.081     -         0      2.338     closure.rst
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -36,5 +38,7 @@ The overflow of R1 and R2 is the flow's last global route, and their DRC count i
 RTL freeze is at commit 97e05bd, the RTL of S4, R1 and R2.
 The ECO rows' overflow is not measured, since the ECO routes only the nets it touches incrementally; their DRC count
 is the router's checker after the ECO's detailed route.
+R3 and E4 are one ``make signoff`` (runs/closure.rst); their timing is the sign-off command's, and their layouts are
+byte for byte CG3's and the ECO laid on it in the same flow.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record`` (R2 for stx, E2 for stx_eco);
 it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.
