@@ -9,7 +9,7 @@ FUNC_SDC = constraints/stx_func.sdc
 RTL = $(wildcard rtl/*.sv)
 export BUILD_DIR
 
-.PHONY: eco-source ci ci-function ci-eco-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
+.PHONY: release eco-source ci ci-function ci-eco-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
   check-floorplan test-check-floorplan picture clean cts droute gds final-report \
   layout-picture clock-check test-clock-check views signoff signoff-base signoff-eco signoff-base-checks \
   signoff-eco-checks
@@ -124,6 +124,19 @@ signoff: signoff-base-checks signoff-eco-checks
 	tail -n 1 $(BUILD_DIR)/signoff.log $(ECO_DIR)/signoff.log
 	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 	tail -n 1 $(ECO_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
+
+# Release 1.0: the release bars on the build that `make signoff` made (run it first, at the same commit).
+# Each level writes to its own folder under build/release, so a sign-off run on the same build is left alone.
+# The bars leave out the kit's extra DRC rules at this size and the extra bench; an open item fails.
+RELEASE_DIR ?= build/release
+release: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+	@mkdir -p $(RELEASE_DIR)
+	signoff run signoff/stx.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/stx > $(RELEASE_DIR)/stx.log 2>&1 & base=$$!; \
+	signoff run signoff/stx_eco.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/stx_eco > $(RELEASE_DIR)/stx_eco.log 2>&1 & eco=$$!; \
+	wait $$base; wait $$eco
+	tail -n 1 $(RELEASE_DIR)/stx.log $(RELEASE_DIR)/stx_eco.log
+	tail -n 1 $(RELEASE_DIR)/stx.log | grep -qE '^SIGNOFF PASS'
+	tail -n 1 $(RELEASE_DIR)/stx_eco.log | grep -qE '^SIGNOFF PASS'
 
 signoff-base: signoff-base-checks
 	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log
