@@ -4,34 +4,34 @@ stx,bench_echo_cycles_per_sample,4
 stx,bench_lane_words_per_cycle,16
 stx,bench_marker_latency_cycles,3
 stx,bench_marker_latency_spread_cycles,0
-stx,cell_area_um2,2.0682e+06
+stx,cell_area_um2,1.93707e+06
 stx,core_area_um2,4.60693e+06
 stx,die_area_um2,4.66441e+06
-stx,excepted_endpoints,17562
+stx,excepted_endpoints,18088
 stx,exceptions,26
-stx,hold_slack_ns,0.056366
+stx,hold_slack_ns,0.085187
 stx,max_delays_ns,77.5
 stx,period_ns,7.5
-stx,power_mw,142.037
-stx,setup_slack_ns,0.402155
-stx,synth_cells,94285
-stx,timed_endpoints,88714
-stx,wire_length_um,7.5185e+06
+stx,power_mw,69.4018
+stx,setup_slack_ns,0.226281
+stx,synth_cells,81504
+stx,timed_endpoints,89500
+stx,wire_length_um,7.33277e+06
 stx_eco,bench_ahb_transfer_cycles_max,13
 stx_eco,bench_echo_cycles_per_sample,4
 stx_eco,bench_lane_words_per_cycle,16
 stx_eco,bench_marker_latency_cycles,3
 stx_eco,bench_marker_latency_spread_cycles,0
-stx_eco,cell_area_um2,2.0738e+06
+stx_eco,cell_area_um2,1.94171e+06
 stx_eco,core_area_um2,4.60693e+06
 stx_eco,die_area_um2,4.66441e+06
-stx_eco,excepted_endpoints,17578
+stx_eco,excepted_endpoints,18104
 stx_eco,exceptions,26
-stx_eco,hold_slack_ns,0.056678
+stx_eco,hold_slack_ns,0.080634
 stx_eco,max_delays_ns,77.5
 stx_eco,period_ns,7.5
-stx_eco,power_mw,142.189
-stx_eco,setup_slack_ns,0.257889
-stx_eco,synth_cells,94425
-stx_eco,timed_endpoints,88762
-stx_eco,wire_length_um,7.55786e+06
+stx_eco,power_mw,69.543
+stx_eco,setup_slack_ns,0.071279
+stx_eco,synth_cells,81527
+stx_eco,timed_endpoints,89548
+stx_eco,wire_length_um,7.36338e+06
