@@ -25,8 +25,14 @@ E3     E2 with extra DRC rules     sign-off, DRC stopped    not read   not read 
 CG1    gating, lanes and echo      GDS (50f7822)            +0.514     0          +0.051     41        0      2.382     clock_gating.rst
 CG2    gating, every unit          GDS (8d535fe)            -2.272     -571.2     +0.058     6         0      not kept  clock_gating.rst
 CG3    CG2, SRAM clock ungated     GDS (f680a42)            +0.310     0          +0.067     72        0      2.333     clock_gating.rst
-R3     CG3 from 0246fba            sign-off, DRC running    +0.226     0          +0.085     72        0      2.333     closure.rst
-E4     ECO on R3                   sign-off, DRC running    +0.071     0          +0.081     -         0      2.338     closure.rst
+R3     CG3 from 0246fba            sign-off, no verdict     +0.226     0          +0.085     72        0      2.333     closure.rst
+E4     ECO on R3                   sign-off, no verdict     +0.071     0          +0.081     -         0      2.338     closure.rst
+M1     R3's layout from 64959fd    figures recorded         +0.226     0          +0.085     72        0      2.333     closure.rst
+ME1    E4's layout from 64959fd    figures recorded         +0.071     0          +0.081     -         0      2.338     closure.rst
+R4     release commit 1810760      sign-off, PASS           +0.226     0          +0.085     72        0      2.333     closure.rst
+E5     ECO on R4                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     closure.rst
+REL-B  R4's build                  release bars, PASS       +0.226     0          +0.085     72        0      2.333     release.rst
+REL-E  E5's build                  release bars, PASS       +0.071     0          +0.081     -         0      2.338     release.rst
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -40,5 +46,12 @@ The ECO rows' overflow is not measured, since the ECO routes only the nets it to
 is the router's checker after the ECO's detailed route.
 R3 and E4 are one ``make signoff`` (runs/closure.rst); their timing is the sign-off command's, and their layouts are
 byte for byte CG3's and the ECO laid on it in the same flow.
-runs/signoff.csv holds the figures that the sign-off command wrote with ``--record`` (R2 for stx, E2 for stx_eco);
-it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.
+The session ended before either gave its verdict.
+M1 and ME1 are sign-off runs with ``--only`` and ``--record`` on the same layouts, which wrote the gated design's
+figures into runs/signoff.csv (runs/closure.rst).
+R4 and E5 are one ``make signoff`` at the release commit 1810760, again on the same layouts; E5's process was ended
+by the kernel for lack of memory once the release runs had started beside it (runs/release.rst).
+REL-B and REL-E are ``make release`` on the build of R4 and E5: every check, at the release bars, which leave out
+the kit's extra DRC rules at this size.
+runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx and ME1's for
+stx_eco; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

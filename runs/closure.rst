@@ -1,14 +1,36 @@
-Closure of both revisions (R3, E4)
+Closure of both revisions (R4, E5)
 ==================================
 
-R3 and E4 are one ``make signoff`` on a clean checkout of commit 0246fba, with an empty build folder: it built the
-gated base revision to GDS, ran its own checks and views, laid the ECO on the routed base, proved it, ran the ECO's
-own checks and views, and then ran the two whole sign-off runs side by side on 6 cores each, from 04:55 on.
-Neither run had given its verdict when this record was written: part 0 of the kit's extra DRC rules, which runs on
-one core, was still running in both (R3's for 3.0 hours, E4's for 2.6 hours), and the goals are judged after it.
-Every other check had ended, and passed.
-Both configurations hold the locked limits of that commit, with the outline as a goal on the die area, and run every
-DRC rule set of the kit, the extra rules included.
+R4 and E5 are one ``make signoff`` on a clean checkout of commit 1810760, the release commit, with an empty build
+folder: it built the gated base revision to GDS, ran its own checks and wrote its views, laid the ECO on the routed
+base, proved it, ran the ECO's own checks and wrote its views, and then ran the two whole sign-off runs side by side
+on 6 cores each, from 10:18 on.
+Both configurations hold the locked limits, with the outline as a goal on the die area, and run every DRC rule set of
+the kit, the extra rules included.
+R4 ended in SIGNOFF PASS after 12,743 s, with DRC over the kit's main decks, well rules and all six parts of its
+extra rules without a marker, the die-area goal and the record check among its 30 passed checks.
+E5 has no verdict: the kernel ended its process at 11:52 for lack of memory, once the release runs had been started
+beside it (runs/release.rst); every check of it that had ended had passed, DRC had not.
+
+Earlier runs
+------------
+
+R3 and E4 were the same ``make signoff`` at commit 0246fba.
+Every check that ended in them passed, R3's part 0 of the extra rules among them (0 markers in 11,323 s), but the
+session ended before either run wrote its verdict, so they have none.
+The commits between 0246fba and 1810760 add bench checks (three that kill survivors of the gated RTL), own checks
+(the unit proofs in the equivalence script of tools/), two rows of signoff/pending, the release target, documents, and
+runs/signoff.csv; none touches the RTL, the constraints, the flow or the sign-off configurations.
+The layouts of R4 and E5 are those of R3 and E4 byte for byte (``final.def`` MD5 d7adc25e and 7f53b4c3).
+
+runs/signoff.csv, against which the sign-off's record check compares a run's main figures within 2%, held R2's and
+E2's figures from before clock gating (142 mW, setup +0.402 ns), which the gated design no longer gives.
+Before R4 and E5, runs M1 (``stx``) and ME1 (``stx_eco``) wrote the gated design's figures into it: the sign-off
+command with ``--only bench,size,placement,routing,slack,exceptions,power,record --record`` and then
+``--only constrained,record --record``, on a clean checkout of 64959fd whose build is the same as 1810760's
+(the same ``final.def`` files).
+Commit 1810760 adds that file, as the command wrote it; R4 and the two release runs compared their figures against it,
+and E5 ended before its record check.
 
 Changes since R2 and E2
 -----------------------
@@ -20,108 +42,149 @@ Changes since R2 and E2
 * The clock check counts the registers in front of output ports as well, and leaves the SRAMs out.
 * The hand-off views include the shift mode's SDC.
 
-DRC
----
-
-Each DRC part writes its marker database when it ends.
-In both runs the kit's front-end and back-end decks, the well rules and parts 1 to 5 of the extra rules had ended
-with no marker; part 0 had not ended.
-
 Own checks in the run
 ---------------------
 
-All passed, and their kept cases failed as they must:
+``make signoff`` runs these before the sign-off runs, and stops if one fails.
+All passed, and each kept case failed as it must:
 
-* base: the floorplan check, the clock check at both corners (and its case), the clock-gate report on the routed
-  netlist (433 gates, 0 failures), the scan flush on the stitched and the routed netlist (32 chains, 2,280 cycles, and
-  both kept cases), the four-state reset check on the RTL and the netlist (and its case), and the views;
-* ECO: the equivalence proof of the routed ECO netlist against the ECO revision's RTL (EQUIVALENT), the scan flush of
-  the routed ECO netlist (32 chains), the reset check on the ECO revision's RTL, and the views.
-
-The own checks added after 0246fba (``make test-eco-equiv-unit``, ``make mutant-equiv-echo-refresh
-mutant-equiv-echo-read-done mutant-equiv-lane-frame-end test-mutant-equiv``) were run on their own at 23c98f8 on the
-same RTL, and passed (runs/eco.rst).
-
+* base: the floorplan check; the clock check at both corners and its case; the clock-gate report on the routed
+  netlist (433 gates, 415 of them group gates, 13,201 of 17,763 flops behind a group gate, 2,880 mux2, 0
+  failures); the scan flush on the stitched and the routed netlist (32 chains, 2,280 cycles) and both kept cases (an
+  open chain, the enable held low); the four-state reset check on the RTL and the netlist and its case; the proofs
+  that three surviving mutants are equal to the RTL from reset (echo engine's refresh flag and read-done flag, lane's
+  frame end), and the case that the echo engine's proof refutes; the views;
+* ECO: the equivalence proof of the routed ECO netlist against the ECO revision's RTL (EQUIVALENT, with 8 SRAMs
+  compared at their pins), the echo engine's proof against the ECO RTL (EQUIVALENT) and its case, the counter that
+  leaves reset at 1 (NOT EQUIVALENT); the scan flush of the routed ECO netlist (32 chains); the reset check on the
+  ECO revision's RTL; the views.
 
 Sign-off
 --------
 
-R3 (``stx``), the report lines in the order they came, up to the time of writing::
+R4 (``stx``), the report lines in the order they came::
 
-    N/A   frozen       the configuration freezes nothing
     PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 5 s
-    PASS  size         2 of 2 items passed, 58 s
+    PASS  size         2 of 2 items passed, 44 s
             note: the design has 78088 of the 188000 cells planned
-    PASS  structure    7 of 7 items passed, 148 s
-    PASS  bench        15 of 15 items passed, 246 s
-    PASS  placement    3 of 3 items passed, 412 s
-    PASS  crossings    7 of 7 items passed, 415 s
-    PASS  antenna      1 of 1 items passed, 505 s
-    PASS  grid         7 of 7 items passed, 529 s
-    PASS  equiv        6 of 6 items passed, 549 s
-    PASS  coverage     3 of 3 items passed, 643 s
-    PASS  macros       7 of 7 items passed, 1146 s
-    PASS  electrical   19 of 19 items passed, 1247 s
-    PASS  parasitics   3 of 3 items passed, 1251 s
-    PASS  slack        36 of 36 items passed, 1259 s
-    PASS  corners      12 of 12 items passed, 1259 s
-    PASS  power        4 of 4 items passed, 1538 s
-    PASS  exceptions   3 of 3 items passed, 2444 s
-    PASS  clocks       10 of 10 items passed, 2451 s
-    PASS  sdc          21 of 21 items passed, 2452 s
-    PASS  constrained  19 of 19 items passed, 2455 s
-    PASS  lvs          10 of 10 items passed, 2714 s
+    PASS  structure    7 of 7 items passed, 109 s
+            note: unread inputs that are listed: 9
+    PASS  bench        15 of 15 items passed, 224 s
+    PASS  crossings    7 of 7 items passed, 416 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  placement    3 of 3 items passed, 496 s
+    PASS  grid         7 of 7 items passed, 556 s
+    PASS  coverage     3 of 3 items passed, 626 s
+            note: 1 points in constant functions, or in code that constants switch off, are not counted
+    PASS  antenna      1 of 1 items passed, 631 s
+    PASS  macros       7 of 7 items passed, 671 s
+    PASS  equiv        6 of 6 items passed, 672 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  electrical   19 of 19 items passed, 702 s
+    PASS  parasitics   3 of 3 items passed, 705 s
+    PASS  corners      12 of 12 items passed, 744 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  slack        36 of 36 items passed, 744 s
+    PASS  exceptions   3 of 3 items passed, 1704 s
+    PASS  clocks       10 of 10 items passed, 1706 s
+    PASS  sdc          21 of 21 items passed, 1710 s
+    PASS  constrained  19 of 19 items passed, 1713 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n, scan_in[0], scan_in[10], scan_in[11], scan_in[12] and 60 more
+    PASS  power        4 of 4 items passed, 1913 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  rtl          6 of 6 items passed, 2491 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  lvs          10 of 10 items passed, 2522 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
-    PASS  rtl          6 of 6 items passed, 2812 s
-    PASS  gatesim      22 of 22 items passed, 3478 s
-    PASS  ir           2 of 2 items passed, 3762 s
+    PASS  gatesim      22 of 22 items passed, 2975 s
+    PASS  routing      6 of 6 items passed, 3186 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  ir           2 of 2 items passed, 3328 s
             note: static, with ideal supplies: VDD at the 324 points of power.sources; VSS at the 288 points of power.sources
-    PASS  routing      6 of 6 items passed, 3845 s
-    PASS  mutants      2 of 2 items passed, 5321 s
+    PASS  mutants      2 of 2 items passed, 4417 s
+            note: survivor 0 (all): rtl/stx_echo.sv:419: u_echo.refresh_pending is never reset
+            note: survivor 13 (all): rtl/stx_echo_bank.sv:40: u_echo.g_cluster[1].g_bank[0].u_bank.read_done is never reset
+            note: survivor 29 (all): rtl/stx_lane_rx.sv:375: g_quad[1].u_quad.g_lane[1].u_lane.u_rx.tag[0] inverted (Yosys's $aldff, pin Q, bit 0 of 4)
+            note: survivor 103 (control): rtl/stx_lane_rx.sv:455: g_quad[0].u_quad.g_lane[0].u_lane.u_rx.cut stuck at 1 in 'last || cut', in the logic of g_quad[0].u_quad.g_lane[0].u_lane.u_rx.frame_end
+    PASS  drc          3 of 3 items passed, 12743 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_lane_words_per_cycle=16 bench_echo_cycles_per_sample=4 bench_marker_latency_cycles=3 bench_marker_latency_spread_cycles=0 bench_ahb_transfer_cycles_max=13 synth_cells=81504 die_area_um2=4.6644e+06 core_area_um2=4.6069e+06 cell_area_um2=1.9371e+06 wire_length_um=7.3328e+06 power_mw=69.402 period_ns=7.5 setup_slack_ns=0.22628 hold_slack_ns=0.085187 timed_endpoints=89500 exceptions=26 excepted_endpoints=18088 max_delays_ns=77.5
+    SIGNOFF PASS stx: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-E4 (``stx_eco``), the same::
+E5 (``stx_eco``), up to the end of its process at 11:52 (no verdict)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  lock         1 of 1 items passed, 0 s
-    PASS  design       14 of 14 items passed, 4 s
-    PASS  size         2 of 2 items passed, 54 s
+    PASS  design       14 of 14 items passed, 5 s
+    PASS  size         2 of 2 items passed, 48 s
             note: the design has 78019 of the 188000 cells planned
-    PASS  structure    7 of 7 items passed, 143 s
-    PASS  placement    3 of 3 items passed, 313 s
-    PASS  bench        16 of 16 items passed, 327 s
-    PASS  grid         7 of 7 items passed, 408 s
-    PASS  crossings    7 of 7 items passed, 488 s
-    PASS  antenna      1 of 1 items passed, 525 s
-    PASS  equiv        6 of 6 items passed, 595 s
-    PASS  macros       7 of 7 items passed, 731 s
-    PASS  coverage     3 of 3 items passed, 842 s
-    PASS  parasitics   3 of 3 items passed, 1051 s
-    PASS  electrical   19 of 19 items passed, 1053 s
-    PASS  slack        36 of 36 items passed, 1070 s
-    PASS  corners      12 of 12 items passed, 1071 s
-    PASS  frozen       9 of 9 items passed, 1221 s
+    PASS  structure    7 of 7 items passed, 106 s
+            note: unread inputs that are listed: 9
+    PASS  bench        16 of 16 items passed, 269 s
+            note: the runs took 40 s in all; over 40 s makes gatesim and mutants slow
+    PASS  placement    3 of 3 items passed, 407 s
+    PASS  crossings    7 of 7 items passed, 469 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  grid         7 of 7 items passed, 470 s
+    PASS  coverage     3 of 3 items passed, 482 s
+            note: 1 points in constant functions, or in code that constants switch off, are not counted
+    PASS  equiv        6 of 6 items passed, 614 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  antenna      1 of 1 items passed, 650 s
+    PASS  macros       7 of 7 items passed, 772 s
+    PASS  parasitics   3 of 3 items passed, 862 s
+    PASS  electrical   19 of 19 items passed, 864 s
+    PASS  corners      12 of 12 items passed, 905 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  slack        36 of 36 items passed, 910 s
+    PASS  frozen       9 of 9 items passed, 1220 s
             note: clock_tree: frozen.except allows 8 changes
-    PASS  exceptions   3 of 3 items passed, 2148 s
-    PASS  clocks       10 of 10 items passed, 2150 s
-    PASS  sdc          21 of 21 items passed, 2155 s
-    PASS  constrained  19 of 19 items passed, 2159 s
-    PASS  lvs          10 of 10 items passed, 2829 s
+    PASS  exceptions   3 of 3 items passed, 1815 s
+    PASS  clocks       10 of 10 items passed, 1817 s
+    PASS  sdc          21 of 21 items passed, 1820 s
+    PASS  constrained  19 of 19 items passed, 1822 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n, scan_in[0], scan_in[10], scan_in[11], scan_in[12] and 60 more
+    PASS  power        4 of 4 items passed, 2181 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  routing      6 of 6 items passed, 2905 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  rtl          6 of 6 items passed, 3094 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  lvs          10 of 10 items passed, 3102 s
             note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
-    PASS  power        4 of 4 items passed, 2987 s
-    PASS  routing      6 of 6 items passed, 3295 s
-    PASS  rtl          6 of 6 items passed, 3486 s
-    PASS  gatesim      24 of 24 items passed, 3705 s
-    PASS  ir           2 of 2 items passed, 4233 s
+    PASS  gatesim      24 of 24 items passed, 3357 s
+    PASS  ir           2 of 2 items passed, 3442 s
             note: static, with ideal supplies: VDD at the 324 points of power.sources; VSS at the 288 points of power.sources
-    PASS  mutants      2 of 2 items passed, 6019 s
+    PASS  mutants      2 of 2 items passed, 4267 s
+            note: survivor 0 (all): build/eco/source/rtl/stx_echo.sv:429: u_echo.refresh_pending is never reset
+            note: survivor 13 (all): build/eco/source/rtl/stx_echo_bank.sv:40: u_echo.g_cluster[1].g_bank[0].u_bank.read_done is never reset
+            note: survivor 28 (all): build/eco/source/rtl/stx_lane_rx.sv:375: g_quad[1].u_quad.g_lane[1].u_lane.u_rx.tag[0] inverted (Yosys's $aldff, pin Q, bit 0 of 4)
+            note: survivor 104 (control): build/eco/source/rtl/stx_lane_rx.sv:455: g_quad[0].u_quad.g_lane[0].u_lane.u_rx.cut stuck at 1 in 'last || cut', in the logic of g_quad[0].u_quad.g_lane[0].u_lane.u_rx.frame_end
 
 
 Clock tree
 ----------
 
-The project's clock check on R3's tree (``make clock-check``, on the tree before routing, with estimated wires):
+The project's clock check on R4's tree (``make clock-check``, on the tree before routing, with estimated wires), the
+same figures as R3's:
 
 ========  ======  ========  ======  ======  =========================
 Clock     Corner  Mean, ns  Skew    Ports   Worst port register, ns
@@ -135,11 +198,3 @@ hclk      fast    0.298     0.003   84      -0.002
 The routed insertion delays that the chip balances against are in the integration notes (core_clk 2.103 ns slow and
 0.924 ns fast at the port registers, with the flow's extraction).
 The ECO adds eight sinks and no buffer to the tree: [frozen] clock_tree passes with its eight allowed changes.
-
-After the run
--------------
-
-The commits after 0246fba change the bench (three checks that kill survivors of the gated RTL), add own checks
-(equivalence cases, mutant proofs), and documents; none touches the RTL, the constraints, the flow or the sign-off
-configuration, so the layout, views and sign-off of R3 and E4 stand for them.
-CI (``make ci``, with the sign-off's lock, design, bench, coverage and mutant checks) passed on a clean clone of 8a86a32 with an empty HOME, in 21.6 minutes.
