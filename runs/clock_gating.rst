@@ -69,7 +69,7 @@ The clock tree, from ``make clock-check`` (mean arrival of the registers, their 
 from the mean, against 0.150 ns):
 
 ========  ======  =============  =============  =============  =============
-Clock     Corner  R2 mean, ns    CG3 mean, ns    R2 skew/worst  CG3 skew/worst
+Clock     Corner  R2 mean, ns    CG3 mean, ns   R2 skew/worst  CG3 skew/worst
 ========  ======  =============  =============  =============  =============
 core_clk  slow    1.683          2.280          0.171/0.034    0.206/0.058
 core_clk  fast    0.827          1.086          0.150/0.042    0.140/0.048
