@@ -147,17 +147,17 @@ Each is closed by a change and a test or run, or stands as a listed miss.
      - serious
      - Clock gates closed only while a lane or channel was disabled, so in normal operation no clock was gated and every register with a load enable recirculated through a multiplexer.
      - Every register group of 8 flops or more is gated by its own load enable (specification, Clock gating), after the review below.
-     - The clock-gate report, the bench, the equivalence proofs and the sign-off's power figure (runs CG1 to CG3, R3)
+     - The clock-gate report, the bench, the equivalence proofs and the sign-off's power figure (runs CG1 to CG3, R4)
    * - C2
      - serious
      - The floorplan sized the core from each run's cell area, so any RTL change moved the die.
      - The outline fixed at freeze stands in the flow's settings; the locked limits hold the die area as a goal.
-     - The sign-off's goals check on R3 and E4
+     - The sign-off's goals check on R4, REL-B and REL-E
    * - C3
      - serious
      - The ECO revision's DRC left out the kit's extra rules that the base ran.
      - Both configurations run every rule set.
-     - DRC of R3 and E4
+     - DRC of R4 with every rule set; the ECO revision's run with the extra rules (E5) was lost and stays open, and REL-E checked it without them
    * - C4
      - minor
      - The ECO equivalence proof had no refuted bad input.

@@ -8,13 +8,16 @@ Its two clocks are ``core_clk`` (7.5 ns) and ``hclk`` (10 ns), and it holds eigh
 SRAMs in two clusters along the north edge.
 Every register group with a load enable is clocked through its own clock gate (specification, Clock gating).
 
-We hand the block over as two revisions, both built by ``make signoff`` from a clean checkout of commit 0246fba:
+The block is handed over as release 1.0, two revisions that ``make signoff`` builds from a clean checkout of the
+release commit 1810760:
 
-* the base revision, run R3, with its database, GDS and views,
-* the ECO revision, run E4, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
+* the base revision, run R4, with its database, GDS and views,
+* the ECO revision, run E5, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
   with its views and its equivalence proof.
 
 Both share the outline, the pins, the SerDes-edge pin order and the power grid.
+The layouts of R4 and E5 are those of R3 and E4 (commit 0246fba) byte for byte, so the figures below that name R3 or
+E4 hold for the release; R3 and E4 themselves ended without a verdict (Runs, Closure of both revisions).
 R2 and E2 are the signed-off runs of the two revisions before clock gating, as named in the run table (Runs).
 Power, cell counts, insertion delay and slack each stand in one table below, with the run that gave them.
 Positions are in um from the lower-left corner of the die, and pin positions are pin centres.
@@ -344,21 +347,25 @@ decap cells, because they break the Metal1 spacing rule M1.b.
 It carries no metal fill, so the chip's fill is expected to cover the outline as well.
 The kit's density rules therefore belong to the chip and are checked after its fill.
 
-==================================================  ========================  ========================
-Check                                               Base                      ECO
-==================================================  ========================  ========================
-DRC, the kit's front-end and back-end decks         pass, no marker (R2)      pass, no marker (E2)
-DRC, well rules                                     pass, no marker (R2)      pass, no marker (E2)
-DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R2)      not run (E2)
-DRC, density rules                                  not run (R3)              not run (E4)
-LVS, SRAMs as black boxes                           pass (R3)                 pass (E4)
-Antenna                                             pass (R3)                 pass (E4)
-Router's own DRC                                    0 violations (R3)         0 violations (E4)
-Equivalence of the netlists with the RTL            pass (R3)                 pass (E4)
-==================================================  ========================  ========================
+==================================================  ==========================  ==========================
+Check                                               Base                        ECO
+==================================================  ==========================  ==========================
+DRC, the kit's front-end and back-end decks         pass, no marker (R4)        pass, no marker (REL-E)
+DRC, well rules                                     pass, no marker (R4)        pass, no marker (REL-E)
+DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R4)        open: parts 1 to 5 no
+                                                                                marker (E4), part 0 not
+                                                                                run to its end
+DRC, density rules                                  not run (R4)                not run (REL-E)
+LVS, SRAMs as black boxes                           pass (R4)                   pass (REL-E)
+Antenna                                             pass (R4)                   pass (REL-E)
+Router's own DRC                                    0 violations (R4)           0 violations (REL-E)
+Equivalence of the netlists with the RTL            pass (R4)                   pass (REL-E)
+==================================================  ==========================  ==========================
 
-The DRC rows marked R2 and E2 give the verdicts on the layouts before clock gating, because the DRC of R3 and E4,
-with the extra rules on both revisions, had not finished.
+R4 is the base revision's whole sign-off at the release commit, and REL-E the ECO revision's release run on the same
+build, which runs every check but the kit's extra DRC rules (Runs, Release 1.0).
+The ECO revision's whole sign-off with the extra rules was lost to a lack of memory on the machine and is open; E4
+ran the same ECO layout, byte for byte, before its session ended.
 The SRAMs are the kit's and are checked at their pins only.
 The sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0, and leave the scan
 outputs out.
@@ -408,8 +415,8 @@ Equivalence (ECO)      ``build/eco/equiv/report.json``     the proof of the rout
 ==============================  =======================  ============================================================
 Revision                        Views in                 Targets
 ==============================  =======================  ============================================================
-Base (R3)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
-ECO (E4)                        ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
+Base (R4)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
+ECO (E5, REL-E)                 ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
                                                          ``make signoff-eco`` with the sign-off
 ==============================  =======================  ============================================================
 
@@ -450,6 +457,9 @@ ports and registers, section Global).
 
 Open points
 -----------
+
+* The ECO revision has passed the release bars (REL-E), which leave out the kit's extra DRC rules; its whole sign-off
+  with them (E5) was lost and is open (Runs, Release 1.0).
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
 * The Liberty views' clock-to-output and clock-tree path arcs leave out the 5% derates, which the chip's timing run

@@ -1,8 +1,8 @@
 Hand-off views of R3 and E4
 ===========================
 
-We read the views that ``make signoff`` built from a clean checkout of 0246fba, run R3 for the base and E4 for the
-ECO revision.
+This record reads the views that ``make signoff`` built from a clean checkout of 0246fba, run R3 for the base and
+E4 for the ECO revision.
 Each view was read once against its own routed layout (``final.def`` and ``final.odb`` in build/stx and build/eco),
 against the committed constraints and against the specification's limits.
 The views are those in build/stx/views and build/eco/views: ``stx.gds``, ``stx.lef``, ``stx_slow.lib``,
@@ -251,7 +251,7 @@ The budgets still hold with a wide margin, but a chip timing run must add the bl
 output arcs, or it will see the SerDes outputs' hold at the fast corner as +0.082 ns where the block's own timing
 gives +0.070 ns against the same reference (+0.052 ns against the reference that the committed constraints pick in a
 session with parasitics).
-We have not changed the views.
+The views were not changed.
 
 Clock pins and the fast view
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -420,10 +420,36 @@ The integration notes give R2's and E2's figures, and some of them no longer hol
 * Insertion delay: R3's mean arrivals (2.103 ns slow and 0.924 ns fast on ``core_clk``, 0.648 and 0.278 ns on
   ``hclk``) replace R2's, as the notes foresee for the clock-gating change.
 
+Views of the release build
+--------------------------
+
+``make signoff`` at the release commit 1810760 (runs R4 and E5) wrote the views again, from layouts that are byte
+for byte those of R3 and E4 (``final.def`` MD5 d7adc25e for the base, 7f53b4c3 for the ECO), so the readings above
+hold for them.
+
+Since version 1.6d the sign-off command's closing notes (``signoff help closing``) warn that a timing view written
+with several corners loaded takes the slow corner's clock-to-output into the fast view, which hides hold misses at
+the top.
+The flow writes each corner's Liberty view in a session of its own (``make views``), and the views of R4 and E5
+differ by corner as they must.
+The first entry (smallest transition and load) of each of the 632 clock-to-output and clock-path delay tables, read
+from the Liberty text with a short Python script that is not kept:
+
+======  ==================  ==================
+Corner  Smallest, ns        Largest, ns
+======  ==================  ==================
+slow    0.529               4.477
+typ     0.338               2.863
+fast    0.231               1.913
+======  ==================  ==================
+
+The ECO revision's views give the same figures to 1 ps (the slow largest is 4.478 ns).
+For ``ahb_hrdata[0]`` the slow view gives 1.118 ns and the fast view 0.471 ns.
+
 Not read
 --------
 
-* The sign-off verdicts of R3 and E4, which had not finished.
+* The sign-off verdicts of R3 and E4, which never came; R4 and REL-E give them for the same layouts (runs/release.rst).
 * Timing at the sign-off's RC corners, since the views carry nominal RC only.
 * Whether a chip router accepts the LEF, in particular TopVia2 onto the supply pins under the TopMetal1
   obstruction.
