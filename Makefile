@@ -114,13 +114,14 @@ views: $(BUILD_DIR)/final.gds
 
 # From a clean checkout to the GDS of both revisions, then the whole sign-off and the project's own checks of each.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the sign-off's record check.
-# The two revisions' sign-off runs go side by side once both are built, since each is mostly the kit's DRC on one core.
+# The two revisions' sign-off runs go one after the other, base first: side by side they need more than the 47 GB of
+# the machine here, where the kernel ended the ECO revision's run twice (runs/release.rst, runs/closure.rst).
+# A whole `make signoff` therefore takes about 7.5 hours; `make signoff-base` and `make signoff-eco` run one revision.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
 signoff: signoff-base-checks signoff-eco-checks
-	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff.log 2>&1 & base=$$!; \
-	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 & eco=$$!; \
-	wait $$base; wait $$eco
+	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff.log 2>&1 || true
+	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || true
 	tail -n 1 $(BUILD_DIR)/signoff.log $(ECO_DIR)/signoff.log
 	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 	tail -n 1 $(ECO_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
@@ -131,9 +132,8 @@ signoff: signoff-base-checks signoff-eco-checks
 RELEASE_DIR ?= build/release
 release: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
 	@mkdir -p $(RELEASE_DIR)
-	signoff run signoff/stx.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/stx > $(RELEASE_DIR)/stx.log 2>&1 & base=$$!; \
-	signoff run signoff/stx_eco.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/stx_eco > $(RELEASE_DIR)/stx_eco.log 2>&1 & eco=$$!; \
-	wait $$base; wait $$eco
+	signoff run signoff/stx.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/stx > $(RELEASE_DIR)/stx.log 2>&1 || true
+	signoff run signoff/stx_eco.toml --release -j $(SIGNOFF_CORES) --out $(RELEASE_DIR)/stx_eco > $(RELEASE_DIR)/stx_eco.log 2>&1 || true
 	tail -n 1 $(RELEASE_DIR)/stx.log $(RELEASE_DIR)/stx_eco.log
 	tail -n 1 $(RELEASE_DIR)/stx.log | grep -qE '^SIGNOFF PASS'
 	tail -n 1 $(RELEASE_DIR)/stx_eco.log | grep -qE '^SIGNOFF PASS'

@@ -42,6 +42,8 @@ returned, with 16 rules read and without its end.
 The ECO revision's whole sign-off with the kit's extra DRC rules is therefore still open; REL-E gives its whole
 sign-off without them.
 On a machine of this size ``make release`` must run after ``make signoff`` has ended, not beside it.
+A later ``make signoff`` showed that the two sign-off runs alone do not fit side by side either (runs/closure.rst,
+R5 and E6); ``make signoff`` and ``make release`` now run their two levels one after the other.
 On the ECO layout, byte for byte the same, E4 had earlier ended the kit's main decks, the well rules and parts 1 to 5
 of the extra rules without a marker, and REL-E the main decks and the well rules; part 0 of the extra rules has not
 run to its end on the ECO layout.
