@@ -33,6 +33,9 @@ R4     release commit 1810760      sign-off, PASS           +0.226     0        
 E5     ECO on R4                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     closure.rst
 REL-B  R4's build                  release bars, PASS       +0.226     0          +0.085     72        0      2.333     release.rst
 REL-E  E5's build                  release bars, PASS       +0.071     0          +0.081     -         0      2.338     release.rst
+R5     fe4e836, make signoff       sign-off, stopped        +0.226     0          +0.085     72        0      2.333     closure.rst
+E6     ECO on R5                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     closure.rst
+E7     E6's build, alone           sign-off, running        +0.071     0          +0.081     -         0      2.338     closure.rst
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -53,5 +56,10 @@ R4 and E5 are one ``make signoff`` at the release commit 1810760, again on the s
 by the kernel for lack of memory once the release runs had started beside it (runs/release.rst).
 REL-B and REL-E are ``make release`` on the build of R4 and E5: every check, at the release bars, which leave out
 the kit's extra DRC rules at this size.
+R5 and E6 are one ``make signoff`` at fe4e836 on a new machine, again on the same layouts: the kernel ended E6's
+process for lack of memory beside R5, and R5 was stopped in its DRC after every other check had passed, to give the
+machine to E7, the ECO revision's whole sign-off alone on the same build (runs/closure.rst).
+The slack of R5 and E7 is read from their slack check's reports and equals R4's and E5's; E6's reports were written
+over by E7 in the same folder, and E6's row gives E7's figures on the same layout.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx and ME1's for
 stx_eco; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

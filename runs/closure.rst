@@ -12,6 +12,72 @@ extra rules without a marker, the die-area goal and the record check among its 3
 E5 has no verdict: the kernel ended its process at 11:52 for lack of memory, once the release runs had been started
 beside it (runs/release.rst); every check of it that had ended had passed, DRC had not.
 
+The ECO revision alone (E7)
+---------------------------
+
+E7 is ``signoff run signoff/stx_eco.toml -j 6`` alone, on the build that ``make signoff`` had made from the clean
+checkout of fe4e836 (R5 and E6, below), started at 15:46 with nothing else on the machine but one equivalence proof
+of 4 threads (runs/eco.rst).
+The own checks that ``make signoff-eco`` runs ahead of it had passed on the same build at 14:15.
+E7 had given no verdict when this record was written.
+
+Both revisions side by side again (R5, E6)
+------------------------------------------
+
+R5 (``stx``) and E6 (``stx_eco``) are one ``make signoff`` on a clean checkout of commit fe4e836, on a new machine of
+the same kind (15 cores, 47 GB, no swap), with an empty build folder and nothing else running.
+fe4e836 differs from 1810760 only in documents, run records and one row of signoff/pending.
+The build took 13 minutes; its ``final.def`` files are R4's and E5's byte for byte (MD5 d7adc25e and 7f53b4c3, and
+the SHA-256 that runs/release.rst gives).
+The GDS files carry the time they were written, so their bytes differ from the release build's.
+Every own check of both revisions passed, and every kept case failed as it must, as in R4 and E5 (below).
+The two sign-off runs started side by side at 14:19, on 6 cores each.
+
+At 14:48:51 the machine's memory was used up, and the kernel ended E6's sign-off process (11 GB resident).
+The kernel's list at that moment, summed by program: the two sign-off processes 18.9 GB, eight DRC processes of the
+kit's decks 18.4 GB, two tiles of the routing check 4.7 GB and two LVS extractions 4.7 GB, 46.7 GB in all.
+E6 had then passed 19 checks (lock, design, size, structure, bench, placement, antenna, crossings, equiv, parasitics,
+electrical, grid, slack, corners, coverage, frozen, exceptions, clocks, sdc, constrained and macros) and had no
+verdict; its DRC processes went on without a run to read them.
+R5 went on alone and passed every check up to and including mutants (4,442 s), with DRC still running.
+Since R4 had signed off the same base layout with every rule set, R5 and E6's remaining DRC processes were stopped at
+15:45 to give the machine to the ECO revision's run alone (E7, above); R5 therefore has no verdict either.
+
+R5's report lines up to the stop::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 30 s
+    PASS  structure    7 of 7 items passed, 89 s
+    PASS  bench        15 of 15 items passed, 156 s
+    PASS  crossings    7 of 7 items passed, 258 s
+    PASS  equiv        6 of 6 items passed, 313 s
+    PASS  placement    3 of 3 items passed, 319 s
+    PASS  coverage     3 of 3 items passed, 478 s
+    PASS  grid         7 of 7 items passed, 482 s
+    PASS  parasitics   3 of 3 items passed, 536 s
+    PASS  electrical   19 of 19 items passed, 536 s
+    PASS  antenna      1 of 1 items passed, 569 s
+    PASS  macros       7 of 7 items passed, 593 s
+    PASS  slack        36 of 36 items passed, 594 s
+    PASS  corners      12 of 12 items passed, 594 s
+    PASS  exceptions   3 of 3 items passed, 1316 s
+    PASS  clocks       10 of 10 items passed, 1317 s
+    PASS  sdc          21 of 21 items passed, 1319 s
+    PASS  constrained  19 of 19 items passed, 1320 s
+    PASS  rtl          6 of 6 items passed, 1517 s
+    PASS  routing      6 of 6 items passed, 1656 s
+    PASS  power        4 of 4 items passed, 1801 s
+    PASS  lvs          10 of 10 items passed, 2374 s
+    PASS  gatesim      22 of 22 items passed, 2439 s
+    PASS  ir           2 of 2 items passed, 2502 s
+    PASS  mutants      2 of 2 items passed, 4442 s
+
+(notes left out; they are R4's.)
+Side by side, the two runs had fitted in R3 and E4, and in R4 and E5 until the release runs started; with no swap
+they did not fit here.
+``make signoff`` and ``make release`` now run their two levels one after the other.
+
 Earlier runs
 ------------
 
