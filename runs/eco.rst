@@ -90,7 +90,13 @@ In each run the search for a relation between the registers used its whole share
 run from reset on which the designs part found none.
 The proof of the routed ECO netlist has therefore not been seen to refute a bad input.
 A saturation value moved by one was not tried, since it shows only after 255 rejections.
-These runs had 4 threads, where the proof takes 8 by default; more threads or a larger budget were not tried.
+These runs had 4 threads, where the proof takes 8 by default; more threads were not tried.
+A larger budget was tried once on the gated design: ``EQUIV_WALL_S=5400 EQUIV_THREADS=4 make test-eco-equiv`` with
+eco_reject_count_reset.patch, on the routed ECO netlist of E7's build (commit fe4e836), again gave no answer after
+3,566 s (peak 4.9 GB).
+The tool's verdict line: ``INCONCLUSIVE (exit 2): budget-exhausted the search for a relation used up its share at
+3564 s; no-proof no relation between the registers was found``; it found no run from reset that parts the designs,
+with 6,627 registers of the reference still unknown and 320 without a partner.
 
 The echo engine alone holds all of the ECO's logic, and there the same proof decides at once.
 ``make test-eco-equiv-unit`` synthesizes the ECO revision's ``stx_echo`` by itself and runs the proof with ``-u
