@@ -64,7 +64,8 @@ Own checks
   from tests/cases, and passes only on a refutation.
   The proof script writes its verdict to ``verdict.txt`` in the proof's folder (``EQUIV EQUAL``, ``EQUIV NOT EQUAL``
   with each difference, or ``EQUIV NO ANSWER``), and a run without an answer fails the target.
-  No bad input has been refuted yet, so this target fails, and with it ``make signoff`` and ``make signoff-eco``.
+  No bad input has been refuted on the whole block, so this target fails; it is not a prerequisite of ``make signoff``
+  or ``make signoff-eco``, which run the echo engine's proof and its refuted case instead (below).
 * ``make eco-scan-shift``: all 32 chains flush on the routed ECO netlist, chain 31 with its 8 new flops (555 flops).
 * ``make eco-reset-x``: no output is unknown after reset on the ECO revision's RTL.
 
