@@ -115,7 +115,8 @@ views: $(BUILD_DIR)/final.gds
 # From a clean checkout to the GDS of both revisions, then the whole sign-off and the project's own checks of each.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the sign-off's record check.
 # The two revisions' sign-off runs go one after the other, base first: side by side they need more than the 47 GB of
-# the machine here, where the kernel ended the ECO revision's run twice (runs/release.rst, runs/closure.rst).
+# the machine here, where the kernel ended the ECO revision's run twice (Runs: Release 1.0, and Closure of both
+# revisions).
 # A whole `make signoff` therefore takes about 7.5 hours; `make signoff-base` and `make signoff-eco` run one revision.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
@@ -391,7 +392,7 @@ test-eco-equiv: $(ECO_DIR)/final.odb $(ECO_DIR)/synth/synth.v $(ECO_DIR)/design.
 	! $(EQUIV_RUN) $(ECO_CASE_DIR)/design.json $(ECO_DIR)/final.v $(ECO_CASE_DIR)/equiv $(ECO_DIR)/synth/stages
 	grep -q '^EQUIV NOT EQUAL$$' $(ECO_CASE_DIR)/equiv/verdict.txt
 
-# On the whole block the proof above gives no answer on that case within its budget (runs/eco.rst), so it is not a
+# On the whole block the proof above gives no answer on that case within its budget (Runs, ECO revision), so it is not a
 # prerequisite of the sign-off. The echo engine alone, which holds all of the ECO's logic, is proved equal to the ECO
 # revision's RTL and must refute the same case with a difference from reset.
 ECO_UNIT_DIR = $(ECO_DIR)/equiv_unit

@@ -34,7 +34,7 @@ each: a 4:1 select in each quad, and a 4:1 select in the channel.
 Area
 ----
 
-The trial synthesis replaced the plan's estimates unit by unit (runs/trial_synthesis.rst).
+The trial synthesis replaced the plan's estimates unit by unit (Runs, Trial synthesis and the cell budget).
 The block came out about three times the plan's 31,000 instances, and the lanes, not the DPLL channels, dominate it.
 
 =============================  ======  ======  =========

@@ -5,38 +5,39 @@ One row for each run that decided something.
 Timing is at the slow corner (slow_1p08V_125C) with 5% derates and the specification's uncertainties; placement
 figures are before the clock tree, with ideal clocks.
 Area is standard cells and SRAMs.
-The records that go with the rows explain cause and fix.
+The records that go with the rows, each a section of these run records named in the last column, explain cause and
+fix.
 
-=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
+=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 Run    What                        Stage reached            WNS ns     TNS ns     Hold ns    Overflow  DRC    Area mm2  Record
-=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
-S1     first full RTL, 3 channels  synthesis                -2.06 est  -1,974     not run    not run   -      2.640     trial_synthesis.rst
-P1     same RTL, 2 channels        detailed placement       -3.63      -816       not run    not run   -      2.541     first_placement.rst
-S2     lane cut, a22oi barred      synthesis (467cad9)      -1.69 est  -924       not run    not run   -      2.017     trial_synthesis.rst
-S3     stamp base register         synthesis (0143218)      -1.73 est  -822       not run    not run   -      2.063     trial_synthesis.rst
-P2     S3 with repair at place     detailed placement       +0.407     0          not run    not run   -      2.063     first_placement.rst
-G2     P2                          global route             -1.368     -142.4     not run    22,784    -      2.063     first_placement.rst
-S4     frozen RTL (97e05bd)        synthesis (544cb30)      -1.61 est  n/a        not run    not run   -      2.064     trial_synthesis.rst
-R1     S4, flow of 544cb30         sign-off                 +0.402     0          +0.056     22        0      2.464     first_route.rst
-R2     R1 rebuilt at 37c634c       sign-off, PASS           +0.402     0          +0.056     22        0      2.464     base_signoff.rst
-E1     ECO on R2, at a5b11b1       sign-off, DRC stopped    +0.258     0          +0.057     -         0      2.470     eco.rst
-E2     E1, DRC at release scope    sign-off, PASS           +0.258     0          +0.057     -         0      2.470     eco.rst
-E3     E2 with extra DRC rules     sign-off, DRC stopped    not read   not read   not read   -         -      2.470     eco.rst
-CG1    gating, lanes and echo      GDS (50f7822)            +0.514     0          +0.051     41        0      2.382     clock_gating.rst
-CG2    gating, every unit          GDS (8d535fe)            -2.272     -571.2     +0.058     6         0      not kept  clock_gating.rst
-CG3    CG2, SRAM clock ungated     GDS (f680a42)            +0.310     0          +0.067     72        0      2.333     clock_gating.rst
-R3     CG3 from 0246fba            sign-off, no verdict     +0.226     0          +0.085     72        0      2.333     closure.rst
-E4     ECO on R3                   sign-off, no verdict     +0.071     0          +0.081     -         0      2.338     closure.rst
-M1     R3's layout from 64959fd    figures recorded         +0.226     0          +0.085     72        0      2.333     closure.rst
-ME1    E4's layout from 64959fd    figures recorded         +0.071     0          +0.081     -         0      2.338     closure.rst
-R4     release commit 1810760      sign-off, PASS           +0.226     0          +0.085     72        0      2.333     closure.rst
-E5     ECO on R4                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     closure.rst
-REL-B  R4's build                  release bars, PASS       +0.226     0          +0.085     72        0      2.333     release.rst
-REL-E  E5's build                  release bars, PASS       +0.071     0          +0.081     -         0      2.338     release.rst
-R5     fe4e836, make signoff       sign-off, stopped        +0.226     0          +0.085     72        0      2.333     closure.rst
-E6     ECO on R5                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     closure.rst
-E7     E6's build, alone           sign-off, running        +0.071     0          +0.081     -         0      2.338     closure.rst
-=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ==========================
+=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
+S1     first full RTL, 3 channels  synthesis                -2.06 est  -1,974     not run    not run   -      2.640     Trial synthesis and the cell budget
+P1     same RTL, 2 channels        detailed placement       -3.63      -816       not run    not run   -      2.541     First placements
+S2     lane cut, a22oi barred      synthesis (467cad9)      -1.69 est  -924       not run    not run   -      2.017     Trial synthesis and the cell budget
+S3     stamp base register         synthesis (0143218)      -1.73 est  -822       not run    not run   -      2.063     Trial synthesis and the cell budget
+P2     S3 with repair at place     detailed placement       +0.407     0          not run    not run   -      2.063     First placements
+G2     P2                          global route             -1.368     -142.4     not run    22,784    -      2.063     First placements
+S4     frozen RTL (97e05bd)        synthesis (544cb30)      -1.61 est  n/a        not run    not run   -      2.064     Trial synthesis and the cell budget
+R1     S4, flow of 544cb30         sign-off                 +0.402     0          +0.056     22        0      2.464     First routed layout
+R2     R1 rebuilt at 37c634c       sign-off, PASS           +0.402     0          +0.056     22        0      2.464     Base revision from a clean checkout
+E1     ECO on R2, at a5b11b1       sign-off, DRC stopped    +0.258     0          +0.057     -         0      2.470     ECO revision
+E2     E1, DRC at release scope    sign-off, PASS           +0.258     0          +0.057     -         0      2.470     ECO revision
+E3     E2 with extra DRC rules     sign-off, DRC stopped    not read   not read   not read   -         -      2.470     ECO revision
+CG1    gating, lanes and echo      GDS (50f7822)            +0.514     0          +0.051     41        0      2.382     Clock gating throughout
+CG2    gating, every unit          GDS (8d535fe)            -2.272     -571.2     +0.058     6         0      not kept  Clock gating throughout
+CG3    CG2, SRAM clock ungated     GDS (f680a42)            +0.310     0          +0.067     72        0      2.333     Clock gating throughout
+R3     CG3 from 0246fba            sign-off, no verdict     +0.226     0          +0.085     72        0      2.333     Closure of both revisions
+E4     ECO on R3                   sign-off, no verdict     +0.071     0          +0.081     -         0      2.338     Closure of both revisions
+M1     R3's layout from 64959fd    figures recorded         +0.226     0          +0.085     72        0      2.333     Closure of both revisions
+ME1    E4's layout from 64959fd    figures recorded         +0.071     0          +0.081     -         0      2.338     Closure of both revisions
+R4     release commit 1810760      sign-off, PASS           +0.226     0          +0.085     72        0      2.333     Closure of both revisions
+E5     ECO on R4                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     Closure of both revisions
+REL-B  R4's build                  release bars, PASS       +0.226     0          +0.085     72        0      2.333     Release 1.0
+REL-E  E5's build                  release bars, PASS       +0.071     0          +0.081     -         0      2.338     Release 1.0
+R5     fe4e836, make signoff       sign-off, stopped        +0.226     0          +0.085     72        0      2.333     Closure of both revisions
+E6     ECO on R5                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     Closure of both revisions
+E7     E6's build, alone           sign-off, running        +0.071     0          +0.081     -         0      2.338     Closure of both revisions
+=====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
 rows are that tool's too.
@@ -47,18 +48,19 @@ The overflow of R1 and R2 is the flow's last global route, and their DRC count i
 RTL freeze is at commit 97e05bd, the RTL of S4, R1 and R2.
 The ECO rows' overflow is not measured, since the ECO routes only the nets it touches incrementally; their DRC count
 is the router's checker after the ECO's detailed route.
-R3 and E4 are one ``make signoff`` (runs/closure.rst); their timing is the sign-off command's, and their layouts are
+R3 and E4 are one ``make signoff`` (Runs, Closure of both revisions); their timing is the sign-off command's, and
+their layouts are
 byte for byte CG3's and the ECO laid on it in the same flow.
 The session ended before either gave its verdict.
 M1 and ME1 are sign-off runs with ``--only`` and ``--record`` on the same layouts, which wrote the gated design's
-figures into runs/signoff.csv (runs/closure.rst).
+figures into runs/signoff.csv (Runs, Closure of both revisions).
 R4 and E5 are one ``make signoff`` at the release commit 1810760, again on the same layouts; E5's process was ended
-by the kernel for lack of memory once the release runs had started beside it (runs/release.rst).
+by the kernel for lack of memory once the release runs had started beside it (Runs, Release 1.0).
 REL-B and REL-E are ``make release`` on the build of R4 and E5: every check, at the release bars, which leave out
 the kit's extra DRC rules at this size.
 R5 and E6 are one ``make signoff`` at fe4e836 on a new machine, again on the same layouts: the kernel ended E6's
 process for lack of memory beside R5, and R5 was stopped in its DRC after every other check had passed, to give the
-machine to E7, the ECO revision's whole sign-off alone on the same build (runs/closure.rst).
+machine to E7, the ECO revision's whole sign-off alone on the same build (Runs, Closure of both revisions).
 The slack of R5 and E7 is read from their slack check's reports and equals R4's and E5's; E6's reports were written
 over by E7 in the same folder, and E6's row gives E7's figures on the same layout.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx and ME1's for

@@ -4,7 +4,7 @@ Base revision from a clean checkout
 R2 is ``make signoff`` on a clean checkout of commit 37c634c, with the sign-off on 12 cores and ``--record``
 (runs/signoff.csv holds the figures it wrote).
 The flow rebuilt the block from synthesis, and its routed DEF and netlist came out byte for byte equal to R1's
-(runs/first_route.rst), so R1's layout figures stand for R2.
+(Runs, First routed layout), so R1's layout figures stand for R2.
 R1's DRC had not reported when its session ended, so R2 repeats the whole run, and gives the verdict: SIGNOFF PASS.
 
 Changes since R1

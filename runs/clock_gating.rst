@@ -1,5 +1,5 @@
-Clock gating throughout (CG1 to CG3)
-====================================
+Clock gating throughout
+=======================
 
 The signed-off base revision (R2) gated only each disabled lane and DPLL channel.
 With all 16 lanes and both channels enabled no clock was gated, and every register with a load enable recirculated

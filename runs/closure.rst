@@ -1,5 +1,5 @@
-Closure of both revisions (R4, E5)
-==================================
+Closure of both revisions
+=========================
 
 R4 and E5 are one ``make signoff`` on a clean checkout of commit 1810760, the release commit, with an empty build
 folder: it built the gated base revision to GDS, ran its own checks and wrote its views, laid the ECO on the routed
@@ -10,14 +10,14 @@ the kit, the extra rules included.
 R4 ended in SIGNOFF PASS after 12,743 s, with DRC over the kit's main decks, well rules and all six parts of its
 extra rules without a marker, the die-area goal and the record check among its 30 passed checks.
 E5 has no verdict: the kernel ended its process at 11:52 for lack of memory, once the release runs had been started
-beside it (runs/release.rst); every check of it that had ended had passed, DRC had not.
+beside it (Runs, Release 1.0); every check of it that had ended had passed, DRC had not.
 
 The ECO revision alone (E7)
 ---------------------------
 
 E7 is ``signoff run signoff/stx_eco.toml -j 6`` alone, on the build that ``make signoff`` had made from the clean
 checkout of fe4e836 (R5 and E6, below), started at 15:46 with nothing else on the machine but one equivalence proof
-of 4 threads (runs/eco.rst).
+of 4 threads (Runs, ECO revision).
 The own checks that ``make signoff-eco`` runs ahead of it had passed on the same build at 14:15.
 E7 had given no verdict when this record was written.
 
@@ -28,7 +28,7 @@ R5 (``stx``) and E6 (``stx_eco``) are one ``make signoff`` on a clean checkout o
 the same kind (15 cores, 47 GB, no swap), with an empty build folder and nothing else running.
 fe4e836 differs from 1810760 only in documents, run records and one row of signoff/pending.
 The build took 13 minutes; its ``final.def`` files are R4's and E5's byte for byte (MD5 d7adc25e and 7f53b4c3, and
-the SHA-256 that runs/release.rst gives).
+the SHA-256 that Runs, Release 1.0, gives).
 The GDS files carry the time they were written, so their bytes differ from the release build's.
 Every own check of both revisions passed, and every kept case failed as it must, as in R4 and E5 (below).
 The two sign-off runs started side by side at 14:19, on 6 cores each.
@@ -102,7 +102,7 @@ Changes since R2 and E2
 -----------------------
 
 * Clock gating throughout (design review finding C1), the fix of the SRAM clock that it required, and the figures
-  before and after: runs/clock_gating.rst.
+  before and after: Runs, Clock gating throughout.
 * The outline is taken from the flow's settings, no longer from the netlist (finding C2).
 * The ECO revision's DRC runs the kit's extra rules (finding C3).
 * The clock check counts the registers in front of output ports as well, and leaves the SRAMs out.

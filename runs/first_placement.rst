@@ -21,7 +21,7 @@ Slack ns   Path
 These are wire-dominated paths across a die 1.8 times larger than planned, placed before any repair.
 The reset release could not reach every reset pin across the die in one cycle, so each quad, DPLL channel and the
 echo engine got a local reset stage (commit 2520c7e).
-The block was cut to about 93,500 cells (runs/trial_synthesis.rst).
+The block was cut to about 93,500 cells (Runs, Trial synthesis and the cell budget).
 
 P2 and G2: after the cut, with repair at placement
 --------------------------------------------------

@@ -6,7 +6,7 @@ R1 is the flow at commit 544cb30 from synthesis to GDS (3 minutes on 8 threads),
 Changes that made it route
 --------------------------
 
-The global route of P2 (runs/first_placement.rst) overflowed on 22,784 tracks and missed setup by 1.37 ns at the
+The global route of P2 (Runs, First placements) overflowed on 22,784 tracks and missed setup by 1.37 ns at the
 SRAM read capture.
 Reading the congestion map and the paths gave three causes, and the fixes went into one run:
 
@@ -36,7 +36,7 @@ Hold buffers                    not run                    378
 Utilization after routing       54.0% placed               53%
 ==============================  =========================  ==========================
 
-"flow" marks the flow's own extraction and timing; the sign-off command's figures are in runs/README.rst.
+"flow" marks the flow's own extraction and timing; the sign-off command's figures are in the run table (Runs).
 The last overflowed gcells lie under TopMetal1 straps in the DPLL area, where the via stacks from Metal1 take tracks;
 detailed routing is clean regardless.
 

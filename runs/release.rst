@@ -4,7 +4,8 @@ Release 1.0
 Release 1.0 is commit 1810760.
 At that commit, on a clean checkout with an empty build folder (``build`` a link to an empty folder), ``make signoff``
 built both revisions to GDS, ran the project's own checks and wrote the views of both, and started the two whole
-sign-off runs side by side, R4 (``stx``) and E5 (``stx_eco``), with 6 cores each, at 10:18 (runs/closure.rst).
+sign-off runs side by side, R4 (``stx``) and E5 (``stx_eco``), with 6 cores each, at 10:18 (Runs, Closure of both
+revisions).
 ``make release SIGNOFF_CORES=4`` then ran the release bars of both levels on the same build, REL-B (``stx``) and REL-E
 (``stx_eco``), from 11:37 on, while R4 and E5 were in their DRC.
 
@@ -42,8 +43,8 @@ returned, with 16 rules read and without its end.
 The ECO revision's whole sign-off with the kit's extra DRC rules is therefore still open; REL-E gives its whole
 sign-off without them.
 On a machine of this size ``make release`` must run after ``make signoff`` has ended, not beside it.
-A later ``make signoff`` showed that the two sign-off runs alone do not fit side by side either (runs/closure.rst,
-R5 and E6); ``make signoff`` and ``make release`` now run their two levels one after the other.
+A later ``make signoff`` showed that the two sign-off runs alone do not fit side by side either (Runs, Closure of both
+revisions, R5 and E6); ``make signoff`` and ``make release`` now run their two levels one after the other.
 On the ECO layout, byte for byte the same, E4 had earlier ended the kit's main decks, the well rules and parts 1 to 5
 of the extra rules without a marker, and REL-E the main decks and the well rules; part 0 of the extra rules has not
 run to its end on the ECO layout.
@@ -73,7 +74,8 @@ Mutants killed, all and control draw       90%, 95%                  90%, 95%
 
 The record check compared 18 figures of each level with runs/signoff.csv and found each within 2%.
 The die-area goal passed in both.
-The four surviving mutants of each draw are those that runs/eco.rst discusses: three are proved equal to the RTL from
+The four surviving mutants of each draw are those that Runs, ECO revision, discusses: three are proved equal to the
+RTL from
 reset on their units (``make mutant-equiv``), and the lane receiver's ``tag[0]`` inversion has no proof (signoff/pending,
 ``mutant_tag``).
 
@@ -229,5 +231,6 @@ Open
 
 * The ECO revision's whole sign-off with the kit's extra DRC rules, which E5 was to give (above).
 * signoff/pending: ``mutant_tag`` and ``eco_equiv_case``, the own checks that give no answer.
-* The weaknesses that runs/eco.rst, runs/views.rst and runs/clock_gating.rst list.
+* The weaknesses that the run records ECO revision, Hand-off views of R3 and E4, and Clock gating throughout
+  list.
 

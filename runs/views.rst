@@ -449,7 +449,7 @@ For ``ahb_hrdata[0]`` the slow view gives 1.118 ns and the fast view 0.471 ns.
 Not read
 --------
 
-* The sign-off verdicts of R3 and E4, which never came; R4 and REL-E give them for the same layouts (runs/release.rst).
+* The sign-off verdicts of R3 and E4, which never came; R4 and REL-E give them for the same layouts (Runs, Release 1.0).
 * Timing at the sign-off's RC corners, since the views carry nominal RC only.
 * Whether a chip router accepts the LEF, in particular TopVia2 onto the supply pins under the TopMetal1
   obstruction.
