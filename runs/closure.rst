@@ -16,8 +16,9 @@ The ECO revision alone (E7)
 ---------------------------
 
 E7 is ``signoff run signoff/stx_eco.toml -j 6`` alone, on the build that ``make signoff`` had made from the clean
-checkout of fe4e836 (R5 and E6, below), started at 15:46 with nothing else on the machine but one equivalence proof
-of 4 threads (Runs, ECO revision).
+checkout of fe4e836 (R5 and E6, below), started at 15:46.
+Beside it ran only one equivalence proof of 4 threads until 16:47 (Runs, ECO revision), and from 17:12 the test
+command of ``make ci`` on another clean checkout, in a memory group held to 16 GB.
 The own checks that ``make signoff-eco`` runs ahead of it had passed on the same build at 14:15.
 E7 had given no verdict when this record was written.
 
