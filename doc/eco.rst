@@ -88,4 +88,4 @@ Sign-off
 ``make signoff-eco`` runs the whole sign-off of ``stx_eco`` at the base's locked limits, with the routed base as the
 frozen start (placement, clock tree, ports, pins, pin order, outline and TopMetal1 kept; the counter's eight flops are
 the only new clock-tree sinks) and at most 300 moved cells as its own target.
-Run E2 ended in SIGNOFF PASS on R2's layout without the kit's extra DRC rules; run E4 runs every rule set on R3's.
+Run E2 ended in SIGNOFF PASS on R2's layout without the kit's extra DRC rules; run E7 passed with every rule set on R3's, byte for byte.

@@ -12,11 +12,11 @@ The block is handed over as release 1.0, two revisions that ``make signoff`` bui
 release commit 1810760:
 
 * the base revision, run R4, with its database, GDS and views,
-* the ECO revision, run E5, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
+* the ECO revision, runs E7 and REL-E, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
   with its views and its equivalence proof.
 
 Both share the outline, the pins, the SerDes-edge pin order and the power grid.
-The layouts of R4 and E5 are those of R3 and E4 (commit 0246fba) byte for byte, so the figures below that name R3 or
+The layouts of R4, E5 and E7 are those of R3 and E4 (commit 0246fba) byte for byte, so the figures below that name R3 or
 E4 hold for the release; R3 and E4 themselves ended without a verdict (Runs, Closure of both revisions).
 R2 and E2 are the signed-off runs of the two revisions before clock gating, as named in the run table (Runs).
 Power, cell counts, insertion delay and slack each stand in one table below, with the run that gave them.
@@ -352,9 +352,7 @@ Check                                               Base                        
 ==================================================  ==========================  ==========================
 DRC, the kit's front-end and back-end decks         pass, no marker (R4)        pass, no marker (REL-E)
 DRC, well rules                                     pass, no marker (R4)        pass, no marker (REL-E)
-DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R4)        open: parts 1 to 5 no
-                                                                                marker (E4), part 0 not
-                                                                                run to its end
+DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R4)        pass, no marker (E7)
 DRC, density rules                                  not run (R4)                not run (REL-E)
 LVS, SRAMs as black boxes                           pass (R4)                   pass (REL-E)
 Antenna                                             pass (R4)                   pass (REL-E)
@@ -364,8 +362,8 @@ Equivalence of the netlists with the RTL            pass (R4)                   
 
 R4 is the base revision's whole sign-off at the release commit, and REL-E the ECO revision's release run on the same
 build, which runs every check but the kit's extra DRC rules (Runs, Release 1.0).
-The ECO revision's whole sign-off with the extra rules was lost to a lack of memory on the machine and is open; E4
-ran the same ECO layout, byte for byte, before its session ended.
+E7 is the ECO revision's whole sign-off with every rule set, on the same layout byte for byte (Runs, Closure of both
+revisions).
 The SRAMs are the kit's and are checked at their pins only.
 The sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0, and leave the scan
 outputs out.
@@ -416,7 +414,7 @@ Equivalence (ECO)      ``build/eco/equiv/report.json``     the proof of the rout
 Revision                        Views in                 Targets
 ==============================  =======================  ============================================================
 Base (R4)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
-ECO (E5, REL-E)                 ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
+ECO (E7, REL-E)                 ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
                                                          ``make signoff-eco`` with the sign-off
 ==============================  =======================  ============================================================
 
@@ -457,9 +455,6 @@ ports and registers, section Global).
 
 Open points
 -----------
-
-* The ECO revision has passed the release bars (REL-E), which leave out the kit's extra DRC rules; its whole sign-off
-  with them (E5) was lost and is open (Runs, Release 1.0).
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
 * The Liberty views' clock-to-output and clock-tree path arcs leave out the 5% derates, which the chip's timing run

@@ -36,7 +36,7 @@ REL-B  R4's build                  release bars, PASS       +0.226     0        
 REL-E  E5's build                  release bars, PASS       +0.071     0          +0.081     -         0      2.338     Release 1.0
 R5     fe4e836, make signoff       sign-off, stopped        +0.226     0          +0.085     72        0      2.333     Closure of both revisions
 E6     ECO on R5                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     Closure of both revisions
-E7     E6's build, alone           sign-off, running        +0.071     0          +0.081     -         0      2.338     Closure of both revisions
+E7     E6's build, alone           sign-off, PASS           +0.071     0          +0.081     -         0      2.338     Closure of both revisions
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those

@@ -1,6 +1,16 @@
 Closure of both revisions
 =========================
 
+R4 signs off the base revision and E7 the ECO revision, each with SIGNOFF PASS under the locked limits, the
+die-area goal included, and with DRC over every rule set of the kit, the extra rules included.
+R4 is the base revision's run in one ``make signoff`` at the release commit 1810760 (below); E7 is the ECO
+revision's whole sign-off alone, on the build of a clean checkout of fe4e836, whose design files are 1810760's.
+No single ``make signoff`` has given both verdicts: side by side, the two runs outgrew the machine's memory twice
+(E5 below, E6 further down).
+
+The release run
+---------------
+
 R4 and E5 are one ``make signoff`` on a clean checkout of commit 1810760, the release commit, with an empty build
 folder: it built the gated base revision to GDS, ran its own checks and wrote its views, laid the ECO on the routed
 base, proved it, ran the ECO's own checks and wrote its views, and then ran the two whole sign-off runs side by side
@@ -20,7 +30,74 @@ checkout of fe4e836 (R5 and E6, below), started at 15:46.
 Beside it ran only one equivalence proof of 4 threads until 16:47 (Runs, ECO revision), and from 17:12 the test
 command of ``make ci`` on another clean checkout, in a memory group held to 16 GB.
 The own checks that ``make signoff-eco`` runs ahead of it had passed on the same build at 14:15.
-E7 had given no verdict when this record was written.
+E7 ended in SIGNOFF PASS at 18:56, after 11,413 s, with 31 checks passed, DRC over the kit's main decks, the well
+rules and all six parts of its extra rules without a marker, the die-area goal, the frozen-layout check against
+the routed base and the record check among them.
+Its figures equal E5's and REL-E's on the same layout.
+
+E7 (``stx_eco``), the report lines in the order they came::
+
+    signoff 1.6d: stx_eco (block, ihp-sg13g2); logs in /var/cache/stx/r6build/signoff/stx_eco
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  design       14 of 14 items passed, 3 s
+    PASS  size         2 of 2 items passed, 33 s
+            note: the design has 78019 of the 188000 cells planned
+    PASS  structure    7 of 7 items passed, 89 s
+            note: unread inputs that are listed: 9
+    PASS  bench        16 of 16 items passed, 202 s
+    PASS  antenna      1 of 1 items passed, 370 s
+    PASS  crossings    7 of 7 items passed, 372 s
+            note: mode shift only shifts scan chains, and was not searched
+            note: an input that the SDC times against a clock is taken as synchronous unless a [[crossing]] names it
+            note: structure only: Gray coding, pulse widths and the data's stability are left to the bench
+    PASS  coverage     3 of 3 items passed, 480 s
+            note: 1 points in constant functions, or in code that constants switch off, are not counted
+    PASS  grid         7 of 7 items passed, 568 s
+    PASS  equiv        6 of 6 items passed, 580 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  parasitics   3 of 3 items passed, 624 s
+    PASS  electrical   19 of 19 items passed, 625 s
+    PASS  slack        36 of 36 items passed, 649 s
+    PASS  corners      12 of 12 items passed, 650 s
+            note: IHP_rcx_patterns.rules is nominal only: max and min RC are its capacitance times 1.12 and 0.88
+    PASS  frozen       9 of 9 items passed, 939 s
+            note: clock_tree: frozen.except allows 8 changes
+    PASS  placement    3 of 3 items passed, 1071 s
+    PASS  macros       7 of 7 items passed, 1249 s
+    PASS  exceptions   3 of 3 items passed, 1395 s
+    PASS  clocks       10 of 10 items passed, 1396 s
+    PASS  sdc          21 of 21 items passed, 1398 s
+    PASS  constrained  19 of 19 items passed, 1401 s
+            note: timed by set_max_delay alone, with no port budget: core_rst_n, scan_in[0], scan_in[10], scan_in[11], scan_in[12] and 60 more
+    PASS  power        4 of 4 items passed, 1428 s
+            note: activity comes from a run without cell delays, so glitch power is left out
+    PASS  rtl          6 of 6 items passed, 1682 s
+            note: compared only with scan_en = 0, test_mode = 0
+            note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 27 more
+    PASS  ir           2 of 2 items passed, 2972 s
+            note: static, with ideal supplies: VDD at the 324 points of power.sources; VSS at the 288 points of power.sources
+    PASS  routing      6 of 6 items passed, 3073 s
+            note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    PASS  gatesim      24 of 24 items passed, 3124 s
+    PASS  lvs          10 of 10 items passed, 3406 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+    PASS  mutants      2 of 2 items passed, 4200 s
+            note: survivor 0 (all): ../../var/cache/stx/r6build/eco/source/rtl/stx_echo.sv:429: u_echo.refresh_pending is never reset
+            note: survivor 13 (all): ../../var/cache/stx/r6build/eco/source/rtl/stx_echo_bank.sv:40: u_echo.g_cluster[1].g_bank[0].u_bank.read_done is never reset
+            note: survivor 28 (all): ../../var/cache/stx/r6build/eco/source/rtl/stx_lane_rx.sv:375: g_quad[1].u_quad.g_lane[1].u_lane.u_rx.tag[0] inverted (Yosys's $aldff, pin Q, bit 0 of 4)
+            note: survivor 104 (control): ../../var/cache/stx/r6build/eco/source/rtl/stx_lane_rx.sv:455: g_quad[0].u_quad.g_lane[0].u_lane.u_rx.cut stuck at 1 in 'last || cut', in the logic of g_quad[0].u_quad.g_lane[0].u_lane.u_rx.frame_end
+    PASS  drc          3 of 3 items passed, 11388 s
+            note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       20 of 20 items passed, 0 s
+    figures: bench_lane_words_per_cycle=16 bench_echo_cycles_per_sample=4 bench_marker_latency_cycles=3 bench_marker_latency_spread_cycles=0 bench_ahb_transfer_cycles_max=13 synth_cells=81527 die_area_um2=4.6644e+06 core_area_um2=4.6069e+06 cell_area_um2=1.9417e+06 wire_length_um=7.3634e+06 power_mw=69.543 period_ns=7.5 setup_slack_ns=0.071279 hold_slack_ns=0.080634 timed_endpoints=89548 exceptions=26 excepted_endpoints=18104 max_delays_ns=77.5
+    SIGNOFF PASS stx_eco: 31 passed; not applicable: rebuilt, levels, faults
 
 Both revisions side by side again (R5, E6)
 ------------------------------------------

@@ -45,6 +45,8 @@ sign-off without them.
 On a machine of this size ``make release`` must run after ``make signoff`` has ended, not beside it.
 A later ``make signoff`` showed that the two sign-off runs alone do not fit side by side either (Runs, Closure of both
 revisions, R5 and E6); ``make signoff`` and ``make release`` now run their two levels one after the other.
+E7, the ECO revision's whole sign-off alone on a build of the same layouts, then ended in SIGNOFF PASS with every
+rule set (Runs, Closure of both revisions).
 On the ECO layout, byte for byte the same, E4 had earlier ended the kit's main decks, the well rules and parts 1 to 5
 of the extra rules without a marker, and REL-E the main decks and the well rules; part 0 of the extra rules has not
 run to its end on the ECO layout.
