@@ -11,7 +11,7 @@ export BUILD_DIR
 
 .PHONY: release eco-source ci ci-function ci-eco-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
   check-floorplan test-check-floorplan picture clean cts droute gds final-report \
-  layout-picture clock-check test-clock-check views signoff signoff-base signoff-eco signoff-base-checks \
+  layout-picture clock-check test-clock-check views check-views test-check-views check-eco-views signoff signoff-base signoff-eco signoff-base-checks \
   signoff-eco-checks
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
@@ -96,13 +96,15 @@ test-clock-check: $(BUILD_DIR)/6_cts.odb
 	grep -q '^CLOCK CHECK FAIL' $(BUILD_DIR)/clock_check_case.log
 
 # Hand-off views. Each corner's timing model is written in a session of its own, since a model written with several
-# corners loaded takes the slow clock-to-output.
+# corners loaded takes the slow clock-to-output. The writer leaves the derates out of the delay arcs, so each model
+# gets them from the functional constraints before it becomes the corner's view.
 define write_views
 	@mkdir -p $(1)/views
 	BUILD_DIR=$(1) $(PNR) flow/views.tcl 2>&1 | tee $(1)/views.log
 	for corner in slow typ fast; do \
 	  BUILD_DIR=$(1) CORNER=$$corner $(PNR) flow/timing_model.tcl 2>&1 | tee $(1)/views_$$corner.log; \
-	  test -s $(1)/views/stx_$$corner.lib || exit 1; \
+	  test -s $(1)/stx_$${corner}_model.lib || exit 1; \
+	  python3 scripts/derate_liberty.py $(FUNC_SDC) $(1)/stx_$${corner}_model.lib $(1)/views/stx_$$corner.lib || exit 1; \
 	done
 	BUILD_DIR=$(1) $(PNR) flow/views_shift.tcl 2>&1 | tee $(1)/views_shift.log
 	test -s $(1)/views/stx_shift.sdc
@@ -111,6 +113,36 @@ endef
 
 views: $(BUILD_DIR)/final.gds
 	$(call write_views,$(BUILD_DIR))
+
+# The Liberty views against the flat timing of their layout, at each corner: every output's latest and earliest
+# arrival, every budgeted input's setup and hold slack, and each clock's latest and earliest arrival at its registers
+# and SRAMs, from the clock pin with the ports' driver and loads. The model must agree within 10 ps, which its table
+# interpolation takes. The case is the slow model as written, without derates, which must fail.
+VIEWS_TOLERANCE = 0.010
+define read_views
+	python3 scripts/views_top.py $(1)/views/stx.v stx $(1)/views_top.v
+	for corner in slow typ fast; do \
+	  for reading in flat model; do \
+	    BUILD_DIR=$(1) CORNER=$$corner READING=$$reading $(PNR) flow/views_read.tcl > $(1)/views_read_$${corner}_$$reading.log 2>&1 || exit 1; \
+	  done; \
+	  python3 scripts/compare_views.py $(1)/views_read_$${corner}_flat.tsv $(1)/views_read_$${corner}_model.tsv \
+	    $(1)/views/stx_$$corner.lib $(VIEWS_TOLERANCE) | tee $(1)/views_check_$$corner.txt || exit 1; \
+	done
+endef
+
+define read_views_case
+	BUILD_DIR=$(1) CORNER=slow READING=model MODEL=$(1)/stx_slow_model.lib TABLE=$(1)/views_read_case.tsv \
+	  $(PNR) flow/views_read.tcl > $(1)/views_read_case.log 2>&1
+	! python3 scripts/compare_views.py $(1)/views_read_slow_flat.tsv $(1)/views_read_case.tsv \
+	  $(1)/stx_slow_model.lib $(VIEWS_TOLERANCE) | tee $(1)/views_check_case.txt
+	grep -q '^output_late .*over the tolerance' $(1)/views_check_case.txt
+endef
+
+check-views: views
+	$(call read_views,$(BUILD_DIR))
+
+test-check-views: check-views
+	$(call read_views_case,$(BUILD_DIR))
 
 # From a clean checkout to the GDS of both revisions, then the whole sign-off and the project's own checks of each.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the sign-off's record check.
@@ -144,7 +176,7 @@ signoff-base: signoff-base-checks
 	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 
 signoff-base-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan \
-  clock-check test-clock-check clock-gates-final views scan-shift scan-shift-final test-scan-shift reset-x reset-x-gate \
+  clock-check test-clock-check clock-gates-final views check-views test-check-views scan-shift scan-shift-final test-scan-shift reset-x reset-x-gate \
   test-reset-x mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end test-mutant-equiv
 
 # Grid connectivity and the static drop on the placed cells.
@@ -423,9 +455,12 @@ eco-reset-x: $(ECO_DIR)/design.json
 eco-views: $(ECO_DIR)/final.gds
 	$(call write_views,$(ECO_DIR))
 
+check-eco-views: eco-views
+	$(call read_views,$(ECO_DIR))
+
 signoff-eco: signoff-eco-checks
 	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(ECO_DIR)/signoff.log
 	tail -n 1 $(ECO_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
 
 signoff-eco-checks: $(ECO_DIR)/final.gds $(ECO_DIR)/final_timing.txt eco-equiv test-eco-equiv-unit eco-scan-shift \
-  eco-reset-x eco-views
+  eco-reset-x eco-views check-eco-views

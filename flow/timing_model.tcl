@@ -24,4 +24,5 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 read_spef $views/stx.spef
 
-write_timing_model -library_name stx_$corner -cell_name stx $views/stx_$corner.lib
+# The model's delay arcs leave out the derates, which are added to the hand-off view afterwards.
+write_timing_model -library_name stx_$corner -cell_name stx $build_dir/stx_${corner}_model.lib
