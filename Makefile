@@ -11,7 +11,7 @@ export BUILD_DIR
 
 .PHONY: release eco-source ci ci-function ci-eco-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
   check-floorplan test-check-floorplan picture clean cts droute gds final-report \
-  layout-picture clock-check test-clock-check views check-views test-check-views check-eco-views signoff signoff-base signoff-eco signoff-base-checks \
+  layout-picture clock-check test-clock-check views check-views test-check-views check-eco-views worst-paths signoff signoff-base signoff-eco signoff-base-checks \
   signoff-eco-checks
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
@@ -178,6 +178,33 @@ signoff-base: signoff-base-checks
 signoff-base-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan \
   clock-check test-clock-check clock-gates-final views check-views test-check-views scan-shift scan-shift-final test-scan-shift reset-x reset-x-gate \
   test-reset-x mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end test-mutant-equiv
+
+# The worst core-clock paths of both revisions, on sign-off's own extraction from the folders of sign-off runs on the
+# same layouts: setup at the slow corner and hold at the fast one with the library that sign-off reads, setup with the
+# kit's library too, and the load that the ECO added on each net of its ten worst setup paths.
+BASE_SIGNOFF ?= build/signoff/stx
+ECO_SIGNOFF ?= build/signoff/stx_eco
+define worst_paths
+	BUILD_DIR=$(1) SPEF=$(2)/parasitics/slow_1p08V_125C.spef CORNER=slow LIBRARY=platform $(PNR) flow/worst_paths.tcl \
+	  > $(1)/worst_paths_slow.log 2>&1
+	BUILD_DIR=$(1) SPEF=$(2)/parasitics/fast_1p32V_m40C.spef CORNER=fast LIBRARY=platform $(PNR) flow/worst_paths.tcl \
+	  > $(1)/worst_paths_fast.log 2>&1
+	BUILD_DIR=$(1) SPEF=$(2)/parasitics/slow_1p08V_125C.spef CORNER=slow LIBRARY=kit $(PNR) flow/worst_paths.tcl \
+	  > $(1)/worst_paths_kit.log 2>&1
+endef
+
+worst-paths: $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb
+	$(call worst_paths,$(BUILD_DIR),$(BASE_SIGNOFF))
+	$(call worst_paths,$(ECO_DIR),$(ECO_SIGNOFF))
+	BUILD_DIR=$(BUILD_DIR) SPEF=$(BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  PATHS="$(ECO_DIR)/worst_paths_slow_platform.txt $(BUILD_DIR)/worst_paths_slow_platform.txt" \
+	  LOADS=$(BUILD_DIR)/path_loads.tsv ENDS=$(BUILD_DIR)/path_ends.tsv $(PNR) flow/path_loads.tcl > $(BUILD_DIR)/path_loads.log 2>&1
+	BUILD_DIR=$(ECO_DIR) SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  PATHS="$(ECO_DIR)/worst_paths_slow_platform.txt $(BUILD_DIR)/worst_paths_slow_platform.txt" \
+	  LOADS=$(ECO_DIR)/path_loads.tsv ENDS=$(ECO_DIR)/path_ends.tsv $(PNR) flow/path_loads.tcl > $(ECO_DIR)/path_loads.log 2>&1
+	python3 scripts/path_loads.py $(ECO_DIR)/worst_paths_slow_platform.txt $(ECO_DIR)/path_loads.tsv $(ECO_DIR)/path_ends.tsv \
+	  $(BUILD_DIR)/path_loads.tsv $(BUILD_DIR)/path_ends.tsv | tee $(ECO_DIR)/path_loads.txt
+	tail -n 1 $(BUILD_DIR)/worst_paths_*.txt $(ECO_DIR)/worst_paths_*.txt
 
 # Grid connectivity and the static drop on the placed cells.
 power-grid: $(BUILD_DIR)/5_place.odb
