@@ -180,8 +180,8 @@ signoff-base-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUIL
   test-reset-x mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end test-mutant-equiv
 
 # The worst core-clock paths of both revisions, on sign-off's own extraction from the folders of sign-off runs on the
-# same layouts: setup at the slow corner and hold at the fast one with the library that sign-off reads, setup with the
-# kit's library too, and the load that the ECO added on each net of its ten worst setup paths.
+# same layouts: setup at the slow corner and hold at the fast one, with the library that sign-off reads and with the
+# kit's, and the load that the ECO added on each net of its ten worst setup paths.
 BASE_SIGNOFF ?= build/signoff/stx
 ECO_SIGNOFF ?= build/signoff/stx_eco
 define worst_paths
@@ -190,7 +190,9 @@ define worst_paths
 	BUILD_DIR=$(1) SPEF=$(2)/parasitics/fast_1p32V_m40C.spef CORNER=fast LIBRARY=platform $(PNR) flow/worst_paths.tcl \
 	  > $(1)/worst_paths_fast.log 2>&1
 	BUILD_DIR=$(1) SPEF=$(2)/parasitics/slow_1p08V_125C.spef CORNER=slow LIBRARY=kit $(PNR) flow/worst_paths.tcl \
-	  > $(1)/worst_paths_kit.log 2>&1
+	  > $(1)/worst_paths_slow_kit.log 2>&1
+	BUILD_DIR=$(1) SPEF=$(2)/parasitics/fast_1p32V_m40C.spef CORNER=fast LIBRARY=kit $(PNR) flow/worst_paths.tcl \
+	  > $(1)/worst_paths_fast_kit.log 2>&1
 endef
 
 worst-paths: $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb
