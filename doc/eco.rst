@@ -77,8 +77,13 @@ Equivalence with the RTL        proved (CI, placed)       proved (routed netlist
 Scan flush, routed netlist      32 chains pass            32 chains pass
 ==============================  ========================  ========================
 
-"flow" marks the flow's own extraction and timing; the sign-off's figures, setup +0.071 ns and hold +0.081 ns for
-the ECO, are in runs/.
+"flow" marks the flow's own extraction and timing.
+The sign-off gives the ECO setup +0.071 ns and hold +0.081 ns (run E7), against the base's +0.226 and +0.085 ns.
+The ECO's worst setup path is the base's, which it does not touch: wires that it routed beside two long nets of that
+path add 18.9 and 13.6 fF of coupling, which the flow's estimates do not see (Runs, ECO revision, Worst setup paths
+against the base).
+A later ECO would put its taps on near-critical nets behind buffers of their own, keep its wires off the tracks
+beside such nets, and time its routed result on sign-off's extraction.
 The new flops hang on three ungated leaves of the echo engine: two of them now carry 8 sinks, the kit's fanout limit,
 and two reset nets and two scan-enable nets carry 8 loads.
 

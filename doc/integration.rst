@@ -8,8 +8,11 @@ Its two clocks are ``core_clk`` (7.5 ns) and ``hclk`` (10 ns), and it holds eigh
 SRAMs in two clusters along the north edge.
 Every register group with a load enable is clocked through its own clock gate (specification, Clock gating).
 
-The block is handed over as release 1.0, two revisions that ``make signoff`` builds from a clean checkout of the
-release commit 1810760:
+The block is handed over as release 1.0.1, two revisions that ``make signoff`` builds from a clean checkout of the
+release commit that the README names.
+Their layouts are those of release 1.0 (commit 1810760) byte for byte.
+Release 1.0.1 changes the Liberty views, which now carry the block's derates, and the documents.
+The two revisions are:
 
 * the base revision, run R4, with its database, GDS and views,
 * the ECO revision, runs E7 and REL-E, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
@@ -194,8 +197,8 @@ The flow's own clock check reads the tree before routing, with estimated wires, 
 The routed figures above are the ones to balance against.
 
 The Liberty views also carry the tree's shortest and longest insertion at each corner, as clock-tree path arcs.
-These arcs leave out the 5% derates (see Port timing), and the shortest of them ends at an SRAM's clock pin, not at
-a register.
+These arcs carry the 5% derates (see Port timing), and the shortest of them ends at an SRAM's clock pin, not at a
+register.
 
 Resets
 ------
@@ -264,12 +267,12 @@ The timing assumes that a ``sg13g2_buf_4`` drives every input, clock pins includ
 Cells and nets carry 5% early and late derates.
 The Liberty views leave the input driver out, so a chip timing run adds its own.
 
-The Liberty views' setup and hold arcs include the derates, but their clock-to-output and clock-tree path arcs do
-not.
-A chip timing run on the views as they are reads the outputs' setup margins up to 0.10 ns too good at the slow
-corner and their hold margins up to 0.035 ns too good at the fast corner.
-The chip must therefore apply the block's 5% early and late derates to the block's instance in its own timing run,
-or time the block flat from its netlist and SPEF.
+The Liberty views carry the derates on every arc.
+Their setup and hold arcs come derated from the model, and the clock-to-output and clock-tree path arcs are scaled by
+0.95 on the early arc and 1.05 on the late one.
+Read against the flat derated timing of the same layout at each corner, every output's arrival, every budgeted
+input's setup and hold and each clock's tree arcs agree within 7.4 ps (Runs, Derated hand-off views).
+A chip timing run therefore takes the views as they are, with no derate of its own on the block's instance.
 
 In each mode the pins are timed as follows:
 
@@ -288,17 +291,24 @@ Removal is not checked from ``core_rst_n``, nor from ``hresetn`` in shift.
 
 Worst slack from the sign-off timing, setup at the slow corner and hold at the fast one:
 
-=====================  ==========  ==========
-Check                  R3 (ns)     E4 (ns)
-=====================  ==========  ==========
-Setup, functional      +0.226      +0.071
-Hold, functional       +0.085      +0.081
-Setup, shift           +5.953      +5.953
-Hold, shift            +0.085      +0.081
-=====================  ==========  ==========
+===============================================  ==============  ==============
+Check                                            Base, R4 (ns)   ECO, E7 (ns)
+===============================================  ==============  ==============
+Setup, functional                                +0.226          +0.071
+Hold, functional                                 +0.085          +0.081
+Setup, shift                                     +5.953          +5.953
+Hold, shift                                      +0.085          +0.081
+Setup, functional, with the kit's cell library   +0.075          -0.076
+Hold, functional, with the kit's cell library    +0.055          +0.051
+===============================================  ==============  ==============
 
+The last two rows time the same layouts and extraction with the kit's newer cell library (see Open points).
 The worst setup path of both revisions runs inside the echo engine (``u_echo.work_port[2]`` to
 ``u_echo.old_sample[15]``), and the worst hold path ends at an SRAM's data input.
+It selects one of the eight banks' read data across the 1,100 um between the two SRAM clusters, through one X1
+buffer on 993 um of wire.
+The ECO made it 0.155 ns slower without touching it, through the coupling of wires it routed beside two of its nets
+(Runs, ECO revision, Worst setup paths against the base).
 
 Test
 ----
@@ -398,8 +408,8 @@ GDS                    ``stx.gds``                         the routed block with
 LEF                    ``stx.lef``                         an abstract with the pins and their antenna data, the
                                                            TopMetal1 supply pins and obstructions on Metal1 to TopMetal1
 Liberty                ``stx_slow.lib``, ``stx_typ.lib``,  one timing model for each corner, from the SPEF below,
-                       ``stx_fast.lib``                    without the input driver and without power, and without
-                                                           the derates on its clock-to-output and clock-tree path arcs
+                       ``stx_fast.lib``                    without the input driver and without power, with the 5%
+                                                           early and late derates on every arc
 Netlist                ``stx.v``                           the routed flat netlist, fill and antenna cells included
 SPEF                   ``stx.spef``                        the flow's extraction at nominal RC
 SDC, functional mode   ``stx.sdc``                         the functional constraints as read after the clock tree,
@@ -457,7 +467,9 @@ Open points
 -----------
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
-* The Liberty views' clock-to-output and clock-tree path arcs leave out the 5% derates, which the chip's timing run
-  must add (see Port timing).
+* The sign-off times the block with the platform's copy of the cell library (revision 0.1.3), the flow and the views
+  with the kit's (revision 0.1.4).
+  With the kit's library and the sign-off's extraction the ECO revision's worst setup path misses by 0.076 ns at the
+  slow corner and the base revision's keeps +0.075 ns (Runs, Closure of both revisions, The kit's cell library).
 * The SPEF view is extracted at nominal RC.
   The sign-off times the slow corner at 1.12 times and the fast corner at 0.88 times its capacitance.

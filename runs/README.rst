@@ -37,6 +37,9 @@ REL-E  E5's build                  release bars, PASS       +0.071     0        
 R5     fe4e836, make signoff       sign-off, stopped        +0.226     0          +0.085     72        0      2.333     Closure of both revisions
 E6     ECO on R5                   sign-off, process lost   +0.071     0          +0.081     -         0      2.338     Closure of both revisions
 E7     E6's build, alone           sign-off, PASS           +0.071     0          +0.081     -         0      2.338     Closure of both revisions
+V1     R4's and E7's layouts       views read, PASS         -          -          -          -         -      -         Derated hand-off views
+W1     R4's and E7's layouts       worst paths read         +0.226     0          +0.085     72        0      2.333     ECO revision
+X1     R4 with a repair slew       slack check only         +0.419     0          +0.067     not read  0      2.371     Closure of both revisions
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -63,5 +66,10 @@ process for lack of memory beside R5, and R5 was stopped in its DRC after every 
 machine to E7, the ECO revision's whole sign-off alone on the same build (Runs, Closure of both revisions).
 The slack of R5 and E7 is read from their slack check's reports and equals R4's and E5's; E6's reports were written
 over by E7 in the same folder, and E6's row gives E7's figures on the same layout.
+V1 reads the derated Liberty views of both revisions against the flat timing of their layouts at every corner, and
+W1 reads the worst paths of both on sign-off's extraction, the ECO revision's setup at +0.071 ns; both were made on a
+build of af34c82, whose layouts are R4's and E7's byte for byte.
+X1 is the base revision laid out with the flow's own slew and setup targets that the next layout will carry, timed
+by the sign-off command's slack check alone; it is not kept.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx and ME1's for
 stx_eco; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -342,3 +342,80 @@ hclk      fast    0.298     0.003   84      -0.002
 The routed insertion delays that the chip balances against are in the integration notes (core_clk 2.103 ns slow and
 0.924 ns fast at the port registers, with the flow's extraction).
 The ECO adds eight sinks and no buffer to the tree: [frozen] clock_tree passes with its eight allowed changes.
+
+The base revision's worst path
+------------------------------
+
+R4's worst setup path runs from ``u_echo.work_port[2]`` to ``u_echo.old_sample[15]`` at +0.226 ns (W1, in Runs, ECO
+revision, reads it on the same layout from sign-off's extraction):
+
+.. code-block:: text
+
+   Cap (fF)   Slew     Delay     Time
+     49.5    1.0277   0.9123   5.6083 ^ u_echo._08893_/Y (sg13g2_a221oi_1)
+    223.2    1.4107   1.2836   6.8919 ^ rebuffer18496/X (sg13g2_buf_1)
+     71.1    1.3975   1.7963   8.6881 v u_echo._08897_/Y (sg13g2_nand4_1)
+                     -0.6352            library setup time
+
+The word selects one of the eight banks' read data.
+The two clusters of banks sit about 1,100 um apart, and ``_08897_`` combines the west cluster's terms at x = 917 um
+with the east cluster's from the ``a221oi_1`` at x = 2,035 um, which also reads ``g_bank[2]`` at x = 2,473 um.
+``rebuffer18496`` stands 195 um west of that gate and drives the remaining 993 um of wire to the ``nand4_1`` alone,
+which then sees a 1.41 ns input slew and passes 1.40 ns to the flop, whose setup time grows to 0.64 ns.
+Three X1 stages take 4.0 ns of the 7.5 ns period.
+
+No repair stage of the flow had a reason to touch the net:
+
+* ``repair_design`` acts on the library's limits and the maximum wire length, and the net lies inside all three:
+  1.41 ns against a maximum transition of 2.507 ns, 223 fF against the 300 fF that ``buf_1`` may drive, and 993 um
+  against the flow's 1,500 um.
+* ``repair_timing`` works on the paths that miss ``setup_margin``, which is 0 ns, on the flow's own estimate.
+  On global routes that estimate put 161 fF on the net, a 1.02 ns slew and +1.76 ns of slack on this path, so the
+  path never came near the repair.
+  The flow's final timing on its own extraction gave the layout +0.310 ns.
+
+The fix that the next layout of this block will carry is a repair target of the flow's own, outside the sign-off
+constraints: a maximum transition of 1.0 ns on every net for ``repair_design`` and ``repair_timing`` at placement,
+after the tree and on global routes, and a setup margin of 0.1 ns.
+X1 tried both on the base revision, in a work tree of commit 1b407d4 that is not kept (``set_max_transition 1.0
+[current_design]`` after each of the three stages' ``read_sdc``, and ``setup_margin`` 0.1), from synthesis to the
+routed layout, and timed it with ``signoff run --only slack``:
+
+===================================  ============  ============
+Figure                               R4            X1
+===================================  ============  ============
+Buffers from placement repair        4,441         4,981
+Design area after routing (um2)      2,332,974     2,370,712
+Worst setup slack, flow, global      +0.345 ns     +0.584 ns
+Setup slack, sign-off                +0.226 ns     +0.419 ns
+Hold slack, sign-off                 +0.085 ns     +0.067 ns
+Setup slack, kit's library (W1)      +0.075 ns     +0.257 ns
+Router DRC violations                0             0
+===================================  ============  ============
+
+In X1 two ``inv_2`` repeaters drive the long wire and the path to ``old_sample[15]`` keeps well over 1 ns, and the
+worst path moves to the DPLL's error word (``g_dpll[0].u_dpll.count[0]`` to ``error[41]``).
+X1 ran no other check, so its figures only show the direction.
+The released layouts are not changed, and the setting goes into the derivative's level.
+
+The kit's cell library
+----------------------
+
+Sign-off times the layouts with the platform's copy of the cell library, revision 0.1.3 of June 2025, while the flow,
+its repairs and the hand-off views use the kit's, revision 0.1.4 of November 2025.
+On sign-off's own extraction the kit's library reads the worst paths later (W1):
+
+===========================  ==================  ==================
+Slack (ns)                   Base                ECO
+===========================  ==================  ==================
+Setup, sign-off's library    +0.226              +0.071
+Setup, kit's library         +0.075              -0.076
+Hold, sign-off's library     +0.085              +0.081
+Hold, kit's library          +0.055              +0.051
+===========================  ==================  ==================
+
+On the worst path the kit's library adds 34 ps to the launching clock, 97 ps to the data and takes 21 ps off the
+capturing clock.
+With it the ECO revision misses setup by 0.076 ns at the slow corner.
+Both revisions are signed off against the library that the sign-off command reads, and this miss stands as an open
+item of the release: a chip timing run with the kit's current library will see it.

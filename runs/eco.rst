@@ -146,6 +146,74 @@ Sign-off
 The two surviving mutants of the ECO bench's draw are those of the base revision (``refresh_pending`` never reset in
 the echo engine, ``tag[0]`` inverted in the lane receiver), outside the lines that the ECO changes.
 
+Worst setup paths against the base
+----------------------------------
+
+W1 is ``make worst-paths`` at commit ffde35a, with sign-off's own extraction of both layouts at the slow and fast
+corners from ``signoff run --only slack`` on each level at af34c82 (setup +0.226 and +0.071 ns, hold +0.085 and
++0.081 ns, R4's and E7's figures, on the same layouts byte for byte).
+It reads the ten worst ``core_clk`` setup paths of the ECO revision, one an endpoint, with the library that sign-off
+reads, and the same endpoints and nets on the base revision.
+Its worst slacks are sign-off's within 1 ps.
+``scripts/path_loads.py`` splits the change of each net's load into new pins and wire.
+
+===  ======================================================  ========  ========  ================================
+#    Path                                                    ECO (ns)  Base      Load that the ECO added
+===  ======================================================  ========  ========  ================================
+1    ``u_echo.work_port[2]`` to ``u_echo.old_sample[15]``    +0.071    +0.226    coupling on two long wires,
+                                                                                 +18.9 and +13.6 fF
+2    ``u_echo.bus_addr[5]`` to ``u_echo.rb_rdata[4]``        +0.108    +0.304    a tap on ``bus_addr[5]`` (+3.0
+                                                                                 fF) and the ECHO_REJECTS read
+                                                                                 mux before the flop
+3    ``u_echo.phase[0]`` to ``u_echo.work_sum[38]``          +0.259    +0.754    a tap on ``phase[0]`` (+6.5 fF),
+                                                                                 coupling on 11 nets (+1.5 to +9.0
+                                                                                 fF) and a mux before the flop
+4    ``g_dpll[0].u_dpll.count[5]`` to ``error[39]``          +0.279    +0.280    none
+5    ``u_echo.bus_addr[5]`` to ``u_echo.rb_rdata[6]``        +0.300    +0.515    as path 2
+6    ``u_echo.pick_sample[2]`` to ``u_echo.echo_rejects[6]`` +0.301    -         new logic of the reject counter
+7    ``g_dpll[0].u_dpll.count[5]`` to ``error[41]``          +0.306    +0.307    none
+8    ``g_dpll[0].u_dpll.count[5]`` to ``error[35]``          +0.308    +0.309    none
+9    ``g_dpll[0].u_dpll.count[5]`` to ``error[47]``          +0.314    +0.315    none
+10   ``u_echo.phase[0]`` to ``u_echo.delay[414]``            +0.316    +0.408    the tap on ``phase[0]`` and
+                                                                                 coupling on 3 nets
+===  ======================================================  ========  ========  ================================
+
+The worst path is the base revision's worst path (Closure of both revisions, The base revision's worst path), and the
+ECO changed none of its cells, pins or wires: its two long nets keep their loads and their routes byte for byte in
+the DEF (``net30058``, 582.5 um from ``rebuffer30090``, and ``net18496``, 993.0 um from ``rebuffer18496``).
+Their capacitance grew only in the wire part, from wires that the ECO routed beside them:
+
+.. code-block:: text
+
+   net30058    100.1 ->  119.0 fF (+18.9), wire 83.4 -> 102.3 fF, same loads, wire 582.5 -> 582.5 um
+   net18496    223.2 ->  236.8 fF (+13.6), wire 220.3 -> 233.9 fF, same loads, wire 993.0 -> 993.0 um
+
+In sign-off's SPEF the coupling of ``net30058`` rose from 13.3 to 38.1 fF and that of ``net18496`` from 73.8 to
+93.5 fF.
+The new neighbours are ECO nets (``u_echo.eco__023_``, ``eco__030_``, ``eco__063_``, ``eco__168_``), the ECO's repair
+buffers (``net36636``, ``net36646``, ``net36647``) and ``u_echo.pick_sum[34]``, which the reject compare taps, so the
+ECO rerouted it.
+The stages that drive the two nets got 31.5 and 59.7 ps slower, the stages after them 24.5, 7.5 and 34.7 ps from the
+slower slews, and the path lost 0.155 ns.
+
+The ECO script could not see this.
+It repairs on global-route estimates, which count no coupling, and holds the nets that it did not touch unchanged, so
+the loss shows only in the extraction after detailed routing.
+Paths 2, 3, 5 and 10 lose their slack to the ECO's own logic, a tap on an existing net or a mux before the flop, as
+its design intends, and keep at least +0.108 ns.
+The DPLL paths moved by 1.5 ps.
+
+A later ECO on this block would do three things differently, and the missing ones are listed as a weakness of the
+ECO script:
+
+* put its taps on an existing near-critical net (here ``phase[0]``, ``bus_addr[5]``, ``pick_sample[2]`` and
+  ``pick_sum``) behind a buffer of their own, so that the old net sees one pin,
+* keep its new wires off the tracks beside the old design's long near-critical nets, with a spacing rule on those
+  nets for its detailed route,
+* extract and time its routed result in the ECO stage, at sign-off's corner, and repair there.
+
+The signed-off ECO layout stays as it is.
+
 Surviving mutants
 -----------------
 
