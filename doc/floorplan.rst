@@ -1,9 +1,9 @@
 STX floorplan and budgets
 =========================
 
-The block is one flat level.
-At about 31,000 instances and eight SRAMs the router takes the whole block in minutes, and a flat level keeps the
-2.4 ns SerDes budget in one timing graph instead of splitting it across a partition boundary.
+The block is one flat level of 81,512 instances after synthesis, the eight SRAMs among them.
+The router takes the whole block in minutes, and a flat level keeps the 2.4 ns SerDes budget in one timing graph
+instead of splitting it across a partition boundary.
 Lanes, channels and the echo engine are placed by region instead.
 
 Timing budgets
@@ -35,19 +35,27 @@ Area
 ----
 
 The trial synthesis replaced the plan's estimates unit by unit (Runs, Trial synthesis and the cell budget).
-The block came out about three times the plan's 31,000 instances, and the lanes, not the DPLL channels, dominate it.
+The block came out at 2.6 times the first estimate of about 31,000 instances, and the lanes, not the DPLL channels,
+dominate it.
+The synthesis of the released RTL, with clock gating throughout, gives:
 
 =============================  ======  ======  =========
-Unit (synthesis at 544cb30)    Cells   Flops   Area um2
+Unit (synthesis at af34c82)    Cells   Flops   Area um2
 =============================  ======  ======  =========
-Lanes, 16                      63,206  12,272  1,135,675
-Quads, own logic, 4            8,577   1,328   142,772
-DPLL channels, 2               11,465  1,404   166,041
-Echo engine                    8,792   1,888   166,096
-Echo banks with SRAMs          432     256     409,712
-Top, bridge, registers, time   1,821   607     35,218
-Total                          94,293  17,755  2,063,514
+Lanes, 16                      56,075  12,272  1,039,189
+Quads, own logic, 4            6,679   1,328   130,767
+DPLL channels, 2               10,311  1,404   160,404
+Echo engine                    6,454   1,888   138,020
+Echo banks with SRAMs          448     264     410,351
+Top, bridge, registers, time   1,545   607     39,900
+Total                          81,512  17,763  1,918,630
 =============================  ======  ======  =========
+
+The cells are instances of the synthesized netlist, the eight SRAMs included, and the area is that of the kit's
+slow library before the scan swap.
+The sign-off's size check counts the 81,504 standard cells alone (``synth_cells``).
+Before clock gating the same units came to 94,293 cells and 2,063,514 um2 (synthesis at 544cb30, Runs, Clock gating
+throughout), and the locked limits' size, 188,000 cells or twice the 94,000 planned, dates from then.
 
 Outline
 -------
