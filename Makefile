@@ -11,7 +11,7 @@ export BUILD_DIR
 
 .PHONY: release eco-source ci ci-function ci-eco-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
   check-floorplan test-check-floorplan picture clean cts droute gds final-report \
-  layout-picture clock-check test-clock-check views check-views test-check-views check-eco-views worst-paths signoff signoff-base signoff-eco signoff-base-checks \
+  layout-picture clock-check test-clock-check views check-views test-check-views check-eco-views worst-paths digests signoff signoff-base signoff-eco signoff-base-checks \
   signoff-eco-checks
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
@@ -207,6 +207,12 @@ worst-paths: $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb
 	python3 scripts/path_loads.py $(ECO_DIR)/worst_paths_slow_platform.txt $(ECO_DIR)/path_loads.tsv $(ECO_DIR)/path_ends.tsv \
 	  $(BUILD_DIR)/path_loads.tsv $(BUILD_DIR)/path_ends.tsv | tee $(ECO_DIR)/path_loads.txt
 	tail -n 1 $(BUILD_DIR)/worst_paths_*.txt $(ECO_DIR)/worst_paths_*.txt
+
+# Digests of both revisions' layouts: the DEF's MD5, and the GDS's SHA-256 with its write times set to zero, since
+# the stream carries the time it was written.
+digests: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+	md5sum $(BUILD_DIR)/final.def $(ECO_DIR)/final.def | tee build/digests.txt
+	python3 scripts/gds_digest.py $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds | tee -a build/digests.txt
 
 # Grid connectivity and the static drop on the placed cells.
 power-grid: $(BUILD_DIR)/5_place.odb
