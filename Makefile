@@ -152,7 +152,7 @@ test-check-views: check-views
 # A whole `make signoff` therefore takes about 7.5 hours; `make signoff-base` and `make signoff-eco` run one revision.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
-signoff: signoff-base-checks signoff-eco-checks
+signoff: signoff-base-checks signoff-eco-checks digests
 	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff.log 2>&1 || true
 	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || true
 	tail -n 1 $(BUILD_DIR)/signoff.log $(ECO_DIR)/signoff.log
