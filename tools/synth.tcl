@@ -6,11 +6,19 @@ file mkdir $out_dir
 set channel [open $design_json]
 set text [read $channel]
 close $channel
-# Nested objects (bench, flow, goal) are dropped first, so that only the top-level keys are left to match.
+# The level's defines become a list first, and nested objects (bench, flow, goal) are then dropped, so that only
+# the top-level keys are left to match.
+regsub -all {"defines"\s*:\s*\{([^{}]*)\}} $text {"defines": [\1]} text
 while {[regsub -all {"[A-Za-z_]+"\s*:\s*\{[^{}]*\}} $text {"nested": null} text]} {}
 regexp {"top"\s*:\s*"([^"]+)"} $text -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $text -> file_list
 set rtl_files [regexp -all -inline {[^\s",]+} $file_list]
+set define_options {}
+if {[regexp {"defines"\s*:\s*\[([^\]]*)\]} $text -> define_list]} {
+  foreach {pair name value} [regexp -all -inline {"([A-Za-z_][A-Za-z0-9_]*)"\s*:\s*"?([^",\s]*)"?} $define_list] {
+    lappend define_options -define $name=$value
+  }
+}
 
 # LIBRARIES
 set kit $env(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -35,7 +43,7 @@ set_design_rules -same_polarity
 # Logic is optimised across the units and then grouped back into them, so that every cell keeps its unit's path.
 set_keep_hierarchy -all -across
 
-read_rtl -top $top {*}$rtl_files
+read_rtl -top $top {*}$define_options {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc_file
 
 # An enable that the RTL ties high would otherwise remove its gating cell.
