@@ -4,7 +4,12 @@ package stx_pkg;
   // SIZES
   localparam int PORTS         = 16;
   localparam int QUADS         = 4;
+  // The level's design file may set the channel count, and the released levels keep 2.
+`ifdef STX_DPLL_CHANNELS
+  localparam int DPLL_CHANNELS = `STX_DPLL_CHANNELS;
+`else
   localparam int DPLL_CHANNELS = 2;
+`endif
   localparam int MACROS        = 8;
 
   // TIME UNITS
