@@ -360,6 +360,37 @@ mutant-equiv-lane-tag: tests/cases/mutant_lane_tag_inverted.patch $(DESIGN_JSON)
 	  $(MUTANT_DIR)/lane_tag_inverted/synth/stages
 	grep -q '^EQUIV EQUAL$$' $(MUTANT_DIR)/lane_tag_inverted/equiv/verdict.txt
 
+# The tag mutant on its smallest unit: one quad and every channel, with the other quads' gather registers free and
+# test_en low. The RTL's tag t stands as 2t + 1 in the mutant, which the proof pairs by name with the RTL's copy;
+# inverting every lane is proved quad by quad (quad0 to quad3), the sign-off's own survivor in port 5 alone (port5).
+# The frozen tag, which does change the outputs, must be refuted by the same unit (frozen).
+TAG_PROOF_DIR = $(CHECK_DIR)/tag_proof
+TAG_PROOF_TASKS = quad0 quad1 quad2 quad3 port5
+TAG_PATCHES = every_lane:tests/cases/mutant_lane_tag_inverted.patch port5:tests/cases/mutant_lane_tag_inverted_port5.patch \
+  frozen:tests/cases/mutant_lane_tag_frozen.patch
+
+.PHONY: mutant-prove-lane-tag
+mutant-prove-lane-tag: formal/stx_tag.sby $(wildcard formal/*.sv formal/*.v) formal/stx_tag.blacklist $(RTL) \
+  $(foreach entry,$(TAG_PATCHES),$(lastword $(subst :, ,$(entry))))
+	rm -rf $(TAG_PROOF_DIR)
+	mkdir -p $(TAG_PROOF_DIR)/source/rtl $(TAG_PROOF_DIR)/source/formal
+	cp rtl/*.sv $(TAG_PROOF_DIR)/source/rtl/
+	cp formal/*.sv formal/*.v $(TAG_PROOF_DIR)/source/formal/
+	cp formal/stx_tag.sby formal/stx_tag.blacklist $(TAG_PROOF_DIR)/
+	for entry in $(TAG_PATCHES); do \
+	  name=$${entry%%:*}; patch_file=$${entry#*:}; \
+	  mkdir -p $(TAG_PROOF_DIR)/patched/$$name && cp -r rtl $(TAG_PROOF_DIR)/patched/$$name/ && \
+	  patch -s -d $(TAG_PROOF_DIR)/patched/$$name -p1 < $$patch_file && \
+	  mkdir -p $(TAG_PROOF_DIR)/source/$$name && cp $(TAG_PROOF_DIR)/patched/$$name/rtl/*.sv $(TAG_PROOF_DIR)/source/$$name/ \
+	  || exit 1; \
+	done
+	cd $(TAG_PROOF_DIR) && sby -j 6 -f stx_tag.sby $(TAG_PROOF_TASKS) frozen > sby.log 2>&1 || true
+	cd $(TAG_PROOF_DIR) && for task in $(TAG_PROOF_TASKS); do \
+	  echo "$$task: $$(cut -d' ' -f1 stx_tag_$$task/status 2>/dev/null || echo 'no status')"; \
+	done | tee verdicts.txt
+	cd $(TAG_PROOF_DIR) && echo "frozen: $$(cut -d' ' -f1 stx_tag_frozen/status 2>/dev/null || echo 'no status')" | tee -a verdicts.txt
+	cd $(TAG_PROOF_DIR) && test "$$(grep -c ': PASS$$' verdicts.txt)" = 5 && grep -q '^frozen: FAIL$$' verdicts.txt
+
 # The echo engine's proof must refute the case kept for it, a mutant that republishes the delay after an ASYM write
 # only in the port's next slot.
 test-mutant-equiv: tests/cases/mutant_echo_refresh_never_set.patch $(DESIGN_JSON) $(RTL) $(FUNC_SDC) \

@@ -172,7 +172,7 @@ Each is closed by a change and a test or run, or stands as a listed miss.
      - minor
      - Two surviving mutants were argued, not shown.
      - Survivors are proved equivalent from reset where they are, or get a better test.
-     - The mutant targets of the Makefile; the tag mutant stays a survivor
+     - The mutant targets of the Makefile; the tag mutant is proved on one quad and both channels
 
 Clock gating review
 -------------------

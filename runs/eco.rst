@@ -291,12 +291,58 @@ own read, by which time the flop holds that read.
 so a gate open in more cycles changes no register.
 Both runs had 2 threads; make signoff waits for both targets.
 
-Open:
+The tag mutant on its unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* The tag mutant stays a survivor with no proof.
-  Its target is kept and fails, and the sign-off does not wait for it.
-  A proof of the tag alone would need the lanes, the gather and the channels, which is the whole block.
-* The tag patch inverts the bit in every lane, where the check's mutant sits in one.
+We looked first for a bench case in which the inverted bit reaches a port.
+A channel copies its port's tag at every turn, two cycles apart, whether it is enabled or not, and forgets the last
+tag it saw only at a select change or its reset.
+Every unit leaves reset in the same cycle, since each local reset stage is fed from the one synchronized core reset.
+A lane that is disabled or relinks keeps its tag, and its first good frame afterwards steps it once.
+So after reset, after a lane enable, after a relink and after a channel enable alike, the tag advances by at most one
+step between two turns, and both the RTL's step (0 to 1) and the mutant's (1 to 3) are a change.
+No bench case can show the mutant, and none was added.
+
+``make mutant-prove-lane-tag`` proves the mutant equal to the RTL instead, on the smallest unit that holds the tag
+and every reader of it: one quad, with its four lanes and its gather, and both DPLL channels.
+The other quads' gather registers are free inputs with their quad number fixed, the register bus is free, one reset
+serves every unit, and ``test_en`` is low.
+The two copies are paired by name with the tag registers left out, and five relations take their place: each lane's
+tag, the quad's gathered copy, and each channel's record and last tag, where the RTL's t stands as 2t + 1 in the
+mutant.
+Three invariants of the RTL copy come with them: the gathered port lies in its quad, the turn stays in range, and
+between two frames seen from a port the tag advances by at most one step.
+Temporal induction (depth 16, Yices) closes each proof.
+
+==========  =====================================  ==========================  ==========  =========
+Task        Patch                                  Unit                        Verdict     Time
+==========  =====================================  ==========================  ==========  =========
+quad0       mutant_lane_tag_inverted.patch         quad 0 and both channels    equal       1,690 s
+quad1       mutant_lane_tag_inverted.patch         quad 1 and both channels    equal       1,781 s
+quad2       mutant_lane_tag_inverted.patch         quad 2 and both channels    equal       1,120 s
+quad3       mutant_lane_tag_inverted.patch         quad 3 and both channels    equal       1,073 s
+port5       mutant_lane_tag_inverted_port5.patch   quad 1 and both channels    equal       2,092 s
+frozen      mutant_lane_tag_frozen.patch           quad 1 and both channels    refuted     12 s
+==========  =====================================  ==========================  ==========  =========
+
+The five proofs are one run of the target on the RTL of 630a190, which is release 1.0's, beside a sign-off run.
+Six solver processes ran at a time, so each time is the wall time from the start of the run and counts the wait for
+a free process; the whole target took 35 minutes.
+The frozen case was run alone after its task was changed from a bounded search to the same proof as the others.
+
+The patch of the whole-block target inverts the bit in every lane.
+Its four quad proofs chain from the RTL to that patch one quad at a time, each step proved with the rest of the block
+as free inputs.
+The sign-off's own survivor sits in lane 1 of quad 1 (port 5) alone, and port5 proves that mutant directly.
+The frozen case, a tag that never steps, changes the outputs, and the same unit refutes it at step 0 on the lane tag
+relation.
+
+Limits of the proof:
+
+* The registers without a reset start at 0 in both copies.
+* The case is refuted by a relation, not at an output.
+  A bounded search for its first output difference had reached step 19 after 6 minutes and was stopped.
+* The whole-block target ``make mutant-equiv-lane-tag`` still gives no answer (1,590 s) and is kept as a listed miss.
 * The bench is unchanged, and the ECO configuration's mutant check was not rerun.
 
 Known weaknesses of the ECO bench
