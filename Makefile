@@ -26,6 +26,14 @@ ci-function:
 ci-eco-function: $(ECO_DIR)/design.json
 	signoff run signoff/stx_eco.toml --only design,bench,coverage --out build/signoff/ci-eco-function -j 8
 
+# The three-channel derivative: any target of a level, built under build/dpll3 from its design file with its
+# level's layout settings (make dpll3-place, make dpll3-gds).
+DPLL3_DIR = build/dpll3
+DPLL3_MAKE = $(MAKE) BUILD_DIR=$(DPLL3_DIR) DESIGN_JSON=designs/stx_dpll3.json FLOW_SETTINGS=flow/stx_dpll3.tcl
+
+dpll3-%:
+	$(DPLL3_MAKE) $*
+
 synth: $(BUILD_DIR)/synth.v
 floorplan: $(BUILD_DIR)/1_floorplan.odb
 scan: $(BUILD_DIR)/2_scan.odb
@@ -43,7 +51,7 @@ $(BUILD_DIR)/synth.v: $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(BUILD_DIR)
 	$(SYNTH) tools/synth.tcl $(DESIGN_JSON) $(BUILD_DIR) $(FUNC_SDC) 2>&1 | tee $(BUILD_DIR)/synth.log
 
-$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/settings.tcl flow/load.tcl
+$(BUILD_DIR)/1_floorplan.odb: $(BUILD_DIR)/synth.v flow/floorplan.tcl flow/settings.tcl flow/load.tcl $(FLOW_SETTINGS)
 	$(PNR) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/1_floorplan.log; test -f $@
 
 $(BUILD_DIR)/2_scan.odb: $(BUILD_DIR)/1_floorplan.odb flow/scan.tcl

@@ -2,6 +2,9 @@ set corners {slow fast}
 source flow/load.tcl
 read_db $build_dir/5_place.odb
 read_sdc $func_sdc
+if {[info exists repair_max_slew]} {
+  set_max_transition $repair_max_slew [current_design]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers

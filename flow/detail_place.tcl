@@ -1,6 +1,9 @@
 source flow/load.tcl
 read_db $build_dir/4_global.odb
 read_sdc $func_sdc
+if {[info exists repair_max_slew]} {
+  set_max_transition $repair_max_slew [current_design]
+}
 source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers

@@ -3,6 +3,9 @@ source flow/load.tcl
 read_db $build_dir/6_cts.odb
 set ::clock_tree_built 1
 read_sdc $func_sdc
+if {[info exists repair_max_slew]} {
+  set_max_transition $repair_max_slew [current_design]
+}
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
