@@ -216,6 +216,28 @@ worst-paths: $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb
 	  $(BUILD_DIR)/path_loads.tsv $(BUILD_DIR)/path_ends.tsv | tee $(ECO_DIR)/path_loads.txt
 	tail -n 1 $(BUILD_DIR)/worst_paths_*.txt $(ECO_DIR)/worst_paths_*.txt
 
+# Both released revisions rebuilt to GDS against release 1.0: each DEF byte for byte, and each GDS with its write
+# times set to zero, since a stream carries the time it was written. The case moves one cell of the base layout by
+# one site, which must show in its DEF and its GDS.
+RELEASE_DIGESTS = tests/release_1_0.digests
+MOVED_DIR = $(CHECK_DIR)/moved_cell
+
+.PHONY: check-released-layouts test-check-released-layouts
+check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+	python3 scripts/compare_digests.py $(RELEASE_DIGESTS) base.def=$(BUILD_DIR)/final.def eco.def=$(ECO_DIR)/final.def \
+	  base.gds=$(BUILD_DIR)/final.gds eco.gds=$(ECO_DIR)/final.gds | tee $(CHECK_DIR)/released_layouts.txt
+
+test-check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+	@mkdir -p $(MOVED_DIR)
+	awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 11, RLENGTH - 12) + 480; \
+	  $$0 = substr($$0, 1, RSTART + 10) x substr($$0, RSTART + RLENGTH - 1); done = 1 } 1' \
+	  $(BUILD_DIR)/final.def > $(MOVED_DIR)/final.def
+	klayout -zz -rd source=$(MOVED_DIR)/final.def -rd target=$(MOVED_DIR)/final.gds -r flow/stream.py > $(MOVED_DIR)/stream.log 2>&1
+	! python3 scripts/compare_digests.py $(RELEASE_DIGESTS) base.def=$(MOVED_DIR)/final.def eco.def=$(ECO_DIR)/final.def \
+	  base.gds=$(MOVED_DIR)/final.gds eco.gds=$(ECO_DIR)/final.gds | tee $(MOVED_DIR)/compare.txt
+	grep -q '^base.def .*differs' $(MOVED_DIR)/compare.txt
+	grep -q '^base.gds .*differs' $(MOVED_DIR)/compare.txt
+
 # Digests of both revisions' layouts: the DEF's MD5, and the GDS's SHA-256 with its write times set to zero, since
 # the stream carries the time it was written.
 digests: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
