@@ -29,7 +29,8 @@ ci-eco-function: $(ECO_DIR)/design.json
 # The three-channel derivative: any target of a level, built under build/dpll3 from its design file with its
 # level's layout settings (make dpll3-place, make dpll3-gds).
 DPLL3_DIR = build/dpll3
-DPLL3_MAKE = $(MAKE) BUILD_DIR=$(DPLL3_DIR) DESIGN_JSON=designs/stx_dpll3.json FLOW_SETTINGS=flow/stx_dpll3.tcl
+DPLL3_MAKE = $(MAKE) BUILD_DIR=$(DPLL3_DIR) DESIGN_JSON=designs/stx_dpll3.json FLOW_SETTINGS=flow/stx_dpll3.tcl \
+  CHECK_DIR=$(DPLL3_DIR)/checks
 
 dpll3-%:
 	$(DPLL3_MAKE) $*

@@ -239,7 +239,9 @@ A core reset clears it too, and a lane's disable, loss of alignment or ECHO_CLEA
 DPLL channels
 -------------
 
-There are DPLL_CHANNELS channels (2 in this revision, set from the trial synthesis).
+There are DPLL_CHANNELS channels: 2 in the base and ECO revisions, set from the trial synthesis, and 3 in the
+derivative ``stx_dpll3`` (below).
+The count is set per build by the level's design file.
 Each has a 48-bit time accumulator that advances every cycle by a step formed from the nominal 7.5 ns, its frequency
 word and any phase correction in progress.
 
@@ -319,6 +321,24 @@ A channel that has taken no frame for HOLDOVER_LIMIT cycles is in holdover: it k
 on it.
 A disabled channel stops (its clock is gated) and keeps its state.
 When it is enabled again, the first tag it sees is recorded and not taken, as after a select change.
+
+Three channels (derivative)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The derivative ``stx_dpll3`` has three channels, so that one port can be followed by an active, a standby and a
+monitor channel at once, as the requirements plan.
+Nothing else differs from the base revision: the ports, the frame handling, the echo engine without the ECO's
+rejection rule, the clocks and the register map.
+
+* CONFIG reads 0x0000_1003.
+* Channel 2 has the register block of every channel at 0x280 to 0x2BF; the block of a fourth channel (0x2C0 to
+  0x2FF) is unmapped.
+* ACTIVE takes 0, 1 or 2 to put that channel on the time bus.
+  A write of 3 is kept and reads back as 3, and the time bus then shows channel 0, as for every value of
+  DPLL_CHANNELS or more.
+* A quad's frame register serves the three channels in turn, so a channel's turn comes every third cycle; a frame's
+  fields, held at least 7 cycles, still reach every channel at least twice.
+* Two channels may select the same port; each takes its frames from it on its own.
 
 Registers and the AHB-Lite bridge
 ---------------------------------

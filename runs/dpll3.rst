@@ -1,0 +1,69 @@
+Three-channel derivative
+========================
+
+The derivative ``stx_dpll3`` is the base revision's RTL with the channel count set to 3 by its design file
+(designs/stx_dpll3.json), laid out in the base revision's outline, pins and grid with the flow of the base revision.
+Its one layout setting of its own, in flow/stx_dpll3.tcl, is the fix for the base revision's worst path (Runs,
+Closure of both revisions, The base revision's worst path): the repair stages hold every slew to 1.0 ns and keep
+0.1 ns of setup in hand.
+The released levels set neither, and their synthesis netlist stays byte for byte that of release 1.0.
+
+First layout, D1
+----------------
+
+D1 is ``make dpll3-gds dpll3-final-report`` at commit f998a0c, stage by stage, with 8 threads.
+The third channel has no region, as the other two have none, and the floorplan check holds the middle band and the
+echo region to their densities.
+
+=====================================  ==============================  ==============================
+Figure                                 Base revision (R4)              D1
+=====================================  ==============================  ==============================
+Instances after synthesis              81,512                          88,320
+Registers                              17,763                          18,467
+DPLL unit cells (all channels)         10,245                          14,976
+Utilization at the floorplan check     49.7%                           51.8% (ceiling 52%)
+Placement slack, slow corner           +0.587 ns                       +0.832 ns
+Global route overflow (last pass)      72 tracks on 72 edges           56 tracks on 54 edges
+Router DRC count                       0                               0
+Utilization after routing              51%                             54%
+Area, cells and SRAMs                  2.333 mm2                       2.483 mm2
+Setup slack, sign-off slack check      +0.226 ns                       +0.784 ns
+Hold slack, sign-off slack check       +0.085 ns                       +0.083 ns
+=====================================  ==============================  ==============================
+
+The slack of D1 is the sign-off command's slack and electrical checks alone (``--only slack,electrical``, 261 s,
+both passed) on the same layout.
+Its worst setup path runs from ``g_dpll[1].u_dpll.record_port[1]`` to ``g_dpll[1].u_dpll.error[47]``, the phase
+detector of channel 1; the worst hold path is the hclk reset synchronizer's input at the fast corner.
+The overflow left after global routing is against the adjusted capacity, and every edge over it has free tracks, as
+on the base revision.
+The instance count is 1.5% above the plan's estimate of about 87,000, and the floorplan check's utilization sits
+0.2 points under its ceiling.
+The figures of R4 come from the build of release 1.0.1's ``make signoff`` (Runs, Release 1.0.1), whose layout is R4's.
+
+The project's own checks of the base revision passed on D1, each run as ``make dpll3-TARGET`` at f998a0c:
+
+* ``check-floorplan``: utilization 0.518 against the ceiling of 0.52, 32 chains with all 18,467 flops.
+* ``clock-check`` at both corners: core clock skew 0.173 ns slow and 0.133 ns fast over 18,359 sinks, and the port
+  registers within 0.068 ns and 0.099 ns of the mean arrival against the limit of 0.150 ns.
+* ``clock-gates-final``: 448 gates (19 unit gates, 429 group gates), 16,569 of 18,467 flops behind a gate and 74.0%
+  behind a gate of their own group, no failure.
+* ``scan-shift-final``: 32 chains shifted through the routed netlist in 2,372 cycles.
+* ``reset-x`` on the RTL and ``reset-x-gate`` on the netlist after scan stitching: all 8 outputs known for 400 cycles
+  after reset.
+
+::
+
+    core_clk  slow        18359    2.227    2.174    2.347    0.173    617     0.068   -0.036    0.150  tbus_status[6]$_DFF_PP0_
+    core_clk  fast        18359    1.082    1.023    1.156    0.133    617     0.099    0.060    0.150  tod_q[78]$_DFF_P_
+    CLOCK CHECK PASS
+    SCAN SHIFT PASS 32 chains, 2372 cycles
+    RESET X PASS 8 outputs known for 400 cycles after reset
+
+.. image:: dpll3_layout.png
+   :width: 480
+
+Open:
+
+* The whole sign-off of D1, its views and the bench of three channels have not run; the marker latency comes from
+  the bench.
