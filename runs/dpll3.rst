@@ -41,7 +41,8 @@ The instance count is 1.5% above the plan's estimate of about 87,000, and the fl
 0.2 points under its ceiling.
 The figures of R4 come from the build of release 1.0.1's ``make signoff`` (Runs, Release 1.0.1), whose layout is R4's.
 
-The project's own checks of the base revision passed on D1, each run as ``make dpll3-TARGET`` at f998a0c:
+The project's own checks of the base revision passed on D1, each run as ``make dpll3-TARGET`` with the Makefile of
+27bdd21, which keeps their results under build/dpll3:
 
 * ``check-floorplan``: utilization 0.518 against the ceiling of 0.52, 32 chains with all 18,467 flops.
 * ``clock-check`` at both corners: core clock skew 0.173 ns slow and 0.133 ns fast over 18,359 sinks, and the port
