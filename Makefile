@@ -153,20 +153,23 @@ check-views: views
 test-check-views: check-views
 	$(call read_views_case,$(BUILD_DIR))
 
-# From a clean checkout to the GDS of both revisions, then the whole sign-off and the project's own checks of each.
+# From a clean checkout to the GDS of each level, then the project's own checks and the whole sign-off of each.
 # SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, for the sign-off's record check.
-# The two revisions' sign-off runs go one after the other, base first: side by side they need more than the 47 GB of
-# the machine here, where the kernel ended the ECO revision's run twice (Runs: Release 1.0, and Closure of both
-# revisions).
-# A whole `make signoff` therefore takes about 7.5 hours; `make signoff-base` and `make signoff-eco` run one revision.
+# The levels' sign-off runs go one after the other: side by side two of them need more than the 47 GB of the machine
+# here, where the kernel ended the ECO revision's run twice (Runs: Release 1.0, and Closure of both revisions).
+# LEVELS names the levels; release 1.1 runs `make signoff LEVELS=stx_dpll3` with `make check-released-layouts`.
+# `make signoff-base` and `make signoff-eco` run one revision.
 SIGNOFF_CORES ?= 6
 SIGNOFF_FLAGS ?=
-signoff: signoff-base-checks signoff-eco-checks digests
-	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff.log 2>&1 || true
-	signoff run signoff/stx_eco.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(ECO_DIR)/signoff.log 2>&1 || true
-	tail -n 1 $(BUILD_DIR)/signoff.log $(ECO_DIR)/signoff.log
-	tail -n 1 $(BUILD_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
-	tail -n 1 $(ECO_DIR)/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)'
+LEVELS ?= stx stx_eco stx_dpll3
+level_dir = $(if $(filter stx_eco,$(1)),$(ECO_DIR),$(if $(filter stx_dpll3,$(1)),$(DPLL3_DIR),$(BUILD_DIR)))
+level_checks = $(if $(filter stx_eco,$(1)),signoff-eco-checks digests,$(if $(filter stx_dpll3,$(1)),signoff-dpll3-checks,signoff-base-checks digests))
+
+signoff: $(sort $(foreach level,$(LEVELS),$(call level_checks,$(level))))
+	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
+	  > $(call level_dir,$(level))/signoff.log 2>&1 || true;)
+	tail -n 1 $(foreach level,$(LEVELS),$(call level_dir,$(level))/signoff.log)
+	$(foreach level,$(LEVELS),tail -n 1 $(call level_dir,$(level))/signoff.log | grep -qE '^SIGNOFF (PASS|OPEN)' &&) true
 
 # Release 1.0: the release bars on the build that `make signoff` made (run it first, at the same commit).
 # Each level writes to its own folder under build/release, so a sign-off run on the same build is left alone.
@@ -179,6 +182,14 @@ release: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
 	tail -n 1 $(RELEASE_DIR)/stx.log $(RELEASE_DIR)/stx_eco.log
 	tail -n 1 $(RELEASE_DIR)/stx.log | grep -qE '^SIGNOFF PASS'
 	tail -n 1 $(RELEASE_DIR)/stx_eco.log | grep -qE '^SIGNOFF PASS'
+
+# The base revision's own checks on the derivative's layout, under build/dpll3.
+.PHONY: level-checks signoff-dpll3-checks
+level-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/layout.png check-floorplan clock-check \
+  clock-gates-final views check-views test-check-views scan-shift-final reset-x reset-x-gate
+
+signoff-dpll3-checks:
+	$(DPLL3_MAKE) level-checks
 
 signoff-base: signoff-base-checks
 	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log

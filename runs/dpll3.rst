@@ -61,10 +61,24 @@ The project's own checks of the base revision passed on D1, each run as ``make d
     SCAN SHIFT PASS 32 chains, 2372 cycles
     RESET X PASS 8 outputs known for 400 cycles after reset
 
+The derivative's views (``make dpll3-check-views dpll3-test-check-views``, same Makefile) carry the 5% derates, and
+their 1,412 readings at each corner agree with the flat timing of D1 within 6.6 ps; the slow model without derates
+fails the reading, as on the released revisions.
+
+::
+
+    reading        worst item                flat (ns)  model (ns)  difference
+    output_late    serdes_tx_data[156]          3.3413      3.3439     +0.0027
+    output_early   ahb_hrdata[17]               1.1536      1.1589     +0.0054
+    input_setup    ahb_hwrite                   9.6475      9.6531     +0.0057
+    input_hold     serdes_rx_phase[73]         -1.4300     -1.4271     +0.0030
+    tree_late      hclk                         0.7046      0.7044     -0.0002
+    tree_early     core_clk                     1.3606      1.3672     +0.0066
+    1412 readings compared, tolerance 0.01 ns: PASS
+
 .. image:: dpll3_layout.png
    :width: 480
 
 Open:
 
-* The whole sign-off of D1, its views and the bench of three channels have not run; the marker latency comes from
-  the bench.
+* The whole sign-off of D1 and the bench of three channels have not run; the marker latency comes from the bench.
