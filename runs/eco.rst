@@ -317,18 +317,19 @@ Temporal induction (depth 16, Yices) closes each proof.
 ==========  =====================================  ==========================  ==========  =========
 Task        Patch                                  Unit                        Verdict     Time
 ==========  =====================================  ==========================  ==========  =========
-quad0       mutant_lane_tag_inverted.patch         quad 0 and both channels    equal       1,690 s
-quad1       mutant_lane_tag_inverted.patch         quad 1 and both channels    equal       1,781 s
-quad2       mutant_lane_tag_inverted.patch         quad 2 and both channels    equal       1,120 s
-quad3       mutant_lane_tag_inverted.patch         quad 3 and both channels    equal       1,073 s
-port5       mutant_lane_tag_inverted_port5.patch   quad 1 and both channels    equal       2,092 s
-frozen      mutant_lane_tag_frozen.patch           quad 1 and both channels    refuted     12 s
+quad0       mutant_lane_tag_inverted.patch         quad 0 and both channels    equal       1,630 s
+quad1       mutant_lane_tag_inverted.patch         quad 1 and both channels    equal       1,697 s
+quad2       mutant_lane_tag_inverted.patch         quad 2 and both channels    equal       1,037 s
+quad3       mutant_lane_tag_inverted.patch         quad 3 and both channels    equal       2,040 s
+port5       mutant_lane_tag_inverted_port5.patch   quad 1 and both channels    equal       1,004 s
+frozen      mutant_lane_tag_frozen.patch           quad 1 and both channels    refuted     27 s
 ==========  =====================================  ==========================  ==========  =========
 
-The five proofs are one run of the target on the RTL of 630a190, which is release 1.0's, beside a sign-off run.
+The table is one run of ``make mutant-prove-lane-tag`` at commit 9f0d6c7, whose RTL is release 1.0's with the
+channel count's define left unset, beside a sign-off run.
 Six solver processes ran at a time, so each time is the wall time from the start of the run and counts the wait for
-a free process; the whole target took 35 minutes.
-The frozen case was run alone after its task was changed from a bounded search to the same proof as the others.
+a free process; the whole target took 2,042 s and passed.
+An earlier run of the same proofs, with the frozen case then a bounded search, gave the same five verdicts.
 
 The patch of the whole-block target inverts the bit in every lane.
 Its four quad proofs chain from the RTL to that patch one quad at a time, each step proved with the rest of the block
