@@ -40,6 +40,9 @@ E7     E6's build, alone           sign-off, PASS           +0.071     0        
 V1     R4's and E7's layouts       views read, PASS         -          -          -          -         -      -         Derated hand-off views
 W1     R4's and E7's layouts       worst paths read         +0.226     0          +0.085     72        0      2.333     ECO revision
 X1     R4 with a repair slew       slack check only         +0.419     0          +0.067     not read  0      2.371     Closure of both revisions
+R6     release commit 630a190      sign-off, PASS           +0.226     0          +0.085     72        0      2.333     Release 1.0.1
+E8     ECO on R6, same make        sign-off, PASS           +0.071     0          +0.081     -         0      2.338     Release 1.0.1
+D1     stx_dpll3 at f998a0c        slack check only         +0.784     0          +0.083     56        0      2.483     Three-channel derivative
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -71,5 +74,9 @@ W1 reads the worst paths of both on sign-off's extraction, the ECO revision's se
 build of af34c82, whose layouts are R4's and E7's byte for byte.
 X1 is the base revision laid out with the flow's own slew and setup targets that the next layout will carry, timed
 by the sign-off command's slack check alone; it is not kept.
+R6 and E8 are one ``make signoff`` at the commit of release 1.0.1, 630a190, from a clean checkout: the two whole
+sign-off runs one after the other, on the layouts of release 1.0, byte for byte, in 2 h 46 min (Runs, Release 1.0.1).
+D1 is the first layout of the three-channel derivative, with the repair targets of X1 as its level's settings, timed
+by the sign-off command's slack and electrical checks alone; its overflow is its last global route's.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx and ME1's for
 stx_eco; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

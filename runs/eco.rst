@@ -157,26 +157,26 @@ reads, and the same endpoints and nets on the base revision.
 Its worst slacks are sign-off's within 1 ps.
 ``scripts/path_loads.py`` splits the change of each net's load into new pins and wire.
 
-===  ======================================================  ========  ========  ================================
-#    Path                                                    ECO (ns)  Base      Load that the ECO added
-===  ======================================================  ========  ========  ================================
-1    ``u_echo.work_port[2]`` to ``u_echo.old_sample[15]``    +0.071    +0.226    coupling on two long wires,
-                                                                                 +18.9 and +13.6 fF
-2    ``u_echo.bus_addr[5]`` to ``u_echo.rb_rdata[4]``        +0.108    +0.304    a tap on ``bus_addr[5]`` (+3.0
-                                                                                 fF) and the ECHO_REJECTS read
-                                                                                 mux before the flop
-3    ``u_echo.phase[0]`` to ``u_echo.work_sum[38]``          +0.259    +0.754    a tap on ``phase[0]`` (+6.5 fF),
-                                                                                 coupling on 11 nets (+1.5 to +9.0
-                                                                                 fF) and a mux before the flop
-4    ``g_dpll[0].u_dpll.count[5]`` to ``error[39]``          +0.279    +0.280    none
-5    ``u_echo.bus_addr[5]`` to ``u_echo.rb_rdata[6]``        +0.300    +0.515    as path 2
-6    ``u_echo.pick_sample[2]`` to ``u_echo.echo_rejects[6]`` +0.301    -         new logic of the reject counter
-7    ``g_dpll[0].u_dpll.count[5]`` to ``error[41]``          +0.306    +0.307    none
-8    ``g_dpll[0].u_dpll.count[5]`` to ``error[35]``          +0.308    +0.309    none
-9    ``g_dpll[0].u_dpll.count[5]`` to ``error[47]``          +0.314    +0.315    none
-10   ``u_echo.phase[0]`` to ``u_echo.delay[414]``            +0.316    +0.408    the tap on ``phase[0]`` and
-                                                                                 coupling on 3 nets
-===  ======================================================  ========  ========  ================================
+===  ========================================================  ========  ========  ================================
+#    Path                                                      ECO (ns)  Base      Load that the ECO added
+===  ========================================================  ========  ========  ================================
+1    ``u_echo.work_port[2]`` to ``u_echo.old_sample[15]``      +0.071    +0.226    coupling on two long wires,
+                                                                                   +18.9 and +13.6 fF
+2    ``u_echo.bus_addr[5]`` to ``u_echo.rb_rdata[4]``          +0.108    +0.304    a tap on ``bus_addr[5]`` (+3.0
+                                                                                   fF) and the ECHO_REJECTS read
+                                                                                   mux before the flop
+3    ``u_echo.phase[0]`` to ``u_echo.work_sum[38]``            +0.259    +0.754    a tap on ``phase[0]`` (+6.5 fF),
+                                                                                   coupling on 11 nets (+1.5 to +9.0
+                                                                                   fF) and a mux before the flop
+4    ``g_dpll[0].u_dpll.count[5]`` to ``error[39]``            +0.279    +0.280    none
+5    ``u_echo.bus_addr[5]`` to ``u_echo.rb_rdata[6]``          +0.300    +0.515    as path 2
+6    ``u_echo.pick_sample[2]`` to ``u_echo.echo_rejects[6]``   +0.301    -         new logic of the reject counter
+7    ``g_dpll[0].u_dpll.count[5]`` to ``error[41]``            +0.306    +0.307    none
+8    ``g_dpll[0].u_dpll.count[5]`` to ``error[35]``            +0.308    +0.309    none
+9    ``g_dpll[0].u_dpll.count[5]`` to ``error[47]``            +0.314    +0.315    none
+10   ``u_echo.phase[0]`` to ``u_echo.delay[414]``              +0.316    +0.408    the tap on ``phase[0]`` and
+                                                                                   coupling on 3 nets
+===  ========================================================  ========  ========  ================================
 
 The worst path is the base revision's worst path (Closure of both revisions, The base revision's worst path), and the
 ECO changed none of its cells, pins or wires: its two long nets keep their loads and their routes byte for byte in
