@@ -1,5 +1,6 @@
 name,figure,value
 stx,bench_ahb_transfer_cycles_max,13
+stx,bench_dpll_channels,2
 stx,bench_echo_cycles_per_sample,4
 stx,bench_lane_words_per_cycle,16
 stx,bench_marker_latency_cycles,3
@@ -18,6 +19,7 @@ stx,synth_cells,81504
 stx,timed_endpoints,89500
 stx,wire_length_um,7.33277e+06
 stx_eco,bench_ahb_transfer_cycles_max,13
+stx_eco,bench_dpll_channels,2
 stx_eco,bench_echo_cycles_per_sample,4
 stx_eco,bench_lane_words_per_cycle,16
 stx_eco,bench_marker_latency_cycles,3

@@ -251,6 +251,16 @@ package stx_model_pkg;
   function automatic int a_asym(input int p);       return 'h140 + 4 * p; endfunction
   function automatic int a_echo_count(input int p); return 'h180 + 4 * p; endfunction
 
+  // DPLL CHANNELS
+  // The count is the design's own, which the level's design file may set.
+  localparam int CHANNELS = stx_pkg::DPLL_CHANNELS;
+  localparam logic [31:0] CONFIG_VALUE = {19'h0, 5'd16, 4'h0, 4'(CHANNELS)};
+
+  // Channel that ACTIVE puts on the time bus
+  function automatic int active_channel(input int a);
+    return a < CHANNELS ? a : 0;
+  endfunction
+
   localparam int C_CONTROL     = 'h00;
   localparam int C_KP          = 'h04;
   localparam int C_KI          = 'h08;

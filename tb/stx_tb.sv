@@ -5,7 +5,6 @@ module stx_tb;
   import stx_line_card_pkg::*;
 
   localparam int PORTS = 16;
-  localparam int CHANNELS = 2;
 
   // CLOCKS AND RESETS
   real    period_ns = 7.5;
@@ -109,9 +108,12 @@ module stx_tb;
   string        test_name;
   bit           started = 0;
   bit           trace_freq = 0;
+  int           blamed_channel = -1;      // channel whose checks are running, -1 for none
+  int           channel_faults [CHANNELS] = '{default: 0};
 
   function void fail(input string msg);
     tb_errors++;
+    if (blamed_channel >= 0) channel_faults[blamed_channel]++;
     if (tb_errors <= 60) $display("ERROR cycle %0d: %s", cycle, msg);
   endfunction
 
@@ -259,12 +261,16 @@ module stx_tb;
   endfunction
 
   logic [47:0] tbus_hist [256];
+  logic [31:0] tbus_freq_hist [256];
+  logic [7:0]  tbus_status_hist [256];
   int          active_expected = -1;     // channel the time bus must show, -1 unchecked
   int          enabled_expected = -1;    // its enable as written, -1 unchecked
 
   function automatic void tbus_watch(input longint n);
     longint d;
     tbus_hist[n & 255] = tbus_time;
+    tbus_freq_hist[n & 255] = tbus_freq;
+    tbus_status_hist[n & 255] = tbus_status;
     if (!env.in_reset(n) && n > 4) begin
       if (tbus_status[7:5] !== 3'b000) fail($sformatf("tbus_status %02h has bits 7:5 set", tbus_status));
       if (active_expected >= 0 && tbus_status[1:0] !== 2'(active_expected))

@@ -193,7 +193,7 @@ task automatic test_ahb();
 
   // identity and reset values
   expect_reg(A_ID, 32'h5354_0001, "ID");
-  expect_reg(A_CONFIG, 32'h0000_1002, "CONFIG");
+  expect_reg(A_CONFIG, CONFIG_VALUE, "CONFIG");
   expect_reg(A_ACTIVE, 0, "ACTIVE");
   expect_reg(A_ECHO_VALID, 0, "ECHO_VALID");
   expect_reg(A_ECHO_REJECTS, 0, "ECHO_REJECTS");
@@ -257,6 +257,28 @@ task automatic test_ahb();
     expect_reg(a_chan(c, C_PHASE_ERROR), 0, "PHASE_ERROR after a write");
     wr(a_chan(c, C_HOLDOVER), 32'h0001_0000);
   end
+
+  // every channel has its own block: all written, then all read
+  for (int c = 0; c < CHANNELS; c++) begin
+    wr(a_chan(c, C_KP), 16'h1100 + c);
+    wr(a_chan(c, C_KI), 16'h2200 + c);
+    wr(a_chan(c, C_HOLDOVER), 32'h0004_0000 + c);
+    wr(a_chan(c, C_CONTROL), {24'h0, 4'(c + 9), 1'b0, 2'(c + 1), 1'b0});
+  end
+  for (int c = 0; c < CHANNELS; c++) begin
+    expect_reg(a_chan(c, C_KP), 16'h1100 + c, $sformatf("channel %0d KP beside the other channels", c));
+    expect_reg(a_chan(c, C_KI), 16'h2200 + c, $sformatf("channel %0d KI beside the other channels", c));
+    expect_reg(a_chan(c, C_HOLDOVER), 32'h0004_0000 + c,
+               $sformatf("channel %0d HOLDOVER_LIMIT beside the other channels", c));
+    expect_reg(a_chan(c, C_CONTROL), {24'h0, 4'(c + 9), 1'b0, 2'(c + 1), 1'b0},
+               $sformatf("channel %0d CONTROL beside the other channels", c));
+  end
+  for (int c = 0; c < CHANNELS; c++) begin
+    wr(a_chan(c, C_KP), 0);
+    wr(a_chan(c, C_KI), 0);
+    wr(a_chan(c, C_HOLDOVER), 32'h0001_0000);
+    wr(a_chan(c, C_CONTROL), 0);
+  end
   for (int l = 0; l < PORTS; l += 3) begin
     wr(a_lane(l, L_FRAME_INTERVAL), 32'hABCD_0123);
     expect_reg(a_lane(l, L_FRAME_INTERVAL), 32'h0000_0123, "FRAME_INTERVAL");
@@ -276,7 +298,7 @@ task automatic test_ahb();
   wr(A_ID, 32'hFFFF_FFFF);
   expect_reg(A_ID, 32'h5354_0001, "ID after a write");
   wr(A_CONFIG, 0);
-  expect_reg(A_CONFIG, 32'h0000_1002, "CONFIG after a write");
+  expect_reg(A_CONFIG, CONFIG_VALUE, "CONFIG after a write");
   wr(A_ECHO_VALID, 32'hFFFF_FFFF);
   wr(A_ECHO_REJECTS, 32'hFFFF_FFFF);
   wr(a_delay(4), 32'h1111_1111);
@@ -288,8 +310,10 @@ task automatic test_ahb();
 
   // unmapped words read 0 and ignore writes
   begin
-    int holes [14] = '{'h014, 'h018, 'h07C, 'h08C, 'h0FC, 'h1C0, 'h1FC, 'h22C, 'h280, 'h2A4, 'h2FC, 'h300, 'h3FC,
-                       'h7FC};
+    int holes [15] = '{'h014, 'h018, 'h07C, 'h08C, 'h0FC, 'h1C0, 'h1FC, 'h22C, 0, 0, 0, 'h2FC, 'h300, 'h3FC, 'h7FC};
+    holes[8] = a_chan(CHANNELS - 1, 'h3C);
+    holes[9] = a_chan(CHANNELS, C_CONTROL);
+    holes[10] = a_chan(CHANNELS, C_ACCEPTED);
     foreach (holes[i]) begin
       wr(holes[i], 32'hDEAD_BEEF);
       expect_reg(holes[i], 0, "unmapped word");
@@ -301,7 +325,7 @@ task automatic test_ahb();
     wr(A_ACTIVE, 32'hFFFF_FFFC | a);
     expect_reg(A_ACTIVE, a, "ACTIVE");
     wait_cycles(4);
-    if (tbus_status_q[1:0] !== (a < CHANNELS ? a : 0))
+    if (tbus_status_q[1:0] !== active_channel(a))
       fail($sformatf("tbus_status channel %0d with ACTIVE %0d", tbus_status_q[1:0], a));
   end
   wr(A_ACTIVE, 0);
@@ -315,12 +339,15 @@ task automatic test_ahb();
     if (r.error || r.rdata !== 7 * i)
       fail($sformatf("back-to-back read %0d: %08h error %0d", i, r.rdata, r.error));
   end
-  for (int i = 0; i < 8; i++) ids[i] = u_ahb.post(1, 2'b10, 12'(a_chan(i % 2, C_HOLDOVER)), i < 4, 3'b010,
+  for (int i = 0; i < 8; i++) ids[i] = u_ahb.post(1, 2'b10, 12'(a_chan(i % CHANNELS, C_HOLDOVER)), i < 4, 3'b010,
                                                   32'hB000_0000 + i);
   for (int i = 0; i < 8; i++) begin
+    int last;
     u_ahb.wait_done(ids[i], r);
-    if (i >= 4 && r.rdata !== 32'hB000_0002 + i % 2)
-      fail($sformatf("back-to-back HOLDOVER_LIMIT read %0d: %08h", i, r.rdata));
+    last = -1;
+    for (int j = 0; j < 4; j++) if (j % CHANNELS == i % CHANNELS) last = j;
+    if (i >= 4 && last >= 0 && r.rdata !== 32'hB000_0000 + last)
+      fail($sformatf("back-to-back HOLDOVER_LIMIT read %0d: %08h, expected %08h", i, r.rdata, 32'hB000_0000 + last));
   end
   // write and read of one register back to back
   for (int i = 0; i < 4; i++) begin
@@ -946,14 +973,23 @@ task automatic set_active(input int a);
   active_expected = -1;
   wr(A_ACTIVE, a);
   wait_cycles(3);
-  active_expected = a >= CHANNELS ? 0 : a;
+  active_expected = active_channel(a);
 endtask
+
+// CHECKS OF EACH CHANNEL
+bit channel_locked [CHANNELS];
+int channel_time_checks [CHANNELS];
+int channel_freq_checks [CHANNELS];
+int channel_corrections [CHANNELS];      // frames checked with a correction of at least one unit a cycle
 
 // TIME_LO/HI of the channel on the time bus: its accumulator appears on tbus_time two cycles later
 task automatic check_channel_time(input int c);
   logic [31:0] lo, hi;
   longint c0, c1, t;
   bit hit;
+  int blamed;
+  blamed = blamed_channel;
+  blamed_channel = c;
   rd_t(a_chan(c, C_TIME_LO), lo, c0, c1);
   rd(a_chan(c, C_TIME_HI), hi);
   t = {hi[15:0], lo};
@@ -962,14 +998,26 @@ task automatic check_channel_time(input int c);
   if (!hit || hi[31:16] != 0)
     fail($sformatf("channel %0d TIME %04h_%08h is not on tbus_time two cycles after any cycle in %0d..%0d", c, hi, lo,
                    c0, c1));
+  channel_time_checks[c]++;
+  blamed_channel = blamed;
 endtask
 
-// Phase error of the last frame taken, from the frame's fields, its port's delay and tbus_time
-task automatic check_phase_error(input int c, input int port, input longint taken_cycle, input logic [31:0] pe,
-                                 input logic [31:0] dly);
+// FREQ of the channel on the time bus against tbus_freq around the read
+task automatic check_freq_word(input int c);
+  logic [31:0] v;
+  longint c0, c1;
   bit hit;
-  longint best;
+  rd_t(a_chan(c, C_FREQ), v, c0, c1);
   hit = 0;
+  for (longint k = c0; k <= c1 + 4; k++) if (tbus_freq_hist[k & 255] === v) hit = 1;
+  if (!hit) fail($sformatf("channel %0d FREQ %08h is not on tbus_freq in cycles %0d..%0d", c, v, c0, c1 + 4));
+endtask
+
+// Least distance from a phase error to the one that a recent frame of the port gives, from the frame's fields, the
+// port's delay and tbus_time
+function automatic longint phase_error_distance(input int port, input longint taken_cycle, input logic [31:0] pe,
+                                                input logic [31:0] dly);
+  longint best;
   best = 64'h7FFF_FFFF_FFFF;
   for (int i = rx[port].good_frames.size() - 1; i >= 0; i--) begin
     longint r, am, e, n, d;
@@ -984,11 +1032,23 @@ task automatic check_phase_error(input int c, input int port, input longint take
     d = e - longint'(signed'(pe));
     if (d < 0) d = -d;
     if (d < best) best = d;
-    if (d <= 64) hit = 1;
   end
-  if (!hit) fail($sformatf("channel %0d PHASE_ERROR %0d units, no recent frame of port %0d predicts it (closest %0d off)",
-                           c, signed'(pe), port, best));
+  return best;
+endfunction
+
+// Phase error of the last frame taken
+task automatic check_phase_error(input int c, input int port, input longint taken_cycle, input logic [31:0] pe,
+                                 input logic [31:0] dly);
+  longint best;
+  int blamed;
+  blamed = blamed_channel;
+  blamed_channel = c;
+  best = phase_error_distance(port, taken_cycle, pe, dly);
+  if (best > 64)
+    fail($sformatf("channel %0d PHASE_ERROR %0d units, no recent frame of port %0d predicts it (closest %0d off)", c,
+                   signed'(pe), port, best));
   phase_errors_checked++;
+  blamed_channel = blamed;
 endtask
 
 
@@ -996,13 +1056,17 @@ endtask
 logic [15:0] kp_now = 0;
 int          corrections_checked = 0;
 
+function automatic longint correction_per_cycle(input logic [31:0] pe);
+  return (longint'(signed'(pe)) * longint'(kp_now) + (64'sd1 <<< 20)) >>> 21;
+endfunction
+
 task automatic check_correction(input longint change, input logic [31:0] pe, input logic [31:0] f0,
                                 input logic [31:0] f1);
   longint total, expected, corr, frac, d;
   while (cycle < change + 50) @(posedge core_clk);
   total = sext48((longint'(tbus_hist[(change + 48) & 255]) - longint'(tbus_hist[(change - 8) & 255])) & MASK48) -
           56 * TIME_STEP;
-  corr = (longint'(signed'(pe)) * longint'(kp_now) + (64'sd1 <<< 20)) >>> 21;
+  corr = correction_per_cycle(pe);
   frac = (8 * longint'(signed'(f0)) + 48 * longint'(signed'(f1))) >>> 24;
   expected = 32 * corr + frac;
   d = total - expected;
@@ -1014,28 +1078,381 @@ endtask
 
 // Every change of tbus_freq must be the integral step of the phase error just recorded
 
-task automatic check_freq_steps(input int c, input int frames, input logic [15:0] ki);
-  logic [31:0] f_before, f_after, pe;
+function automatic logic [31:0] integral_step(input logic [31:0] f, input logic [31:0] pe, input logic [15:0] ki);
   longint expected;
+  expected = longint'(signed'(f)) + ((longint'(signed'(pe)) * longint'(ki) + 128) >>> 8);
+  if (expected > 64'sh7FFF_FFFF) expected = 64'sh7FFF_FFFF;
+  if (expected < -64'sh8000_0000) expected = -64'sh8000_0000;
+  return expected[31:0];
+endfunction
+
+task automatic check_freq_steps(input int c, input int frames, input logic [15:0] ki);
+  logic [31:0] f_before, f_after, pe, expected;
   logic [31:0] dly;
+  int blamed;
+  blamed = blamed_channel;
+  blamed_channel = c;
   if (predict_port >= 0) rd(a_delay(predict_port), dly);
   for (int i = 0; i < frames; i++) begin
     f_before = tbus_freq_q;
-    while (tbus_freq_q == f_before) @(posedge core_clk);
+    for (int w = 0; w < 400 && tbus_freq_q == f_before; w++) @(posedge core_clk);
+    if (tbus_freq_q == f_before) begin
+      fail($sformatf("channel %0d: tbus_freq did not step in 400 cycles", c));
+      break;
+    end
     f_after = tbus_freq_q;
     rd(a_chan(c, C_PHASE_ERROR), pe);
     if (predict_port >= 0) check_phase_error(c, predict_port, cycle, pe, dly);
     if (kp_now != 0) check_correction(freq_change_cycle, pe, f_before, f_after);
-    expected = longint'(signed'(f_before)) + ((longint'(signed'(pe)) * longint'(ki) + 128) >>> 8);
-    if (expected > 64'sh7FFF_FFFF) expected = 64'sh7FFF_FFFF;
-    if (expected < -64'sh8000_0000) expected = -64'sh8000_0000;
-    if (f_after !== expected[31:0])
+    if (kp_now != 0 && correction_per_cycle(pe) != 0) channel_corrections[c]++;
+    expected = integral_step(f_before, pe, ki);
+    if (f_after !== expected)
       fail($sformatf("channel %0d FREQ %08h after %08h and phase error %08h, expected %08h", c, f_after, f_before,
-                     pe, expected[31:0]));
+                     pe, expected));
     freq_steps_checked++;
+    channel_freq_checks[c]++;
   end
+  blamed_channel = blamed;
 endtask
 
+// LOCK OF ONE CHANNEL
+// Qualified, not in holdover, stepped the given number of times, near +1 ppm and within 10 ps of the reference
+task automatic expect_locked(input int c, input logic [31:0] jumps, input string when);
+  logic [31:0] v;
+  real ppm;
+  int faults;
+  blamed_channel = c;
+  faults = channel_faults[c];
+  rd(a_chan(c, C_STATUS), v);
+  if (v[1:0] !== 2'b01) fail($sformatf("channel %0d STATUS %02h %s, expected qualified", c, v, when));
+  expect_reg(a_chan(c, C_JUMPS), jumps, $sformatf("channel %0d JUMPS %s", c, when));
+  rd(a_chan(c, C_FREQ), v);
+  ppm = real'(longint'(signed'(v))) / (7.5 * 1099511627776.0) * 1.0e6;
+  if (ppm < 0.9 || ppm > 1.1) fail($sformatf("channel %0d FREQ %0.4f ppm %s, expected 1.0 +- 0.1", c, ppm, when));
+  rd(a_chan(c, C_PHASE_ERROR), v);
+  if (longint'(signed'(v)) > 655 || longint'(signed'(v)) < -655)
+    fail($sformatf("channel %0d phase error %0d units %s", c, signed'(v), when));
+  if (channel_faults[c] == faults) channel_locked[c] = 1;
+  blamed_channel = -1;
+endtask
+
+// One steering channel on the time bus: its frequency steps against its phase errors, its time and frequency words,
+// and the reference. A locked channel's correction rounds to 0, so the channel moves to DPLL_PORT2 with that port's
+// delay 2/256 ns short, and its first frames there carry a correction.
+task automatic check_on_bus(input int c, input logic [15:0] ki);
+  int corrections;
+  blamed_channel = c;
+  set_active(c);
+  wait_cycles(4);
+  if (tbus_status_q[4:2] !== 3'b011) fail($sformatf("tbus_status %02h with channel %0d on the bus", tbus_status_q, c));
+  asym_value[DPLL_PORT2] = 16'd2;
+  wr(a_asym(DPLL_PORT2), asym_value[DPLL_PORT2]);
+  set_channel(c, 1, 2, DPLL_PORT2);
+  corrections = channel_corrections[c];
+  predict_port = DPLL_PORT2;
+  check_freq_steps(c, 4, ki);
+  if (channel_corrections[c] == corrections) fail($sformatf("channel %0d: no frame checked with a correction", c));
+  asym_value[DPLL_PORT2] = 16'd0;
+  wr(a_asym(DPLL_PORT2), 0);
+  set_channel(c, 1, 2, DPLL_PORT);
+  predict_port = DPLL_PORT;
+  check_freq_steps(c, 4, ki);
+  predict_port = -1;
+  check_freq_word(c);
+  for (int i = 0; i < 2; i++) check_channel_time(c);
+  ref_card = DPLL_PORT;
+  wait_cycles(200);
+  ref_card = -1;
+  blamed_channel = -1;
+endtask
+
+// CONTROL.PORT CHANGED WHILE A FRAME IS TAKEN
+// The channel steers on the time bus, so each change of tbus_freq ends the sequence of a frame. DPLL_PORT and
+// DPLL_PORT2 carry one clock over cables 57.25 ns apart, so a frame judged with the other port's delay would be that
+// far off. Trial i posts the change 4i cycles after the last step of the frequency word, or as soon as the read of that
+// step allows, so the changes land before the next take, and the old port's frame is discarded, or after it, and the
+// frame completes. Where the transfer has ended before the frequency word moves, the change landed while the frame
+// was processed.
+localparam int MONITOR = CHANNELS - 1;   // monitor on channel 0's port in the switch trials
+
+task automatic port_change_trials(input int c, input logic [15:0] ki);
+  logic [31:0] f0, f1, pe, jumps;
+  logic [31:0] dly [2];
+  int ports [2];
+  int on, in_flight, discarded, id;
+  longint last_step, gap, best;
+  ahb_result_t r;
+  ports = '{DPLL_PORT, DPLL_PORT2};
+  blamed_channel = c;
+  set_active(c);
+  rd(a_delay(DPLL_PORT), dly[0]);
+  rd(a_delay(DPLL_PORT2), dly[1]);
+  rd(a_chan(c, C_JUMPS), jumps);
+  in_flight = 0;
+  discarded = 0;
+  on = 0;
+  f0 = tbus_freq_q;
+  for (int w = 0; w < 400 && tbus_freq_q == f0; w++) @(posedge core_clk);
+  last_step = freq_change_cycle;
+  for (int i = 0; i < 16; i++) begin
+    while (cycle < last_step + 4 * i) @(posedge core_clk);
+    f0 = tbus_freq_q;
+    on = 1 - on;
+    id = u_ahb.post(1, 2'b10, 12'(a_chan(c, C_CONTROL)), 1, 3'b010, {24'h0, 4'(ports[on]), 1'b0, 2'd2, 1'b1});
+    u_ahb.wait_done(id, r);
+    while (tbus_freq_q == f0 && cycle < last_step + 300) @(posedge core_clk);
+    if (tbus_freq_q == f0) begin
+      fail($sformatf("channel %0d took no frame after its port changed to %0d", c, ports[on]));
+      break;
+    end
+    f1 = tbus_freq_q;
+    gap = freq_change_cycle - last_step;
+    last_step = freq_change_cycle;
+    if (gap < 48) fail($sformatf("channel %0d took a frame %0d cycles after the last, inside its busy time", c, gap));
+    rd(a_chan(c, C_PHASE_ERROR), pe);
+    if (gap < 80) begin
+      best = phase_error_distance(ports[1 - on], cycle, pe, dly[1 - on]);
+      if (r.end_cycle <= freq_change_cycle) in_flight++;
+    end else begin
+      best = phase_error_distance(ports[on], cycle, pe, dly[on]);
+      discarded++;
+    end
+    if (best > 64)
+      fail($sformatf("channel %0d PHASE_ERROR %0d units after a port change, %0d off the frame of its own port",
+                     c, signed'(pe), best));
+    if (f1 !== integral_step(f0, pe, ki))
+      fail($sformatf("channel %0d FREQ %08h after %08h and phase error %08h, expected %08h", c, f1, f0, pe,
+                     integral_step(f0, pe, ki)));
+    phase_errors_checked++;
+    freq_steps_checked++;
+    channel_freq_checks[c]++;
+  end
+  if (on != 0) set_channel(c, 1, 2, DPLL_PORT);
+  if (in_flight == 0 || discarded == 0)
+    fail($sformatf("channel %0d: %0d port changes landed while a frame was processed, %0d before the take; both needed",
+                   c, in_flight, discarded));
+  expect_reg(a_chan(c, C_JUMPS), jumps, $sformatf("channel %0d JUMPS after port changes", c));
+  $display("channel %0d port changes: %0d while a frame was processed, %0d before the take", c, in_flight, discarded);
+  blamed_channel = -1;
+endtask
+
+// ACTIVE written while frames are taken
+// Status, frequency and time move to the new channel in one cycle. The monitor keeps its frequency word, so its time
+// steps by exactly 7.5 ns and that word's share, and the cycle in which its values start or end on the bus is seen.
+int active_switches = 0;
+longint switch_jumps [$];                // tbus_time step beyond 7.5 ns where it moves onto the monitor
+
+task automatic switch_active(input int a, input logic [31:0] monitor_freq);
+  int from, to, changes;
+  longint start, stop, k, step, low;
+  from = active_expected;
+  to = active_channel(a);
+  active_expected = -1;
+  start = cycle;
+  wr(A_ACTIVE, a);
+  wait_cycles(10);
+  stop = cycle - 2;
+  low = TIME_STEP + (longint'(signed'(monitor_freq)) >>> 24);
+  changes = 0;
+  k = -1;
+  for (longint n = start + 1; n <= stop; n++)
+    if (tbus_status_hist[n & 255] !== tbus_status_hist[(n - 1) & 255]) begin
+      changes++;
+      k = n;
+    end
+  if (changes != 1 || tbus_status_hist[(k - 1) & 255][1:0] !== 2'(from) || tbus_status_hist[k & 255][1:0] !== 2'(to))
+    fail($sformatf("ACTIVE %0d: tbus_status changed %0d times in cycles %0d..%0d, expected once from %0d to %0d", a,
+                   changes, start, stop, from, to));
+  else begin
+    if ((tbus_freq_hist[k & 255] === monitor_freq) != (to == MONITOR) ||
+        (tbus_freq_hist[(k - 1) & 255] === monitor_freq) != (from == MONITOR))
+      fail($sformatf("ACTIVE %0d: tbus_freq %08h then %08h where tbus_status moves from %0d to %0d, monitor %08h", a,
+                     tbus_freq_hist[(k - 1) & 255], tbus_freq_hist[k & 255], from, to, monitor_freq));
+    for (longint n = start + 1; n <= stop; n++) begin
+      step = sext48((longint'(tbus_hist[n & 255]) - longint'(tbus_hist[(n - 1) & 255])) & MASK48);
+      if (n == k) switch_jumps.push_back(to == MONITOR ? step - TIME_STEP : TIME_STEP - step);
+      else if ((to == MONITOR ? n > k : n < k) && (step < low || step > low + 1))
+        fail($sformatf("ACTIVE %0d: tbus_time steps by %0d units in cycle %0d while it shows the monitor", a, step, n));
+      else if ((to == MONITOR ? n < k : n > k) && (step < TIME_STEP - 256 || step > TIME_STEP + 256))
+        fail($sformatf("ACTIVE %0d: tbus_time steps by %0d units in cycle %0d while it shows channel 0", a, step, n));
+    end
+    active_switches++;
+  end
+  active_expected = to;
+  expect_reg(A_ACTIVE, a, "ACTIVE");
+endtask
+
+// THE LAST CHANNEL AS A MONITOR ON CHANNEL 0'S PORT
+// ACTIVE moves the time bus between the two and to 3, which shows channel 0 whatever the channel count, while both
+// take every other frame of the port. The monitor is disabled for a few cycles first, so that its time lags channel
+// 0's by some hundred nanoseconds and the time bus shows which channel it carries.
+task automatic monitor_switch_trials(input logic [15:0] ki);
+  logic [31:0] fm, jm, j0, am0, am1, a0, a1, pe, dly, v;
+  longint w0, w1, w2, w3;
+  int order [4];
+  order = '{MONITOR, 3, MONITOR, 0};
+  set_active(0);
+  set_channel(MONITOR, 0, 3, DPLL_PORT);
+  set_channel(MONITOR, 1, 3, DPLL_PORT);
+  wait_cycles(100);
+  rd(a_chan(MONITOR, C_FREQ), fm);
+  rd(a_chan(MONITOR, C_JUMPS), jm);
+  rd(a_chan(0, C_JUMPS), j0);
+  rd(a_delay(DPLL_PORT), dly);
+  rd_t(a_chan(MONITOR, C_ACCEPTED), am0, w0, w1);
+  for (int round = 0; round < 2; round++)
+    foreach (order[i]) begin
+      blamed_channel = active_channel(order[i]);
+      switch_active(order[i], fm);
+      if (active_channel(order[i]) == MONITOR) begin
+        for (int f = 0; f < 2; f++) begin
+          rd(a_chan(MONITOR, C_ACCEPTED), a0);
+          for (int tries = 0; tries < 10; tries++) begin
+            rd(a_chan(MONITOR, C_ACCEPTED), a1);
+            if (a1 != a0) break;
+          end
+          if (a1 == a0) fail("the monitor took no frame");
+          rd(a_chan(MONITOR, C_PHASE_ERROR), pe);
+          check_phase_error(MONITOR, DPLL_PORT, cycle, pe, dly);
+        end
+        check_channel_time(MONITOR);
+        expect_reg(a_chan(MONITOR, C_FREQ), fm, "monitor FREQ");
+        if (tbus_freq_q !== fm) fail($sformatf("tbus_freq %08h with the monitor on the bus, FREQ %08h", tbus_freq_q,
+                                               fm));
+        else channel_freq_checks[MONITOR]++;
+      end else begin
+        predict_port = DPLL_PORT;
+        check_freq_steps(0, 2, ki);
+        predict_port = -1;
+        check_channel_time(0);
+      end
+    end
+  // every move onto the monitor and off it steps tbus_time by the same lag
+  blamed_channel = MONITOR;
+  foreach (switch_jumps[i])
+    if (switch_jumps[i] > -64'sd1000000 || switch_jumps[i] - switch_jumps[0] > 600 ||
+        switch_jumps[0] - switch_jumps[i] > 600)
+      fail($sformatf("tbus_time moved %0d units off 7.5 ns at switch %0d, %0d at the first, for a lag of over 15 ns",
+                     switch_jumps[i], i, switch_jumps[0]));
+  $display("monitor lag on the time bus: %0d units at the first switch, %0d switches", switch_jumps[0],
+           switch_jumps.size());
+  rd_t(a_chan(MONITOR, C_ACCEPTED), am1, w2, w3);
+  if (longint'(am1 - am0) > (w3 - w0) / 64 + 1 || longint'(am1 - am0) < (w2 - w1) / 64 - 1)
+    fail($sformatf("monitor took %0d frames in %0d to %0d cycles, one every 64 expected", am1 - am0, w2 - w1, w3 - w0));
+  expect_reg(a_chan(MONITOR, C_JUMPS), jm, "monitor JUMPS after the switches");
+  blamed_channel = 0;
+  expect_reg(a_chan(0, C_JUMPS), j0, "channel 0 JUMPS after the switches");
+
+  // back to standby: held off long enough that its lag passes 1024 ns, so that it steps onto the reference at once
+  blamed_channel = MONITOR;
+  set_channel(MONITOR, 0, 2, DPLL_PORT);
+  wait_cycles(200);
+  set_channel(MONITOR, 1, 2, DPLL_PORT);
+  wait_cycles(400);
+  expect_locked(MONITOR, jm + 1, "after it steered again");
+endtask
+
+// ONE CHANNEL DISABLED WHILE THE OTHERS RUN
+// Channel 1 stops and keeps its state, and the others take frames in their own turns and stay locked. Enabled again,
+// channel 1 has stood still for the time it was off, so its first frame steps it back onto the reference.
+localparam int STOPPED = 1;
+
+task automatic one_channel_disabled(input logic [15:0] ki);
+  logic [31:0] lo0, hi0, lo1, hi1, f_stop, v;
+  logic [31:0] jumps [CHANNELS];
+  logic [31:0] taken [CHANNELS];
+  longint w0 [CHANNELS];
+  longint w1 [CHANNELS];
+  longint c0, c1;
+  blamed_channel = STOPPED;
+  set_channel(STOPPED, 0, 2, DPLL_PORT);
+  for (int c = 0; c < CHANNELS; c++) begin
+    rd(a_chan(c, C_JUMPS), jumps[c]);
+    rd_t(a_chan(c, C_ACCEPTED), taken[c], w0[c], w1[c]);
+  end
+  rd(a_chan(STOPPED, C_TIME_LO), lo0);
+  rd(a_chan(STOPPED, C_TIME_HI), hi0);
+  rd(a_chan(STOPPED, C_FREQ), f_stop);
+  wait_cycles(600);
+
+  // the others run on
+  for (int c = 0; c < CHANNELS; c++) begin
+    if (c == STOPPED) continue;
+    blamed_channel = c;
+    rd_t(a_chan(c, C_ACCEPTED), v, c0, c1);
+    if (longint'(v - taken[c]) > (c1 - w0[c]) / 64 + 1 || longint'(v - taken[c]) < (c0 - w1[c]) / 64 - 1)
+      fail($sformatf("channel %0d took %0d frames in %0d cycles with channel %0d disabled", c, v - taken[c],
+                     c0 - w0[c], STOPPED));
+    expect_locked(c, jumps[c], $sformatf("with channel %0d disabled", STOPPED));
+    blamed_channel = c;
+    set_active(c);
+    predict_port = DPLL_PORT;
+    check_freq_steps(c, 2, ki);
+    predict_port = -1;
+    check_channel_time(c);
+  end
+
+  // the stopped channel kept its state
+  blamed_channel = STOPPED;
+  rd(a_chan(STOPPED, C_TIME_LO), lo1);
+  rd(a_chan(STOPPED, C_TIME_HI), hi1);
+  if ({hi1, lo1} !== {hi0, lo0}) fail($sformatf("disabled channel %0d TIME moved from %04h_%08h to %04h_%08h", STOPPED,
+                                                hi0, lo0, hi1, lo1));
+  expect_reg(a_chan(STOPPED, C_FREQ), f_stop, $sformatf("FREQ of the disabled channel %0d", STOPPED));
+  expect_reg(a_chan(STOPPED, C_ACCEPTED), taken[STOPPED], $sformatf("ACCEPTED of the disabled channel %0d", STOPPED));
+  expect_reg(a_chan(STOPPED, C_JUMPS), jumps[STOPPED], $sformatf("JUMPS of the disabled channel %0d", STOPPED));
+
+  // enabled again: one step back onto the reference
+  set_channel(STOPPED, 1, 2, DPLL_PORT);
+  wait_cycles(400);
+  expect_locked(STOPPED, jumps[STOPPED] + 1, "after its enable");
+  set_active(0);
+  blamed_channel = -1;
+endtask
+
+// COUNTERS OF ONE CHANNEL CLEARED WHILE ALL COUNT
+// The registers give a channel no reset of its own. A clear of its counters leaves every other channel's alone.
+task automatic clear_one_channel();
+  logic [31:0] v;
+  longint w0, w1, c0, c1;
+  logic [31:0] jumps [CHANNELS];
+  logic [31:0] taken [CHANNELS];
+  for (int c = 0; c < CHANNELS; c++) begin
+    rd(a_chan(c, C_JUMPS), jumps[c]);
+    rd(a_chan(c, C_ACCEPTED), taken[c]);
+  end
+  wr(a_chan(MONITOR, C_JUMPS), 32'h0);
+  wr_t(a_chan(MONITOR, C_ACCEPTED), 32'hFFFF_FFFF, w0, w1);
+  blamed_channel = MONITOR;
+  rd_t(a_chan(MONITOR, C_ACCEPTED), v, c0, c1);
+  if (longint'(v) > (c1 - w0) / 64 + 1)
+    fail($sformatf("channel %0d ACCEPTED %0d, cleared %0d to %0d cycles before", MONITOR, v, c0 - w1, c1 - w0));
+  for (int c = 0; c < CHANNELS; c++) begin
+    blamed_channel = c;
+    rd(a_chan(c, C_ACCEPTED), v);
+    if (c != MONITOR && v < taken[c])
+      fail($sformatf("channel %0d ACCEPTED %0d after channel %0d's clear, %0d before", c, v, MONITOR, taken[c]));
+    expect_reg(a_chan(c, C_JUMPS), c == MONITOR ? 0 : jumps[c], $sformatf("channel %0d JUMPS after channel %0d's clear",
+                                                                          c, MONITOR));
+  end
+  blamed_channel = -1;
+endtask
+
+// Channels locked and checked without a mismatch
+task automatic report_channels();
+  int n;
+  n = 0;
+  for (int c = 0; c < CHANNELS; c++) begin
+    if (!channel_locked[c]) fail($sformatf("channel %0d was never seen locked", c));
+    if (channel_time_checks[c] < 2 || channel_freq_checks[c] < 4)
+      fail($sformatf("channel %0d: only %0d time and %0d frequency words checked", c, channel_time_checks[c],
+                     channel_freq_checks[c]));
+    if (channel_faults[c] > 0) $display("channel %0d: %0d mismatches", c, channel_faults[c]);
+    if (channel_locked[c] && channel_time_checks[c] >= 2 && channel_freq_checks[c] >= 4 && channel_faults[c] == 0) n++;
+  end
+  $display("%0d ACTIVE switches checked", active_switches);
+  $display("FIGURE dpll_channels %0d", n);
+endtask
 
 task automatic test_dpll();
   logic [31:0] v, freq, pe, acc0, acc1, jumps;
@@ -1072,7 +1489,7 @@ task automatic test_dpll();
     wr(a_chan(c, C_HOLDOVER), 600);
   end
   set_channel(0, 1, 1, DPLL_PORT);
-  set_channel(1, 1, 2, DPLL_PORT);
+  for (int c = 1; c < CHANNELS; c++) set_channel(c, 1, 2, DPLL_PORT);
   set_active(0);
   enabled_expected = 1;
 
@@ -1140,14 +1557,29 @@ task automatic test_dpll();
   rd(a_chan(0, C_PHASE_ERROR), pe);
   if (longint'(signed'(pe)) > 655 || longint'(signed'(pe)) < -655)
     fail($sformatf("channel 0 phase error %0d units after lock", signed'(pe)));
-  rd(a_chan(1, C_FREQ), v);
-  if (v !== freq && (longint'(signed'(v)) - longint'(signed'(freq)) > f_true / 10 ||
-                     longint'(signed'(freq)) - longint'(signed'(v)) > f_true / 10))
-    fail($sformatf("standby channel FREQ %08h far from the active one's %08h", v, freq));
+  for (int c = 1; c < CHANNELS; c++) begin
+    rd(a_chan(c, C_FREQ), v);
+    if (v !== freq && (longint'(signed'(v)) - longint'(signed'(freq)) > f_true / 10 ||
+                       longint'(signed'(freq)) - longint'(signed'(v)) > f_true / 10))
+      fail($sformatf("standby channel %0d FREQ %08h far from the active one's %08h", c, v, freq));
+  end
+  for (int c = 0; c < CHANNELS; c++) expect_locked(c, 1, "after the lock");
   ref_card = DPLL_PORT;
   watch_steps = 1;
   wait_cycles(400);
   $display("tbus_time within %0d units of the reference", ref_worst);
+
+  // every channel on the time bus, then the limits and mode changes
+  watch_steps = 0;
+  for (int c = 1; c < CHANNELS; c++) check_on_bus(c, ki);
+  set_active(0);
+  port_change_trials(MONITOR, ki);
+  monitor_switch_trials(ki);
+  one_channel_disabled(ki);
+  clear_one_channel();
+  set_active(0);
+  ref_card = DPLL_PORT;
+  watch_steps = 1;
 
   // port changes: to another cable of the same clock, to a dead port, back
   set_channel(0, 1, 1, DPLL_PORT2);
@@ -1181,6 +1613,12 @@ task automatic test_dpll();
   lc[DPLL_PORT2].tx_on = 0;
   wait_cycles(200);
   rd(a_chan(0, C_FREQ), freq);
+  // the other channels took their last frames up to 64 cycles from channel 0's
+  while (cycle < freq_change_cycle + 600 - 200) @(posedge core_clk);
+  for (int c = 1; c < CHANNELS; c++) begin
+    rd(a_chan(c, C_STATUS), v);
+    if (v[1]) fail($sformatf("channel %0d in holdover before HOLDOVER_LIMIT cycles without a frame", c));
+  end
   while (cycle < freq_change_cycle + 600 - 120) @(posedge core_clk);
   rd(a_chan(0, C_STATUS), v);
   if (v[1]) fail("channel 0 in holdover before HOLDOVER_LIMIT cycles without a frame");
@@ -1189,6 +1627,10 @@ task automatic test_dpll();
   rd(a_chan(0, C_STATUS), v);
   if (!v[1]) fail("channel 0 not in holdover after HOLDOVER_LIMIT cycles without frames");
   if (!tbus_status_q[4]) fail("tbus_status does not show holdover");
+  for (int c = 1; c < CHANNELS; c++) begin
+    rd(a_chan(c, C_STATUS), v);
+    if (!v[1]) fail($sformatf("channel %0d not in holdover after HOLDOVER_LIMIT cycles without frames", c));
+  end
   rd(a_chan(0, C_FREQ), v);
   if (v !== freq) fail($sformatf("FREQ moved in holdover: %08h to %08h", freq, v));
   if (tbus_freq_q !== freq) fail("tbus_freq differs from FREQ in holdover");
@@ -1206,8 +1648,10 @@ task automatic test_dpll();
   lc[DPLL_PORT].tx_on = 1;
   lc[DPLL_PORT2].tx_on = 1;
   wait_cycles(300);
-  rd(a_chan(0, C_STATUS), v);
-  if (v[1]) fail("channel 0 still in holdover with frames back");
+  for (int c = 0; c < CHANNELS; c++) begin
+    rd(a_chan(c, C_STATUS), v);
+    if (v[1]) fail($sformatf("channel %0d still in holdover with frames back", c));
+  end
 
   // ACTIVE: the time bus changes channel between two cycles
   ref_card = -1;
@@ -1215,7 +1659,7 @@ task automatic test_dpll();
   for (int a = 1; a <= 3; a++) begin
     set_active(a);
     wait_cycles(10);
-    if (tbus_status_q[1:0] !== (a >= CHANNELS ? 0 : a))
+    if (tbus_status_q[1:0] !== active_channel(a))
       fail($sformatf("tbus_status %02h with ACTIVE %0d", tbus_status_q, a));
   end
   set_active(1);
@@ -1309,6 +1753,7 @@ task automatic test_dpll();
   check_local_time();
   $display("%0d frequency steps, %0d phase errors and %0d corrections checked, %0d tbus_time steps",
            freq_steps_checked, phase_errors_checked, corrections_checked, steps_checked);
+  report_channels();
 endtask
 
 // ECHO_CLEAR AND LANE DISABLE AT EVERY OFFSET OF A SLOT
