@@ -9,15 +9,30 @@ FUNC_SDC = constraints/stx_func.sdc
 RTL = $(wildcard rtl/*.sv)
 export BUILD_DIR
 
-.PHONY: release eco-source ci ci-function ci-eco-function synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
+.PHONY: release eco-source ci ci-released ci-function ci-eco-function ci-dpll3 synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
   check-floorplan test-check-floorplan picture clean cts droute gds final-report \
   layout-picture clock-check test-clock-check views check-views test-check-views check-eco-views worst-paths digests signoff signoff-base signoff-eco signoff-base-checks \
   signoff-eco-checks
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
-# its constraint, floorplan and equivalence checks.
-ci: ci-function ci-eco-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift reset-x-gate \
-  clock-gates test-clock-gates check-pin-order check-feed-points
+# its constraint, floorplan and equivalence checks. The derivative's part runs beside the released levels' part.
+ci:
+	@mkdir -p build
+	$(MAKE) ci-dpll3 > build/ci-dpll3.log 2>&1 & derivative=$$!; \
+	$(MAKE) ci-released; released=$$?; \
+	wait $$derivative; derivative_status=$$?; \
+	tail -n 40 build/ci-dpll3.log; \
+	echo "ci-released: $$released, ci-dpll3: $$derivative_status"; \
+	test $$released = 0 && test $$derivative_status = 0
+
+ci-released: ci-function ci-eco-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift \
+  reset-x-gate clock-gates test-clock-gates check-pin-order check-feed-points
+
+# The derivative's function checks, and its flow through global placement with the early sign-off and the floorplan
+# and scan check.
+ci-dpll3:
+	signoff run signoff/stx_dpll3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-dpll3-function -j 8
+	$(DPLL3_MAKE) SIGNOFF_CONFIG=signoff/stx_dpll3.toml ci-early check-floorplan
 
 ci-function:
 	signoff run signoff/stx.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-function -j 8
@@ -250,6 +265,17 @@ test-check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
 	grep -q '^base.def .*differs' $(MOVED_DIR)/compare.txt
 	grep -q '^base.gds .*differs' $(MOVED_DIR)/compare.txt
 
+# The power of the base revision and the derivative with every channel locked: the sign-off's power check on the
+# activity of the bench's dpll run, a study beside the sign-off figure, whose workload run leaves the channels idle.
+.PHONY: locked-power
+locked-power: $(BUILD_DIR)/final.gds
+	$(DPLL3_MAKE) gds
+	for level in stx stx_dpll3; do \
+	  signoff run signoff/$${level}_locked_power.toml --only power -j 4 --out build/signoff/$${level}_locked_power \
+	    > build/$${level}_locked_power.log 2>&1; \
+	  grep -E '^(PASS|FAIL|ERROR) +power|^figures' build/$${level}_locked_power.log; \
+	done
+
 # Digests of both revisions' layouts: the DEF's MD5, and the GDS's SHA-256 with its write times set to zero, since
 # the stream carries the time it was written.
 digests: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
@@ -274,8 +300,9 @@ ci-place: $(BUILD_DIR)/4_global.odb
 	grep -q '^FAIL signal routing reaches TopMetal1$$' $(BUILD_DIR)/check_floorplan_case.log
 
 # Constraints and taps by the sign-off's early run, on the layout after scan stitching.
+SIGNOFF_CONFIG ?= signoff/stx.toml
 ci-early: $(BUILD_DIR)/4_global.odb
-	signoff run signoff/stx.toml --early $(BUILD_DIR)/4_global.def 2>&1 | tee $(BUILD_DIR)/ci_early.log
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD_DIR)/4_global.def 2>&1 | tee $(BUILD_DIR)/ci_early.log
 	tail -n 1 $(BUILD_DIR)/ci_early.log | grep -q '^SIGNOFF PARTIAL'
 
 # The netlist after scan stitching against the RTL, in functional mode.

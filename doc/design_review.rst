@@ -230,3 +230,37 @@ The second pass read the specification with the first pass's fixes in it.
 
 A further remark of the second pass, that the lane and channel gates have no reset term, did not hold: both unit
 gates' enables already include their unit's reset.
+
+Review of the three-channel derivative
+--------------------------------------
+
+The plan of the derivative ``stx_dpll3`` (three DPLL channels in the base revision's outline) was read against the
+requirements and the released design, tracing the quad turn, the channel tags, ACTIVE, the channel register decode,
+CONFIG, reset, scan and the third channel's clock gate through the released RTL with three channels.
+No fault was found in the RTL; two serious faults were found in the bench that the levels share, and four statements
+of the plan were wrong about the released design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 6 30 30 30
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - T1
+     - serious
+     - The bench holds its own channel count of 2: at three channels it expects CONFIG 0x0000_1002 and channel 0 on the time bus for ACTIVE = 2, and no run locks three channels.
+     - The bench and the model take the count from the design's setting and build CONFIG and the ACTIVE checks from it; the dpll run locks every channel, with channel 2 as a monitor on channel 0's port, and switches ACTIVE to 2 and back in flight.
+     - ``test=dpll``: every channel locked and checked against the model, channel 2 as a monitor on channel 0's port, ACTIVE switched 2, 3, 2, 0 twice in flight, a port changed in flight 16 times, channel 1 disabled while the others stay locked, one channel's counters cleared, holdover on every channel, ``FIGURE dpll_channels``; ``test=ahb``: CONFIG and ACTIVE from the count, every channel's block, the block past the last channel unmapped; the derivative's design, bench, coverage and mutant checks
+   * - T2
+     - serious
+     - Locking the channels in the workload run would add 2 to 3 mW to the released revisions' sign-off power, beyond the record check's 2%.
+     - The channel figure comes from the dpll run, and the workload run stays as released.
+     - ``test=workload`` unchanged; the base level's bench, power and record checks on the released layout (Runs, Three-channel derivative, Bench of three channels)
+   * - T3
+     - plan
+     - The plan said the channel count was chosen per build, that the released builds repeat byte for byte, and that the channels sit side by side in the middle band.
+     - The count comes from the design file's define (2 when unset); both released layouts are compared with release 1.0's, DEF and GDS; the third channel is placed freely in the middle band, as the other two are.
+     - ``make check-released-layouts`` and its case; run D1 (Runs, Three-channel derivative)

@@ -1,0 +1,4 @@
+include = ["signoff/stx_dpll3.toml"]
+
+[power]
+workload = "test=dpll"

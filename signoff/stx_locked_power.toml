@@ -1,0 +1,4 @@
+include = ["signoff/stx.toml"]
+
+[power]
+workload = "test=dpll"
