@@ -463,6 +463,38 @@ pin order, the placement, the clock tree and TopMetal1 to the routed base.
 Software cannot tell the revisions apart by the ID register, only by ECHO_REJECTS (STX backplane timing transceiver:
 ports and registers, section Global).
 
+The three-channel derivative
+----------------------------
+
+The derivative ``stx_dpll3`` is the base revision with a third DPLL channel, so that one port can have an active, a
+standby and a monitor channel at once.
+Its outline, pins, pin order, supply straps, clocks, modes and port budgets are the base revision's, and its views
+have the same names and are written the same way (``make dpll3-views``, under build/dpll3/views).
+It is not yet signed off: its first layout D1 passes the sign-off's slack and electrical checks, its views read
+against it within 6.6 ps, and its bench locks all three channels (Runs, Three-channel derivative).
+
+========================================  ==========================  ==========================================
+Item                                      Base (R6)                   Derivative (D1)
+========================================  ==========================  ==========================================
+CONFIG (0x004)                            0x0000_1002                 0x0000_1003
+Channel blocks                            0x200, 0x240                0x200, 0x240, 0x280 (channel 2)
+ACTIVE (0x010)                            0 or 1; 2 and 3 show        0 to 2; 3 shows channel 0
+                                          channel 0
+Setup slack, slow corner                  +0.226 ns                   +0.784 ns
+Hold slack, fast corner                   +0.085 ns                   +0.083 ns
+Instances after synthesis                 81,512                      88,320
+Area, cells and SRAMs                     2.333 mm2                   2.483 mm2
+Power, workload run (channels idle)       69.40 mW                    73.13 mW
+Power, dpll run (every channel locked)    44.31 mW                    49.02 mW
+========================================  ==========================  ==========================================
+
+The channel block past the last channel reads 0 and ignores writes in both.
+The sign-off's power figure comes from the workload run, in which every channel is disabled behind its own gate.
+The project's own figure with every channel locked comes from the bench's dpll run (``make locked-power``, the
+sign-off's power check on that run's activity); that run carries less lane and echo traffic than the workload run,
+so its figure is lower and tells the channels' share, not a worst case.
+The derivative's dpll run, with its third channel locked as well, reads 4.7 mW more than the base revision's.
+
 Open points
 -----------
 

@@ -79,6 +79,75 @@ fails the reading, as on the released revisions.
 .. image:: dpll3_layout.png
    :width: 480
 
+Bench of three channels
+-----------------------
+
+The bench and the reference model take the channel count from the design's package, which the level's define sets,
+and build the expected CONFIG and ACTIVE values from it.
+The new checks went into the existing ahb and dpll runs: a twelfth run would give the ECO level, whose bench patch
+adds ``test=echo_reject``, thirteen, over the limit of twelve.
+
+* ``test=ahb``: CONFIG from the count, every channel's block written and then read back, and the block past the last
+  channel unmapped.
+* ``test=dpll``: every channel locks and is checked against the model on the time bus (time, frequency and the
+  phase correction); channel 2 then follows channel 0's port as a monitor, and ACTIVE goes 2, 3, 2, 0 twice while
+  frames are taken; the last channel's port changes 16 times around a frame being taken; channel 1 is disabled while
+  the others keep taking frames and stay locked; one channel's counters are cleared alone; and holdover is checked on
+  every channel.
+  The run prints ``FIGURE dpll_channels``, the channels locked and checked without a mismatch.
+
+The specification gives no reset of one channel through the registers, so the disable and the counter clear stand
+for it.
+Each new check was seen to fail on a broken copy of the RTL or the model, 14 cases in all, among them CONFIG with
+two channels, channel 2 answering at channel 0's block, ACTIVE 3 showing the last channel, the time bus a cycle late
+after an ACTIVE write, a port change aborting the frame in flight, and a monitor that steers.
+
+Runs with the bench of commit 3c89609 (``--only``, 4 cores each, beside the derivative's whole sign-off):
+
+=================================  =============================  =============================
+Check                              stx (released layout)          stx_dpll3 (D1)
+=================================  =============================  =============================
+design, bench, coverage            pass, 11 runs                  pass, 11 runs
+``bench_dpll_channels``            2                              3 (goal: at least 3)
+Other bench figures                16 / 4 / 3 / 0 / 13            16 / 4 / 3 / 0 / 13
+Lines, branches                    100%, 99.7%                    100%, 99.7%
+Mutants                            not rerun                      pass, 2 survivors (494 s)
+Power (workload run)               69.402 mW, as R6               -
+Gate-level simulation              not rerun                      pass, 22 of 22 (339 s)
+Record                             pass, 8 of 8                   -
+=================================  =============================  =============================
+
+The other bench figures are lane words a cycle, echo cycles a sample, marker latency and its spread, and the longest
+AHB transfer; the marker latency is 3 cycles on both levels.
+The workload run is unchanged, and the base revision's power from it is R6's to the microwatt.
+The bench now prints ``dpll_channels`` on the released levels too, so its figure (2) was recorded for ``stx`` and
+``stx_eco`` with ``--only bench --record``; the ECO level's bench passed with it as well.
+
+The derivative's first mutant draw left two survivors in the channels: ``g_dpll[2].u_dpll.idle_cycles[8]`` stuck
+at 0, the third channel's holdover counter, and ``g_dpll[1].u_dpll.at_spread_end`` stuck at 0.
+The holdover check on every channel and the correction check on the time bus now kill both.
+The two left are the base revision's, which ``make mutant-equiv`` proves equal to the RTL.
+A second draw with another seed passed the bars and left seven survivors: the third channel's reset synchronizer
+bypassed, which lets that channel leave reset two cycles early while it is idle, and six in the lane and echo-sample
+logic; none of them has a test or a proof yet.
+
+Power with every channel locked
+-------------------------------
+
+``make locked-power`` at 2aa607d runs the sign-off's power check on the activity of the dpll run, in which every
+channel is locked, on the released base layout and on D1; each check passed (``--only power``, 4 cores).
+
+=======================================  ==============  ==============
+Power                                    stx             stx_dpll3
+=======================================  ==============  ==============
+Workload run, channels idle (sign-off)   69.402 mW (R6)  73.127 mW (D1)
+dpll run, every channel locked           44.307 mW       49.016 mW
+=======================================  ==============  ==============
+
+The dpll run carries less lane and echo traffic than the workload run, so its figure is the lower one; it gives the
+channels' share, not a worst case.
+
 Open:
 
-* The whole sign-off of D1 and the bench of three channels have not run; the marker latency comes from the bench.
+* The whole sign-off of the derivative with the new bench has not run.
+* The seven survivors of the second mutant draw.
