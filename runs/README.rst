@@ -43,6 +43,7 @@ X1     R4 with a repair slew       slack check only         +0.419     0        
 R6     release commit 630a190      sign-off, PASS           +0.226     0          +0.085     72        0      2.333     Release 1.0.1
 E8     ECO on R6, same make        sign-off, PASS           +0.071     0          +0.081     -         0      2.338     Release 1.0.1
 D1     stx_dpll3 at f998a0c        slack check only         +0.784     0          +0.083     56        0      2.483     Three-channel derivative
+D2     D1, bench of 7d7f1d6        sign-off, FAIL (bench)   +0.784     0          +0.083     56        0      2.483     Three-channel derivative
 B1     bench of 3c89609 on D1, R6  function checks, PASS    -          -          -          -         -      -         Three-channel derivative
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
@@ -79,6 +80,8 @@ R6 and E8 are one ``make signoff`` at the commit of release 1.0.1, 630a190, from
 sign-off runs one after the other, on the layouts of release 1.0, byte for byte, in 2 h 46 min (Runs, Release 1.0.1).
 D1 is the first layout of the three-channel derivative, with the repair targets of X1 as its level's settings, timed
 by the sign-off command's slack and electrical checks alone; its overflow is its last global route's.
+D2 is the derivative's whole sign-off on D1 with the released bench, whose layout checks all passed, DRC with every
+rule set included, and whose bench checks failed on the two-channel bench.
 B1 is the bench of three channels in the sign-off's design, bench, coverage, mutant and gate-level checks on the
 derivative, and its bench, coverage, power and record checks on the released base layout.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx and ME1's for

@@ -147,7 +147,33 @@ dpll run, every channel locked           44.307 mW       49.016 mW
 The dpll run carries less lane and echo traffic than the workload run, so its figure is the lower one; it gives the
 channels' share, not a worst case.
 
+Whole sign-off of D1 with the released bench (D2)
+-------------------------------------------------
+
+D2 is ``signoff run signoff/stx_dpll3.toml -j 6`` on D1, started at 03:48 at commit 7d7f1d6, before the
+bench of three channels had landed; it ended at 05:14 in SIGNOFF FAIL, with 24 checks passed.
+Every layout check passed, DRC with all the kit's rule sets (862 rules, no marker, 5,143 s), LVS, routing, antenna,
+grid, static drop and power among them.
+The checks that run the bench failed as T1 of the design review predicts, since that bench still held two channels
+(CONFIG read 0x0000_1003 against 0x0000_1002), and so did the goal on ``dpll_channels``, which it does not print.
+The record check failed because runs/signoff.csv has no row for the derivative yet; its first whole run with the new
+bench is to write them with ``--record``.
+
+::
+
+    PASS  lvs          10 of 10 items passed, 1149 s
+    PASS  ir           2 of 2 items passed, 1202 s
+    FAIL  gatesim      18 of 22 items passed, 1395 s
+            fail synth/test=ahb: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR cycle 129: CONFIG (0x004) reads 00001003, expected 00001002
+    PASS  routing      6 of 6 items passed, 1527 s
+    PASS  drc          3 of 3 items passed, 5143 s
+    ERROR record       0 of 1 items passed, 0 s
+    figures: ... synth_cells=88312 ... power_mw=73.127 period_ns=7.5 setup_slack_ns=0.78362 hold_slack_ns=0.08346
+    SIGNOFF FAIL stx_dpll3 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, goals, record
+
+B1 then ran the bench, coverage, mutant and gate-level checks with the new bench on the same layout, and all passed.
+
 Open:
 
-* The whole sign-off of the derivative with the new bench has not run.
+* The whole sign-off of the derivative with the new bench, with ``--record``, has not run.
 * The seven survivors of the second mutant draw.
