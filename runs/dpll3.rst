@@ -173,6 +173,16 @@ bench is to write them with ``--record``.
 
 B1 then ran the bench, coverage, mutant and gate-level checks with the new bench on the same layout, and all passed.
 
+Tag mutant at three channels
+----------------------------
+
+A copy of ``make mutant-prove-lane-tag``'s folder, with ``-D STX_DPLL_CHANNELS=3`` on every read of the sources and
+the third channel's tag registers added to the blacklist, was run by hand for the tasks quad1 and port5 and the frozen
+case (SymbiYosys with 4 processes, the RTL of 3da5db4).
+Both proofs passed (2,088 s and 1,973 s), so the sign-off's own survivor is equal to the RTL with three channels as
+well, and the frozen tag was refuted; quad0, quad2 and quad3 were not run at three channels, and the make target
+still proves the two-channel unit only.
+
 Open:
 
 * The whole sign-off of the derivative with the new bench, with ``--record``, has not run.
