@@ -433,8 +433,13 @@ mutant-equiv-lane-tag: tests/cases/mutant_lane_tag_inverted.patch $(DESIGN_JSON)
 # test_en low. The RTL's tag t stands as 2t + 1 in the mutant, which the proof pairs by name with the RTL's copy;
 # inverting every lane is proved quad by quad (quad0 to quad3), the sign-off's own survivor in port 5 alone (port5).
 # The frozen tag, which does change the outputs, must be refuted by the same unit (frozen).
+# The unit is read with the design file's defines, and each channel's tag registers join the lanes' in the blacklist.
 TAG_PROOF_DIR = $(CHECK_DIR)/tag_proof
 TAG_PROOF_TASKS = quad0 quad1 quad2 quad3 port5
+TAG_DEFINES = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')).get('defines', {}); \
+  print(' '.join('-D %s=%s' % item for item in d.items()))")
+TAG_CHANNELS = $(shell python3 -c "import json; \
+  print(json.load(open('$(DESIGN_JSON)')).get('defines', {}).get('STX_DPLL_CHANNELS', 2))")
 TAG_PATCHES = every_lane:tests/cases/mutant_lane_tag_inverted.patch port5:tests/cases/mutant_lane_tag_inverted_port5.patch \
   frozen:tests/cases/mutant_lane_tag_frozen.patch
 
@@ -445,7 +450,11 @@ mutant-prove-lane-tag: formal/stx_tag.sby $(wildcard formal/*.sv formal/*.v) for
 	mkdir -p $(TAG_PROOF_DIR)/source/rtl $(TAG_PROOF_DIR)/source/formal
 	cp rtl/*.sv $(TAG_PROOF_DIR)/source/rtl/
 	cp formal/*.sv formal/*.v $(TAG_PROOF_DIR)/source/formal/
-	cp formal/stx_tag.sby formal/stx_tag.blacklist $(TAG_PROOF_DIR)/
+	sed 's/read_slang --top stx_tag_check/& $(TAG_DEFINES)/' formal/stx_tag.sby > $(TAG_PROOF_DIR)/stx_tag.sby
+	cp formal/stx_tag.blacklist $(TAG_PROOF_DIR)/
+	for channel in $$(seq 0 $$(($(TAG_CHANNELS) - 1))); do \
+	  for register in q_fr_tag record_tag last_tag; do echo "u_unit.g_dpll[$$channel].u_dpll.$$register"; done; \
+	done >> $(TAG_PROOF_DIR)/stx_tag.blacklist
 	for entry in $(TAG_PATCHES); do \
 	  name=$${entry%%:*}; patch_file=$${entry#*:}; \
 	  mkdir -p $(TAG_PROOF_DIR)/patched/$$name && cp -r rtl $(TAG_PROOF_DIR)/patched/$$name/ && \
