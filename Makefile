@@ -204,7 +204,7 @@ level-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/
   clock-gates-final views check-views test-check-views scan-shift-final reset-x reset-x-gate
 
 signoff-dpll3-checks:
-	$(DPLL3_MAKE) level-checks
+	$(DPLL3_MAKE) level-checks mutant-equiv-dpll-reset test-mutant-equiv-dpll-reset
 
 signoff-base: signoff-base-checks
 	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log
@@ -468,6 +468,71 @@ mutant-prove-lane-tag: formal/stx_tag.sby $(wildcard formal/*.sv formal/*.v) for
 	done | tee verdicts.txt
 	cd $(TAG_PROOF_DIR) && echo "frozen: $$(cut -d' ' -f1 stx_tag_frozen/status 2>/dev/null || echo 'no status')" | tee -a verdicts.txt
 	cd $(TAG_PROOF_DIR) && test "$$(grep -c ': PASS$$' verdicts.txt)" = 5 && grep -q '^frozen: FAIL$$' verdicts.txt
+
+# THIRD CHANNEL'S RESET
+# The derivative's survivor bypasses the third channel's reset synchronizer (g_dpll_rst[2]), so that channel leaves
+# reset two core clock edges early. Run as make dpll3-TARGET, which gives the proof the level's channel count.
+# The whole-block equivalence proof of the patched netlist (the -block target) gives no answer within its budget, so
+# the sign-off does not wait for it (Runs, Three-channel derivative, Reset mutant of the third channel).
+DPLL_RESET_PATCH = tests/cases/mutant_dpll_reset_bypassed.patch
+DPLL_RESET_CASE = tests/cases/mutant_dpll_reset_armed_at_reset.patch
+DPLL_RESET_DIR = $(MUTANT_DIR)/dpll_reset_bypassed
+DPLL_RESET_PROOF_FILES = formal/stx_dpll_reset.sby formal/stx_dpll_reset.blacklist $(wildcard formal/*.sv formal/*.v) \
+  $(RTL) $(DESIGN_JSON) $(DPLL_RESET_PATCH) $(DPLL_RESET_CASE)
+
+.PHONY: mutant-equiv-dpll-reset mutant-equiv-dpll-reset-block test-mutant-equiv-dpll-reset
+
+mutant-equiv-dpll-reset-block: $(DPLL_RESET_PATCH) $(DESIGN_JSON) $(RTL) $(FUNC_SDC) tools/synth.tcl
+	$(call mutant_netlist,$<,$(DPLL_RESET_DIR),stx)
+	$(EQUIV_RUN) $(DESIGN_JSON) $(DPLL_RESET_DIR)/synth/synth.v $(DPLL_RESET_DIR)/equiv $(DPLL_RESET_DIR)/synth/stages
+	grep -q '^EQUIV EQUAL$$' $(DPLL_RESET_DIR)/equiv/verdict.txt
+
+# Sources of the proof: the RTL (rtl), the RTL with the mutant (mutant) and the RTL with the case (case), and the
+# level's defines for the reader.
+define dpll_reset_proof
+	rm -rf $(1)
+	mkdir -p $(1)/source/formal
+	cp formal/*.sv formal/*.v $(1)/source/formal/
+	cp formal/stx_dpll_reset.sby formal/stx_dpll_reset.blacklist $(1)/
+	for entry in rtl: mutant:$(DPLL_RESET_PATCH) case:$(DPLL_RESET_CASE); do \
+	  name=$${entry%%:*}; patch_file=$${entry#*:}; \
+	  mkdir -p $(1)/patched/$$name && cp -r rtl $(1)/patched/$$name/ && \
+	  { test -z "$$patch_file" || patch -s -d $(1)/patched/$$name -p1 < $$patch_file; } && \
+	  mkdir -p $(1)/source/$$name && cp $(1)/patched/$$name/rtl/*.sv $(1)/source/$$name/ || exit 1; \
+	done
+	python3 -c 'import json, sys; print(" ".join(f"-D {name}={value}" for name, value in \
+	  json.load(open(sys.argv[1])).get("defines", {}).items()))' $(DESIGN_JSON) > $(1)/source/defines.f
+	cd $(1) && /usr/bin/time -f 'proof wall %e s, peak %M kB' sby -j 4 -f stx_dpll_reset.sby $(2) > sby.log 2>&1 || true
+	tail -n 1 $(1)/sby.log
+	cd $(1) && for task in $(2); do \
+	  echo "$$task: $$(cut -d' ' -f1 stx_dpll_reset_$$task/status 2>/dev/null || echo 'no status')"; \
+	done | tee verdicts.txt
+endef
+
+# Assume-guarantee proof in two parts, with a cover task each to show that the checked terms do occur:
+# * window proves on the whole RTL block, from a core reset with both clocks and every other input free at every
+#   step, that while the third channel's synchronizer holds (its released flop low) the register bus valid is low and
+#   no quad gives channel 2 its turn. The channel's own outputs are cut free, so this holds with the mutant's channel.
+# * channel compares the RTL's channel and the mutant's, each behind its own synchronizer, on shared inputs, with the
+#   registers that have no reset starting equal. Its assumption on the channel's inputs is exactly what window
+#   proves, on the same flop, and one more is taken as given: scan_en low while the synchronizer holds, which every
+#   equivalence proof of the block holds for all time. Every register and output outside the blacklist stays equal
+#   (temporal induction), and no output is blacklisted.
+# The two resets differ only while that flop is low, and no input of the channel follows its outputs within a cycle,
+# so step by step the rest of the block sees the same channel in both designs and the block's outputs stay equal.
+DPLL_RESET_PROOF_DIR = $(CHECK_DIR)/dpll_reset_proof
+DPLL_RESET_CASE_DIR = $(CHECK_DIR)/dpll_reset_case
+
+mutant-equiv-dpll-reset: $(DPLL_RESET_PROOF_FILES)
+	$(call dpll_reset_proof,$(DPLL_RESET_PROOF_DIR),window channel window_cover channel_cover)
+	test "$$(grep -c ': PASS$$' $(DPLL_RESET_PROOF_DIR)/verdicts.txt)" = 4
+
+# Both parts must refute a case: window on the block with the case patch, where the re-issued write reaches the
+# channels while the synchronizer holds, and channel without the assumption that window proves.
+test-mutant-equiv-dpll-reset: $(DPLL_RESET_PROOF_FILES)
+	$(call dpll_reset_proof,$(DPLL_RESET_CASE_DIR),window_case channel_case)
+	grep -q '^window_case: FAIL$$' $(DPLL_RESET_CASE_DIR)/verdicts.txt
+	grep -q '^channel_case: FAIL$$' $(DPLL_RESET_CASE_DIR)/verdicts.txt
 
 # The echo engine's proof must refute the case kept for it, a mutant that republishes the delay after an ASYM write
 # only in the port's next slot.
