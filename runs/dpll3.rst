@@ -183,7 +183,85 @@ Both proofs passed (2,088 s and 1,973 s), so the sign-off's own survivor is equa
 well, and the frozen tag was refuted; quad0, quad2 and quad3 were not run at three channels, and the make target
 still proves the two-channel unit only.
 
+Reset mutant of the third channel
+---------------------------------
+
+The second mutant draw (seed 2) left the third channel's reset synchronizer bypassed: ``test_mode`` stuck at 1 as the
+condition of ``g_dpll_rst[2].u_rst_sync.rst_n_out``.
+That channel's reset then follows the synchronized core reset, asserts with it and is released two core clock edges
+early.
+No bench case can show it if nothing reaches the channel in those two edges, so the survivor is kept as a patch
+(tests/cases/mutant_dpll_reset_bypassed.patch) and proved equal to the RTL instead.
+
+The whole-block equivalence proof of the patched netlist, set up as the other mutants' (``make
+dpll3-mutant-equiv-dpll-reset-block``, 4 threads, a budget of 1,500 s), gave no answer after 1,493 s with a peak of
+2.4 GB, and its verdict file reads ``EQUIV NO ANSWER``.
+
+``make dpll3-mutant-equiv-dpll-reset`` proves the mutant in two parts instead:
+
+* window, on the whole RTL block from a core reset, with both clocks and every other input free at every step and
+  the third channel's outputs cut free: while that channel's synchronizer holds (its ``released`` flop low),
+  ``rb_valid`` is low and no quad's ``q_fr_chan`` names channel 2.
+* channel, the RTL's channel and the mutant's, each behind its own synchronizer, on shared inputs: every register and
+  output stays equal, under the assumption that window proves, on the same flop, and with ``scan_en`` low while the
+  synchronizer holds.
+
+The two resets differ only while that flop is low, and the channel's inputs are all registers of other units, so
+the rest of the block sees the same channel in both designs.
+Window does not rest on the bridge: the register root leaves reset unarmed with its request synchronizer at 1, so
+``rb_valid`` can rise at the fourth core clock edge after the release at the earliest, whatever hclk does, and the
+quads leave reset with the RTL's channel and give channel 2 its turn three edges later.
+A cover task of each part reaches a request and channel 2's turn after the release, and a taken frame in both
+channels.
+
+The case target must refute two inputs: window on the RTL with the register root leaving reset armed
+(tests/cases/mutant_dpll_reset_armed_at_reset.patch), where the re-issued write reaches the channels while the
+synchronizer holds, and channel without window's assumption, where a quad gives channel 2 its turn and the mutant's
+``chan_qualified`` rises while the RTL's channel is still in reset.
+
+Runs on the sources of fc401a2, pinned to 4 cores (SymbiYosys with 4 processes):
+
+=================================  ==========================  =============  =========  ========  ==========
+Target                             Task                        Verdict        Task time  Wall      Peak
+=================================  ==========================  =============  =========  ========  ==========
+mutant-equiv-dpll-reset-block      whole block, equivalence    no answer      1,493 s    1,510 s   2.4 GB
+mutant-equiv-dpll-reset            window (PDR)                proved         4 s        15 s      0.32 GB
+mutant-equiv-dpll-reset            channel (induction, k = 8)  proved         14 s
+mutant-equiv-dpll-reset            window_cover                reached        5 s
+mutant-equiv-dpll-reset            channel_cover               reached        3 s
+test-mutant-equiv-dpll-reset       window_case                 refuted        3 s        4.5 s     0.17 GB
+test-mutant-equiv-dpll-reset       channel_case                refuted        1 s
+=================================  ==========================  =============  =========  ========  ==========
+
+::
+
+    window: PASS
+    channel: PASS
+    window_cover: PASS
+    channel_cover: PASS
+    window_case: FAIL
+    channel_case: FAIL
+
+The derivative's sign-off checks (``make signoff-dpll3-checks``) now wait for both targets.
+
+Limits of the proof:
+
+* ``scan_en`` low while the synchronizer holds is taken as given.
+  With it high there, a run of the channel task refuted the mutant, since the open gates let the mutant's channel
+  load HOLDOVER_LIMIT and advance its time and idle count while the RTL's is still in reset.
+* The channel task toggles its clock at every step, so its inputs change at most once a clock phase.
+  A glitch of ``test_mode`` or ``scan_en`` inside a phase is not modelled there, while window has no such limit.
+* That no input of the channel follows its outputs within a cycle is read from the RTL, not proved.
+* The unit in formal/stx_dpll_reset_channel.sv copies how stx.sv connects ``g_dpll_rst[2]`` and ``g_dpll[2]``, and its
+  mutant copy sets the patch's parameter by a define.
+* The blacklist takes 83 names out of the pairing, which are the channel's reset, ``bus_write``, the gate enables that
+  hold open in reset, and the latches and clocks behind them, and no output.
+* An earlier release of the same reset, such as from the reset pin, would be equal by the same argument (not run),
+  so the cases are a write and a turn in the window rather than an earlier release.
+* The whole-block target gives no answer and is a listed miss.
+* CI does not run these targets.
+
 Open:
 
 * The whole sign-off of the derivative with the new bench, with ``--record``, has not run.
-* The seven survivors of the second mutant draw.
+* The six other survivors of the second mutant draw.
