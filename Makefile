@@ -28,10 +28,11 @@ ci:
 ci-released: ci-function ci-eco-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift \
   reset-x-gate clock-gates test-clock-gates check-pin-order check-feed-points
 
-# The derivative's function checks, and its flow through global placement with the early sign-off and the floorplan
-# and scan check.
+# The derivative's function checks with the proof of its reset survivor and that proof's case, and its flow through
+# global placement with the early sign-off and the floorplan and scan check.
 ci-dpll3:
 	signoff run signoff/stx_dpll3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-dpll3-function -j 8
+	$(DPLL3_MAKE) mutant-equiv-dpll-reset test-mutant-equiv-dpll-reset
 	$(DPLL3_MAKE) SIGNOFF_CONFIG=signoff/stx_dpll3.toml ci-early check-floorplan
 
 ci-function:
