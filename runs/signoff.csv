@@ -18,6 +18,25 @@ stx,setup_slack_ns,0.226281
 stx,synth_cells,81504
 stx,timed_endpoints,89500
 stx,wire_length_um,7.33277e+06
+stx_dpll3,bench_ahb_transfer_cycles_max,13
+stx_dpll3,bench_dpll_channels,3
+stx_dpll3,bench_echo_cycles_per_sample,4
+stx_dpll3,bench_lane_words_per_cycle,16
+stx_dpll3,bench_marker_latency_cycles,3
+stx_dpll3,bench_marker_latency_spread_cycles,0
+stx_dpll3,cell_area_um2,2.08717e+06
+stx_dpll3,core_area_um2,4.60693e+06
+stx_dpll3,die_area_um2,4.66441e+06
+stx_dpll3,excepted_endpoints,18988
+stx_dpll3,exceptions,26
+stx_dpll3,hold_slack_ns,0.08346
+stx_dpll3,max_delays_ns,77.5
+stx_dpll3,period_ns,7.5
+stx_dpll3,power_mw,73.1274
+stx_dpll3,setup_slack_ns,0.783617
+stx_dpll3,synth_cells,88312
+stx_dpll3,timed_endpoints,93223
+stx_dpll3,wire_length_um,7.64568e+06
 stx_eco,bench_ahb_transfer_cycles_max,13
 stx_eco,bench_dpll_channels,2
 stx_eco,bench_echo_cycles_per_sample,4
