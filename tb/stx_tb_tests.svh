@@ -2871,6 +2871,22 @@ task automatic test_ports();
     if (v != 0) fail($sformatf("lane %0d RX_ERRORS %08h after its clear", l, v));
   end
 
+  // Writes with bit 2 set to the lane's other registers leave its window alone, since only CONTROL has ECHO_CLEAR.
+  // Both intervals are written below their minimums, so the lanes keep sending as before.
+  for (int l = 0; l < PORTS; l++) begin
+    set_intervals(l, 4, 60);
+    wr(a_lane(l, L_STATUS), 32'hFFFF_FFFF);
+  end
+  rd(A_ECHO_VALID, v);
+  if (v !== 32'h0000_FFFF) fail($sformatf("ECHO_VALID %08h after writes with bit 2 set, expected 0000ffff", v));
+  for (int l = 0; l < PORTS; l++) begin
+    check_echo_counts(l);
+    check_delay(l, 1);
+    expect_reg(a_lane(l, L_FRAME_INTERVAL), 4, "FRAME_INTERVAL written below 32");
+    expect_reg(a_lane(l, L_ECHO_INTERVAL), 60, "ECHO_INTERVAL written below 64");
+    check_lane_status(l);
+  end
+
   // every lane silent at once: each loses alignment 4096 cycles after its last marker, and its window with it
   for (int l = 0; l < PORTS; l++) begin
     lc[l].tx_on = 0;
