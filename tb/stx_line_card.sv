@@ -462,7 +462,7 @@ package stx_line_card_pkg;
     int          frame_count;
     bit          replies_twice;   // send a second reply to the same request
     request_t    lc_requests [$]; // requests heard from the STX
-    int          inject;          // next frame: 1 code error, 2 CRC, 3 marker inside, 4 wrong disparity
+    int          inject;          // next frame: 1 code error, 2 CRC, 3 marker inside, 4 wrong disparity, 5 bad 6b block
     int          inject_now;      // the frame being sent
     int          inject_byte;
     logic [9:0]  bad_code;
@@ -683,6 +683,16 @@ package stx_line_card_pkg;
           // the byte's code of the other disparity; the receiver follows the count of ones
           wrong = !rd;
           c = env.code.enc(cur[cur_pos - 1], 0, wrong);
+          if (ones(c) > 5) rd = 1;
+          else if (ones(c) < 5) rd = 0;
+        end else if (inject_now == 5 && cur_pos - 1 == inject_byte) begin
+          bit wrong;
+          // D.0.1 of the other disparity. Its 4b block 1001 is neutral and valid after either 6b block, so the
+          // 6b block alone is in error, and the symbol's count of ones leaves the disparity where it was.
+          wrong = !rd;
+          c = env.code.enc(8'h20, 0, wrong);
+          if (env.code.dec_index[rd][c] >= 0 || env.code.dec_index[!rd][c] != 8'h20)
+            env.fail($sformatf("lane %0d: %b is no D.0.1 of the other disparity", lane, c));
           if (ones(c) > 5) rd = 1;
           else if (ones(c) < 5) rd = 0;
         end else begin

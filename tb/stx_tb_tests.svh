@@ -2796,11 +2796,33 @@ task automatic check_stamp_crossing();
   end
 endtask
 
+// BAD FRAMES IN A ROW ON EVERY LANE
+// Each lane's next count frames are bad, with the fault kinds taken in turn. The task returns once every lane has
+// started its last bad frame, which ends about 30 cycles later.
+task automatic bad_frame_run(input int count, input int kinds [$]);
+  int started [PORTS];
+  bit pending;
+  foreach (started[l]) started[l] = 0;
+  do begin
+    pending = 0;
+    for (int l = 0; l < PORTS; l++) begin
+      if (lc[l].inject == 0 && started[l] < count) begin
+        lc[l].inject = kinds[(started[l] + l) % kinds.size()];
+        lc[l].inject_byte = (3 + 5 * started[l] + l) % FRAME_BYTES;
+        started[l]++;
+      end
+      if (lc[l].inject != 0 || started[l] < count) pending = 1;
+    end
+    if (pending) @(posedge core_clk);
+  end while (pending);
+endtask
+
 task automatic test_ports();
   logic [31:0] v, pe, d0, d1, a0, a1;
   longint fill_start, w0, w1;
   int tries;
   longint lost_before [PORTS];
+  longint code_before [PORTS];
 
   for (int l = 0; l < PORTS; l++) drops_zero[l] = 1;
   start_links(1, 1);
@@ -2885,6 +2907,38 @@ task automatic test_ports();
     expect_reg(a_lane(l, L_FRAME_INTERVAL), 4, "FRAME_INTERVAL written below 32");
     expect_reg(a_lane(l, L_ECHO_INTERVAL), 60, "ECHO_INTERVAL written below 64");
     check_lane_status(l);
+  end
+
+  // a 6b block of the wrong disparity is a code error on every lane
+  for (int l = 0; l < PORTS; l++) begin
+    code_before[l] = rx[l].code_errors.lo;
+    lc[l].inject = 5;
+    lc[l].inject_byte = (1 + 3 * l) % FRAME_BYTES;
+  end
+  wait_cycles(150);
+  for (int l = 0; l < PORTS; l++) begin
+    check_lane_counters(l);
+    if (rx[l].code_errors.lo != code_before[l] + 1) fail($sformatf("lane %0d: the model saw no bad 6b block", l));
+  end
+
+  // three bad frames in a row keep alignment, and a good one ends the run. The code errors are bad 6b blocks, since
+  // the other invalid symbol can form a marker with its neighbours and so add a bad frame to the run.
+  for (int l = 0; l < PORTS; l++) lost_before[l] = rx[l].lost.lo;
+  bad_frame_run(3, '{2, 5});
+  wait_cycles(100);
+  for (int l = 0; l < PORTS; l++) begin
+    check_lane_counters(l);
+    check_lane_status(l);
+    if (rx[l].lost.lo != lost_before[l]) fail($sformatf("lane %0d: the model lost alignment after three bad frames", l));
+  end
+
+  // four lose it
+  bad_frame_run(4, '{5, 2});
+  wait_cycles(60);
+  for (int l = 0; l < PORTS; l++) begin
+    check_lane_counters(l);
+    if (rx[l].lost.lo != lost_before[l] + 1) fail($sformatf("lane %0d: the model kept alignment after four bad frames",
+                                                            l));
   end
 
   // every lane silent at once: each loses alignment 4096 cycles after its last marker, and its window with it
