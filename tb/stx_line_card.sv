@@ -461,6 +461,7 @@ package stx_line_card_pkg;
     int          request_every;   // send a request every N frames, 0 never
     int          frame_count;
     bit          replies_twice;   // send a second reply to the same request
+    logic [31:0] turnaround_short; // subtracted from every reply's turnaround, so each sample comes out this much longer
     request_t    lc_requests [$]; // requests heard from the STX
     int          inject;          // next frame: 1 code error, 2 CRC, 3 marker inside, 4 wrong disparity, 5 bad 6b block
     int          inject_now;      // the frame being sent
@@ -515,6 +516,7 @@ package stx_line_card_pkg;
       request_every = 0;
       frame_count = 0;
       replies_twice = 0;
+      turnaround_short = 0;
       inject = 0;
       inject_now = 0;
       inject_byte = 5;
@@ -642,6 +644,7 @@ package stx_line_card_pkg;
           end
         end
       end
+      if (f.echo == 2'd2) f.turnaround -= turnaround_short;
       if (f.echo == 2'd0 && request_every > 0 && (frame_count % request_every) == 0) begin
         f.echo = 2'd1;
         q = (j * TIME_STEP) >> 8;

@@ -2932,14 +2932,30 @@ task automatic test_ports();
     if (rx[l].lost.lo != lost_before[l]) fail($sformatf("lane %0d: the model lost alignment after three bad frames", l));
   end
 
-  // four lose it
+  // four lose it, and each window restarts empty
   bad_frame_run(4, '{5, 2});
+  // From here every reply's turnaround is short by 2^28 units (about 1 ms), so each new sample has bit 28 set. The
+  // loss empties the windows first, so no full window sees the step.
+  for (int l = 0; l < PORTS; l++) lc[l].turnaround_short = 32'h1000_0000;
   wait_cycles(60);
   for (int l = 0; l < PORTS; l++) begin
     check_lane_counters(l);
     if (rx[l].lost.lo != lost_before[l] + 1) fail($sformatf("lane %0d: the model kept alignment after four bad frames",
                                                             l));
   end
+
+  // the windows refill from samples with bit 28 set
+  wait_cycles(400);
+  for (int p = 0; p < PORTS; p++) begin
+    int long_samples;
+    long_samples = 0;
+    foreach (rx[p].samples[i]) long_samples += rx[p].samples[i][28];
+    if (long_samples == 0) fail($sformatf("port %0d: no sample with bit 28 set in the model's window", p));
+    check_echo_counts(p);
+    check_delay(p, 0);
+    check_lane_status(p);
+  end
+  for (int l = 0; l < PORTS; l++) lc[l].turnaround_short = 0;
 
   // every lane silent at once: each loses alignment 4096 cycles after its last marker, and its window with it
   for (int l = 0; l < PORTS; l++) begin
