@@ -28,11 +28,11 @@ ci:
 ci-released: ci-function ci-eco-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift \
   reset-x-gate clock-gates test-clock-gates check-pin-order check-feed-points
 
-# The derivative's function checks with the proof of its reset survivor and that proof's case, and its flow through
-# global placement with the early sign-off and the floorplan and scan check.
+# The derivative's function checks with the proofs of its second draw's survivors and the reset proof's case, and its
+# flow through global placement with the early sign-off and the floorplan and scan check.
 ci-dpll3:
 	signoff run signoff/stx_dpll3.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci-dpll3-function -j 8
-	$(DPLL3_MAKE) mutant-equiv-dpll-reset test-mutant-equiv-dpll-reset
+	$(DPLL3_MAKE) mutant-equiv-dpll-reset test-mutant-equiv-dpll-reset mutant-equiv-lane-good-frames-gate
 	$(DPLL3_MAKE) SIGNOFF_CONFIG=signoff/stx_dpll3.toml ci-early check-floorplan
 
 ci-function:
@@ -205,7 +205,7 @@ level-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUILD_DIR)/
   clock-gates-final views check-views test-check-views scan-shift-final reset-x reset-x-gate
 
 signoff-dpll3-checks:
-	$(DPLL3_MAKE) level-checks mutant-equiv-dpll-reset test-mutant-equiv-dpll-reset
+	$(DPLL3_MAKE) level-checks mutant-equiv-dpll-reset test-mutant-equiv-dpll-reset mutant-equiv-lane-good-frames-gate
 
 signoff-base: signoff-base-checks
 	signoff run signoff/stx.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD_DIR)/signoff.log
@@ -401,9 +401,17 @@ define mutant_netlist
 endef
 
 .PHONY: mutant-equiv mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end \
-  mutant-equiv-lane-tag test-mutant-equiv
+  mutant-equiv-lane-tag mutant-equiv-lane-good-frames-gate test-mutant-equiv
 
-mutant-equiv: mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end mutant-equiv-lane-tag
+mutant-equiv: mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end mutant-equiv-lane-tag \
+  mutant-equiv-lane-good-frames-gate
+
+# A survivor of the derivative's second draw, whose lane unit is the base revision's.
+mutant-equiv-lane-good-frames-gate: tests/cases/mutant_lane_good_frames_gate_open.patch $(DESIGN_JSON) $(RTL) tools/synth.tcl
+	$(call mutant_netlist,$<,$(MUTANT_DIR)/lane_good_frames_gate_open,stx_lane)
+	$(EQUIV_RUN) -u stx_lane $(DESIGN_JSON) $(MUTANT_DIR)/lane_good_frames_gate_open/synth/synth.v \
+	  $(MUTANT_DIR)/lane_good_frames_gate_open/equiv $(MUTANT_DIR)/lane_good_frames_gate_open/synth/stages
+	grep -q '^EQUIV EQUAL$$' $(MUTANT_DIR)/lane_good_frames_gate_open/equiv/verdict.txt
 
 mutant-equiv-echo-read-done: tests/cases/mutant_echo_read_done_no_reset.patch $(DESIGN_JSON) $(RTL) tools/synth.tcl
 	$(call mutant_netlist,$<,$(MUTANT_DIR)/echo_read_done_no_reset,stx_echo)
