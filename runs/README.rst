@@ -45,6 +45,8 @@ E8     ECO on R6, same make        sign-off, PASS           +0.071     0        
 D1     stx_dpll3 at f998a0c        slack check only         +0.784     0          +0.083     56        0      2.483     Three-channel derivative
 D2     D1, bench of 7d7f1d6        sign-off, FAIL (bench)   +0.784     0          +0.083     56        0      2.483     Three-channel derivative
 B1     bench of 3c89609 on D1, R6  function checks, PASS    -          -          -          -         -      -         Three-channel derivative
+D3     D1, bench of 3279fc4        sign-off, PASS           +0.784     0          +0.083     56        0      2.483     Three-channel derivative
+B2     bench of 08d2f8c on D1, R6  function checks, PASS    -          -          -          -         -      -         Three-channel derivative
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -84,5 +86,9 @@ D2 is the derivative's whole sign-off on D1 with the released bench, whose layou
 rule set included, and whose bench checks failed on the two-channel bench.
 B1 is the bench of three channels in the sign-off's design, bench, coverage, mutant and gate-level checks on the
 derivative, and its bench, coverage, power and record checks on the released base layout.
-runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx and ME1's for
-stx_eco; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.
+D3 is the derivative's whole sign-off on D1 with the bench of three channels, ``make signoff LEVELS=stx_dpll3`` with
+``--record``, which wrote its figures into runs/signoff.csv.
+B2 is the bench with the checks for the second mutant draw's survivors, in the derivative's bench, coverage and mutant
+checks (both draws) and in the base level's design, bench, coverage, mutant, power and record checks on R6's layout.
+runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx, ME1's for
+stx_eco and D3's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -127,9 +127,48 @@ The derivative's first mutant draw left two survivors in the channels: ``g_dpll[
 at 0, the third channel's holdover counter, and ``g_dpll[1].u_dpll.at_spread_end`` stuck at 0.
 The holdover check on every channel and the correction check on the time bus now kill both.
 The two left are the base revision's, which ``make mutant-equiv`` proves equal to the RTL.
-A second draw with another seed passed the bars and left seven survivors: the third channel's reset synchronizer
-bypassed, which lets that channel leave reset two cycles early while it is idle, and six in the lane and echo-sample
-logic; none of them has a test or a proof yet.
+A second draw with another seed (``--seed 2``) passed the bars and left seven survivors: the third channel's reset
+synchronizer bypassed, and six in the lane and echo-sample logic.
+Each lane survivor sits in one lane only, where the bench did not reach the behaviour, so the new checks in
+``test=ports`` run on all 16 ports (commits bcaecd2, 8541fee and 08d2f8c):
+
+===  ===========================================  ====================================================================
+No.  Survivor                                     Check that now catches it
+===  ===========================================  ====================================================================
+20   port 10's echo sample loses bit 28           after a loss of alignment every line card answers 2^28 units short,
+                                                  and DELAY and ECHO_COUNT are checked against the model
+93   port 11's bad-frame decision inverted        four bad frames in a row (CRC and bad 6b block) lose alignment
+94   port 15 loses alignment after three          three bad frames and then a good one keep alignment
+103  port 5 misses a bad 6b block                 a D.0.1 of the wrong disparity alone counts as a code error
+108  any lane register write clears port 5        FRAME_INTERVAL, ECHO_INTERVAL and STATUS written with bit 2 set
+                                                  leave every window full
+===  ===========================================  ====================================================================
+
+::
+
+    ERROR cycle 25669: DELAY(10) 000028b7, model 01f028b7 over the last 128 samples
+    ERROR cycle 24370: lane 11 RX_ERRORS.LOST 0, expected 1 to 1
+    ERROR cycle 23446: lane 15 RX_ERRORS.LOST 1, expected 0 to 0
+    ERROR cycle 21394: lane 5 RX_ERRORS.CODE 0, expected 1 to 1
+    ERROR cycle 19305: ECHO_VALID 0000ffdf after writes with bit 2 set, expected 0000ffff
+
+The lines are from the runs of each mutant in the seed-2 draw with the bench of 08d2f8c (``--only mutants --seed 2``,
+4 cores), which then left only survivors 14 and 21 and caught 28 of 30 over all modules and 20 of 20 in control
+logic; the default draw caught 29 of 30 and 19 of 20, its two survivors being the base revision's proved ones.
+The bench and coverage checks of the derivative and of the base level, and the ECO level's bench on its patched
+sources, passed with the same bench, and the runs' simulation time grew by about 0.6 s of CPU, all in
+``test=ports``.
+The old code-error fault of the line card is not used in a run of bad frames: with some neighbouring bytes it forms a
+false K28.5, and where the fourth bad frame is cut by such a marker the model realigns on it while the RTL waits for
+the next marker.
+The specification does not settle that case, and it is listed as a weakness of the bench.
+The read-back of FRAME_INTERVAL and the check that a STATUS write changes nothing were not seen to fail on their own.
+
+Survivor 21 keeps the good-frame counter's gate open in every cycle, where the RTL opens it in reset as well as at
+frame ends; the counter still takes only its own events, so no bench can show it.
+``make mutant-equiv-lane-good-frames-gate`` proves its patch equal to the RTL on the lane unit (``EQUIV EQUAL`` in
+8 s at 13075a2), and the refutation that this kind of proof must give stays ``make test-mutant-equiv``'s.
+Survivor 14 is proved equal in two parts (Reset mutant of the third channel, below).
 
 Power with every channel locked
 -------------------------------
@@ -172,6 +211,29 @@ bench is to write them with ``--record``.
     SIGNOFF FAIL stx_dpll3 (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim, goals, record
 
 B1 then ran the bench, coverage, mutant and gate-level checks with the new bench on the same layout, and all passed.
+
+Whole sign-off with the bench of three channels (D3)
+----------------------------------------------------
+
+D3 is ``make signoff LEVELS=stx_dpll3 SIGNOFF_FLAGS=--record`` at commit 3279fc4 on the build of D1, with the bench
+of three channels, started at 06:21 and ended at 07:44 (1 h 23 min, the level's own checks first).
+It ended in SIGNOFF PASS with 29 checks passed, DRC with every rule set of the kit (862 rules, no marker, 4,948 s),
+and wrote the derivative's 19 figures to runs/signoff.csv, which the record check of later runs compares with.
+The machine's memory peaked at 31.7 GB, the run and two proof and bench runs beside it.
+
+::
+
+    PASS  bench        15 of 15 items passed, 104 s
+    PASS  slack        36 of 36 items passed, 415 s
+    PASS  lvs          10 of 10 items passed, 1113 s
+    PASS  gatesim      22 of 22 items passed, 1439 s
+    PASS  mutants      2 of 2 items passed, 2645 s
+    PASS  drc          3 of 3 items passed, 4948 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    figures: ... bench_dpll_channels=3 synth_cells=88312 ... power_mw=73.127 period_ns=7.5 setup_slack_ns=0.78362 hold_slack_ns=0.08346
+    SIGNOFF PASS stx_dpll3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+Its figures are D1's, since the layout is the same; the bench's checks of the second draw's survivors came after it.
 
 Tag mutant at three channels
 ----------------------------
@@ -259,9 +321,4 @@ Limits of the proof:
 * An earlier release of the same reset, such as from the reset pin, would be equal by the same argument (not run),
   so the cases are a write and a turn in the window rather than an earlier release.
 * The whole-block target gives no answer and is a listed miss.
-* CI does not run these targets.
-
-Open:
-
-* The whole sign-off of the derivative with the new bench, with ``--record``, has not run.
-* The six other survivors of the second mutant draw.
+* CI runs both targets beside the derivative's function checks, in about 18 s.
