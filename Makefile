@@ -252,6 +252,7 @@ MOVED_DIR = $(CHECK_DIR)/moved_cell
 
 .PHONY: check-released-layouts test-check-released-layouts
 check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+	@mkdir -p $(CHECK_DIR)
 	python3 scripts/compare_digests.py $(RELEASE_DIGESTS) base.def=$(BUILD_DIR)/final.def eco.def=$(ECO_DIR)/final.def \
 	  base.gds=$(BUILD_DIR)/final.gds eco.gds=$(ECO_DIR)/final.gds | tee $(CHECK_DIR)/released_layouts.txt
 
