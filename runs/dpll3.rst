@@ -156,7 +156,11 @@ The lines are from the runs of each mutant in the seed-2 draw with the bench of 
 4 cores), which then left only survivors 14 and 21 and caught 28 of 30 over all modules and 20 of 20 in control
 logic; the default draw caught 29 of 30 and 19 of 20, its two survivors being the base revision's proved ones.
 The bench and coverage checks of the derivative and of the base level, and the ECO level's bench on its patched
-sources, passed with the same bench, and the runs' simulation time grew by about 0.6 s of CPU, all in
+sources, passed with the same bench (run B2).
+On R6's layout the base level's design, bench, coverage, mutant, power and record checks passed as well (``--only``,
+4 cores, at 13075a2): the workload power is 69.402 mW as in R6, and its mutant draw leaves the four survivors of
+release 1.0.1, which are proved or listed as there (Runs, ECO revision).
+The runs' simulation time grew by about 0.6 s of CPU, all in
 ``test=ports``.
 The old code-error fault of the line card is not used in a run of bad frames: with some neighbouring bytes it forms a
 false K28.5, and where the fourth bad frame is cut by such a marker the model realigns on it while the RTL waits for
@@ -238,12 +242,36 @@ Its figures are D1's, since the layout is the same; the bench's checks of the se
 Tag mutant at three channels
 ----------------------------
 
-A copy of ``make mutant-prove-lane-tag``'s folder, with ``-D STX_DPLL_CHANNELS=3`` on every read of the sources and
-the third channel's tag registers added to the blacklist, was run by hand for the tasks quad1 and port5 and the frozen
-case (SymbiYosys with 4 processes, the RTL of 3da5db4).
-Both proofs passed (2,088 s and 1,973 s), so the sign-off's own survivor is equal to the RTL with three channels as
-well, and the frozen tag was refuted; quad0, quad2 and quad3 were not run at three channels, and the make target
-still proves the two-channel unit only.
+``make dpll3-mutant-prove-lane-tag`` runs the tag mutant's proof (Runs, ECO revision, The tag mutant on its unit)
+with the derivative's channel count: the unit is read with the level's defines, so it holds one quad and all three
+channels, and the third channel's tag registers join the blacklist, which the target now writes from the count.
+
+Its run at commit 13075a2 (RTL of the derivative, SymbiYosys with 6 processes, so every task had its own, and the
+per-task budget of 3,600 s) passed in 3,592 s of wall time with a peak of 0.54 GB:
+
+==========  =====================================  ==========================  ==========  =========
+Task        Patch                                  Unit                        Verdict     Time
+==========  =====================================  ==========================  ==========  =========
+quad0       mutant_lane_tag_inverted.patch         quad 0 and three channels   equal       1,829 s
+quad1       mutant_lane_tag_inverted.patch         quad 1 and three channels   equal       2,641 s
+quad2       mutant_lane_tag_inverted.patch         quad 2 and three channels   equal       1,796 s
+quad3       mutant_lane_tag_inverted.patch         quad 3 and three channels   equal       2,901 s
+port5       mutant_lane_tag_inverted_port5.patch   quad 1 and three channels   equal       3,590 s
+frozen      mutant_lane_tag_frozen.patch           quad 1 and three channels   refuted     11 s
+==========  =====================================  ==========================  ==========  =========
+
+So the sign-off's own survivor, and the tag inverted in every lane, are equal to the RTL with three channels too.
+The figures were read from the run's verdicts and logs while it ran; its folder was lost when the machine was shut
+down in the session after, and the run has not been repeated.
+
+Weaknesses:
+
+* port5 ended 10 s inside its budget, so a slower machine, or the run beside a sign-off, can give it no answer.
+  The first run of the target, at a6052e1 beside D3's sign-off, did: port5 timed out (no answer), which is a fail of
+  the target, while the other tasks of that run were not read.
+* The target is not in CI and not among the sign-off's prerequisites (an hour on six cores); it is run by hand.
+* The earlier hand run at three channels (tasks quad1, port5 and frozen on a copy of the folder, RTL of 3da5db4,
+  4 processes) gave the same verdicts in 2,088 s and 1,973 s.
 
 Reset mutant of the third channel
 ---------------------------------
