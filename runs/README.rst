@@ -47,6 +47,8 @@ D2     D1, bench of 7d7f1d6        sign-off, FAIL (bench)   +0.784     0        
 B1     bench of 3c89609 on D1, R6  function checks, PASS    -          -          -          -         -      -         Three-channel derivative
 D3     D1, bench of 3279fc4        sign-off, PASS           +0.784     0          +0.083     56        0      2.483     Three-channel derivative
 B2     bench of 08d2f8c on D1, R6  function checks, PASS    -          -          -          -         -      -         Three-channel derivative
+RL1    clean checkout of 667fd70   released layouts, EQUAL  -          -          -          -         -      -         Three-channel derivative
+D4     clean checkout of 667fd70   sign-off, PASS           +0.784     0          +0.083     56        0      2.483     Three-channel derivative
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -90,5 +92,8 @@ D3 is the derivative's whole sign-off on D1 with the bench of three channels, ``
 ``--record``, which wrote its figures into runs/signoff.csv.
 B2 is the bench with the checks for the second mutant draw's survivors, in the derivative's bench, coverage and mutant
 checks (both draws) and in the base level's design, bench, coverage, mutant, power and record checks on R6's layout.
+RL1 and D4 are release 1.1's run from a clean checkout of its commit 667fd70: ``make check-released-layouts``, which
+found both released layouts equal to release 1.0's, and ``make signoff LEVELS=stx_dpll3``, whose layout is D1's byte
+for byte and whose record check compared its figures with D3's (Runs, Three-channel derivative, Release 1.1).
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx, ME1's for
 stx_eco and D3's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -350,3 +350,60 @@ Limits of the proof:
   so the cases are a write and a turn in the window rather than an earlier release.
 * The whole-block target gives no answer and is a listed miss.
 * CI runs both targets beside the derivative's function checks, in about 18 s.
+
+Release 1.1 (D4)
+----------------
+
+The release run of 1.1 is, on a clean checkout of the release commit 667fd70 with an empty build folder, ``make
+check-released-layouts`` and then ``make signoff LEVELS=stx_dpll3``, one after the other (``-j 6`` in the sign-off,
+8 threads in the flow), on a machine of 15 cores and 47 GB.
+
+* ``make check-released-layouts`` rebuilt both released revisions to GDS and ended with ``LAYOUTS EQUAL`` in 308 s
+  (11:49 to 11:54): the DEF and GDS digests of both are release 1.0's.
+* ``make signoff LEVELS=stx_dpll3`` rebuilt the derivative to GDS, ran its own checks and then its whole sign-off,
+  D4, in 10,639 s (11:54 to 14:51); D4 ended in SIGNOFF PASS with 29 checks passed, DRC with every rule set of the
+  kit (862 rules, no marker, 10,358 s, most of it the extra rules' part 0 on one core), and its record check compared
+  all 21 items with D3's recorded figures and passed.
+* The memory of the machine peaked at 29.2 GB.
+
+::
+
+    base.def   same  d7adc25e9c8f4e426b35896740b1113a  build/stx/final.def
+    eco.def    same  7f53b4c322ab9a1ecf154663ffa8ae78  build/eco/final.def
+    base.gds   same  b5d19e312632475dbdbce1624326666907ea51824e09bd85368b884b8d3ab874  build/stx/final.gds
+    eco.gds    same  38e0deece1481b13c819647ac8e6762e357a56bb628892e573afb2cbd3ca2fd6  build/eco/final.gds
+    LAYOUTS EQUAL
+
+    PASS  bench        15 of 15 items passed, 169 s
+    PASS  slack        36 of 36 items passed, 666 s
+    PASS  lvs          10 of 10 items passed, 1828 s
+    PASS  ir           2 of 2 items passed, 2732 s
+    PASS  gatesim      22 of 22 items passed, 2740 s
+    PASS  mutants      2 of 2 items passed, 3506 s
+    PASS  drc          3 of 3 items passed, 10358 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       21 of 21 items passed, 0 s
+    figures: ... bench_dpll_channels=3 synth_cells=88312 ... power_mw=73.127 period_ns=7.5 setup_slack_ns=0.78362 hold_slack_ns=0.08346
+    SIGNOFF PASS stx_dpll3: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The derivative's layout is D1's: its final.def has the MD5 87420ba8cc460ae43c3dfe2a25461a4c in D1, D3 and D4, and
+its GDS, write times at zero, the SHA-256 f4cd57f6350528fae5661d0cb4c8385312c562a889ecf0d185a2142a6548cd31 in D4.
+The level's own checks in the same make passed as on D1: floorplan (utilization 0.518), clock check at both corners
+(port registers within 0.068 ns slow and 0.099 ns fast), clock gates, scan chains and scan shift (32 chains, 2,372
+cycles), four-state reset on the RTL and the netlist, the views read against the layout (1,412 readings within
+0.01 ns at each corner, and the case without derates failing), the reset mutant's two-part proof and its cases, and
+the good-frame gate's proof (EQUIV EQUAL).
+
+Notes on the run:
+
+* The lock check was not applicable in D4, since the locked limits' source is not at hand beside a checkout outside
+  the project's working folder.
+  It passed in D3, and again at 1f18bf3 (``--only lock``), whose signoff/ folder is 667fd70's.
+* The sign-off took 2 h 57 min against D3's 1 h 23 min on the machine before; the digest check took 308 s against
+  141 s there, so this machine runs the same work at about half the speed.
+* The first release run from a clean checkout of e9138c2 failed after ``LAYOUTS EQUAL``: the target wrote its report
+  through ``tee`` into a folder that a clean checkout lacks.
+  667fd70 makes the folder first; a second run from a clean checkout of 667fd70 then gave ``LAYOUTS EQUAL`` in 141 s
+  and had passed the sign-off's checks up to the mutants when its machine was shut down, before DRC ended, and its
+  results were lost.
+  D4 is the third, complete, run.
