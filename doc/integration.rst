@@ -470,11 +470,12 @@ The derivative ``stx_dpll3`` is the base revision with a third DPLL channel, so 
 standby and a monitor channel at once.
 Its outline, pins, pin order, supply straps, clocks, modes and port budgets are the base revision's, and its views
 have the same names and are written the same way (``make dpll3-views``, under build/dpll3/views).
-It is not yet signed off: its first layout D1 passes the sign-off's slack and electrical checks, its views read
-against it within 6.6 ps, and its bench locks all three channels (Runs, Three-channel derivative).
+It is signed off in release 1.1: its whole sign-off D4, from a clean checkout of the release commit 667fd70, ended in
+SIGNOFF PASS with every DRC rule set of the kit on the layout of D1, byte for byte, its views read against that
+layout within 6.6 ps, and its bench locks all three channels (Runs, Three-channel derivative, Release 1.1).
 
 ========================================  ==========================  ==========================================
-Item                                      Base (R6)                   Derivative (D1)
+Item                                      Base (R6)                   Derivative (D4)
 ========================================  ==========================  ==========================================
 CONFIG (0x004)                            0x0000_1002                 0x0000_1003
 Channel blocks                            0x200, 0x240                0x200, 0x240, 0x280 (channel 2)
