@@ -6,6 +6,28 @@ sdc = ["constraints/stx_func.sdc"]
 name = "shift"
 sdc = ["constraints/stx_shift.sdc"]
 
+# CORNERS
+# The command's three corners for this kit, each timed with the kit's standard-cell Liberty of that corner
+# (revision 0.1.4), the library that synthesis, the layout's repair stages and the hand-off views read. Without a lib
+# entry the command reads the flow platform's copy (revision 0.1.3). The SRAM's Liberty is the kit's in either case.
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+lib = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib"
+
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
