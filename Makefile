@@ -216,15 +216,11 @@ signoff-base-checks: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final_timing.txt $(BUIL
   test-reset-x mutant-equiv-echo-refresh mutant-equiv-echo-read-done mutant-equiv-lane-frame-end test-mutant-equiv
 
 # The worst core-clock paths of both revisions, on sign-off's own extraction from the folders of sign-off runs on the
-# same layouts: setup at the slow corner and hold at the fast one, with the library that sign-off reads and with the
-# kit's, and the load that the ECO added on each net of its ten worst setup paths.
+# same layouts: setup at the slow corner and hold at the fast one, with the kit's library that sign-off reads, and the
+# load that the ECO added on each net of its ten worst setup paths.
 BASE_SIGNOFF ?= build/signoff/stx
 ECO_SIGNOFF ?= build/signoff/stx_eco
 define worst_paths
-	BUILD_DIR=$(1) SPEF=$(2)/parasitics/slow_1p08V_125C.spef CORNER=slow LIBRARY=platform $(PNR) flow/worst_paths.tcl \
-	  > $(1)/worst_paths_slow.log 2>&1
-	BUILD_DIR=$(1) SPEF=$(2)/parasitics/fast_1p32V_m40C.spef CORNER=fast LIBRARY=platform $(PNR) flow/worst_paths.tcl \
-	  > $(1)/worst_paths_fast.log 2>&1
 	BUILD_DIR=$(1) SPEF=$(2)/parasitics/slow_1p08V_125C.spef CORNER=slow LIBRARY=kit $(PNR) flow/worst_paths.tcl \
 	  > $(1)/worst_paths_slow_kit.log 2>&1
 	BUILD_DIR=$(1) SPEF=$(2)/parasitics/fast_1p32V_m40C.spef CORNER=fast LIBRARY=kit $(PNR) flow/worst_paths.tcl \
@@ -235,35 +231,41 @@ worst-paths: $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb
 	$(call worst_paths,$(BUILD_DIR),$(BASE_SIGNOFF))
 	$(call worst_paths,$(ECO_DIR),$(ECO_SIGNOFF))
 	BUILD_DIR=$(BUILD_DIR) SPEF=$(BASE_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  PATHS="$(ECO_DIR)/worst_paths_slow_platform.txt $(BUILD_DIR)/worst_paths_slow_platform.txt" \
+	  PATHS="$(ECO_DIR)/worst_paths_slow_kit.txt $(BUILD_DIR)/worst_paths_slow_kit.txt" \
 	  LOADS=$(BUILD_DIR)/path_loads.tsv ENDS=$(BUILD_DIR)/path_ends.tsv $(PNR) flow/path_loads.tcl > $(BUILD_DIR)/path_loads.log 2>&1
 	BUILD_DIR=$(ECO_DIR) SPEF=$(ECO_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	  PATHS="$(ECO_DIR)/worst_paths_slow_platform.txt $(BUILD_DIR)/worst_paths_slow_platform.txt" \
+	  PATHS="$(ECO_DIR)/worst_paths_slow_kit.txt $(BUILD_DIR)/worst_paths_slow_kit.txt" \
 	  LOADS=$(ECO_DIR)/path_loads.tsv ENDS=$(ECO_DIR)/path_ends.tsv $(PNR) flow/path_loads.tcl > $(ECO_DIR)/path_loads.log 2>&1
-	python3 scripts/path_loads.py $(ECO_DIR)/worst_paths_slow_platform.txt $(ECO_DIR)/path_loads.tsv $(ECO_DIR)/path_ends.tsv \
+	python3 scripts/path_loads.py $(ECO_DIR)/worst_paths_slow_kit.txt $(ECO_DIR)/path_loads.tsv $(ECO_DIR)/path_ends.tsv \
 	  $(BUILD_DIR)/path_loads.tsv $(BUILD_DIR)/path_ends.tsv | tee $(ECO_DIR)/path_loads.txt
 	tail -n 1 $(BUILD_DIR)/worst_paths_*.txt $(ECO_DIR)/worst_paths_*.txt
 
-# Both released revisions rebuilt to GDS against release 1.0: each DEF byte for byte, and each GDS with its write
-# times set to zero, since a stream carries the time it was written. The case moves one cell of the base layout by
-# one site, which must show in its DEF and its GDS.
-RELEASE_DIGESTS = tests/release_1_0.digests
+# The three levels rebuilt to GDS against release 1.2's digests: each DEF byte for byte, and each GDS with its write
+# times set to zero, since a stream carries the time it was written. The base and the derivative are release 1.0's and
+# 1.1's layouts, the ECO revision its layout of release 1.2. The case moves one cell of the base layout by one site,
+# which must show in its DEF and its GDS.
+RELEASE_DIGESTS = tests/release_1_2.digests
 MOVED_DIR = $(CHECK_DIR)/moved_cell
+RELEASED_LAYOUTS = eco.def=$(ECO_DIR)/final.def dpll3.def=$(DPLL3_DIR)/final.def eco.gds=$(ECO_DIR)/final.gds \
+  dpll3.gds=$(DPLL3_DIR)/final.gds
 
-.PHONY: check-released-layouts test-check-released-layouts
-check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+.PHONY: check-released-layouts test-check-released-layouts dpll3-layout
+dpll3-layout:
+	$(DPLL3_MAKE) gds
+
+check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds dpll3-layout
 	@mkdir -p $(CHECK_DIR)
-	python3 scripts/compare_digests.py $(RELEASE_DIGESTS) base.def=$(BUILD_DIR)/final.def eco.def=$(ECO_DIR)/final.def \
-	  base.gds=$(BUILD_DIR)/final.gds eco.gds=$(ECO_DIR)/final.gds | tee $(CHECK_DIR)/released_layouts.txt
+	python3 scripts/compare_digests.py $(RELEASE_DIGESTS) base.def=$(BUILD_DIR)/final.def base.gds=$(BUILD_DIR)/final.gds \
+	  $(RELEASED_LAYOUTS) | tee $(CHECK_DIR)/released_layouts.txt
 
-test-check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
+test-check-released-layouts: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds dpll3-layout
 	@mkdir -p $(MOVED_DIR)
 	awk '!done && match($$0, /\+ PLACED \( [0-9]+ /) { x = substr($$0, RSTART + 11, RLENGTH - 12) + 480; \
 	  $$0 = substr($$0, 1, RSTART + 10) x substr($$0, RSTART + RLENGTH - 1); done = 1 } 1' \
 	  $(BUILD_DIR)/final.def > $(MOVED_DIR)/final.def
 	klayout -zz -rd source=$(MOVED_DIR)/final.def -rd target=$(MOVED_DIR)/final.gds -r flow/stream.py > $(MOVED_DIR)/stream.log 2>&1
-	! python3 scripts/compare_digests.py $(RELEASE_DIGESTS) base.def=$(MOVED_DIR)/final.def eco.def=$(ECO_DIR)/final.def \
-	  base.gds=$(MOVED_DIR)/final.gds eco.gds=$(ECO_DIR)/final.gds | tee $(MOVED_DIR)/compare.txt
+	! python3 scripts/compare_digests.py $(RELEASE_DIGESTS) base.def=$(MOVED_DIR)/final.def base.gds=$(MOVED_DIR)/final.gds \
+	  $(RELEASED_LAYOUTS) | tee $(MOVED_DIR)/compare.txt
 	grep -q '^base.def .*differs' $(MOVED_DIR)/compare.txt
 	grep -q '^base.gds .*differs' $(MOVED_DIR)/compare.txt
 
@@ -280,9 +282,9 @@ locked-power: $(BUILD_DIR)/final.gds
 
 # Digests of both revisions' layouts: the DEF's MD5, and the GDS's SHA-256 with its write times set to zero, since
 # the stream carries the time it was written.
-digests: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds
-	md5sum $(BUILD_DIR)/final.def $(ECO_DIR)/final.def | tee build/digests.txt
-	python3 scripts/gds_digest.py $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds | tee -a build/digests.txt
+digests: $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds dpll3-layout
+	md5sum $(BUILD_DIR)/final.def $(ECO_DIR)/final.def $(DPLL3_DIR)/final.def | tee build/digests.txt
+	python3 scripts/gds_digest.py $(BUILD_DIR)/final.gds $(ECO_DIR)/final.gds $(DPLL3_DIR)/final.gds | tee -a build/digests.txt
 
 # Grid connectivity and the static drop on the placed cells.
 power-grid: $(BUILD_DIR)/5_place.odb
@@ -609,12 +611,21 @@ $(ECO_DIR)/synth/synth.v: $(ECO_DIR)/design.json $(FUNC_SDC) tools/synth.tcl
 	@mkdir -p $(ECO_DIR)/synth
 	$(SYNTH) tools/synth.tcl $(ECO_DIR)/design.json $(ECO_DIR)/synth $(FUNC_SDC) 2>&1 | tee $(ECO_DIR)/synth/synth.log
 
-# Insertion, placement, repair and global routing, then detailed routing and fill.
-$(ECO_DIR)/1_eco.odb: $(ECO_DIR)/eco_logic.v $(ECO_DIR)/synth/synth.v flow/eco.tcl | $(ECO_BASE)
+# The base's extracted timing and the nets that the new wires keep clear of, then insertion, placement, repair and
+# global routing, detailed routing, and timing on the extracted result with its repair and fill.
+$(ECO_DIR)/0_watched_nets.tcl: flow/eco_base.tcl flow/eco_common.tcl flow/settings.tcl | $(ECO_BASE)
+	@mkdir -p $(ECO_DIR)
+	$(ECO_ENV) $(PNR) flow/eco_base.tcl 2>&1 | tee $(ECO_DIR)/0_base.log; test -s $@
+
+$(ECO_DIR)/1_eco.odb: $(ECO_DIR)/eco_logic.v $(ECO_DIR)/synth/synth.v $(ECO_DIR)/0_watched_nets.tcl flow/eco.tcl \
+  flow/eco_common.tcl | $(ECO_BASE)
 	$(ECO_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_DIR)/1_eco.log; test -f $@
 
-$(ECO_DIR)/final.odb: $(ECO_DIR)/1_eco.odb flow/eco_route.tcl
+$(ECO_DIR)/2_eco_route.odb: $(ECO_DIR)/1_eco.odb flow/eco_route.tcl
 	$(ECO_ENV) $(PNR) flow/eco_route.tcl 2>&1 | tee $(ECO_DIR)/2_eco_route.log; test -f $@
+
+$(ECO_DIR)/final.odb: $(ECO_DIR)/2_eco_route.odb flow/eco_timing.tcl flow/eco_common.tcl
+	$(ECO_ENV) $(PNR) flow/eco_timing.tcl 2>&1 | tee $(ECO_DIR)/3_eco_timing.log; test -f $@
 
 $(ECO_DIR)/final_timing.txt: $(ECO_DIR)/final.odb flow/final_report.tcl
 	BUILD_DIR=$(ECO_DIR) $(PNR) flow/final_report.tcl 2>&1 | tee $(ECO_DIR)/final_report.log; test -s $@

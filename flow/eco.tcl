@@ -4,6 +4,7 @@ read_db $::env(ECO_BASE)
 set ::clock_tree_built 1
 read_sdc $func_sdc
 source $platform/setRC.tcl
+source flow/eco_common.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $routing_layers
 dict for {layer adjustment} $route_adjustments {
@@ -27,6 +28,24 @@ proc center {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# WATCHED NETS
+# Their long runs lose the capacity of their layers to new routes.
+source $build_dir/0_watched_nets.tcl
+set kept_out 0
+foreach name $watched_nets {
+  foreach guide [[$block findNet $name] getGuides] {
+    set box [$guide getBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {max($width, $height) < 3 * min($width, $height)} continue
+    set_global_routing_region_adjustment [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+      expr {$value / double($dbu)}
+    }] -layer [[$guide getLayer] getName] -adjustment 1.0
+    incr kept_out
+  }
+}
+puts "watched nets: [llength $watched_nets], runs kept out of new routes: $kept_out"
+
 # EXISTING CELLS
 # Every placed cell is locked for the whole change, so that only the new cells and buffers find places. Fill goes
 # now and comes back after routing.
@@ -39,6 +58,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
+set channel [open $build_dir/1_eco_base_cells.tcl w]
+puts $channel "set base_cells [list $existing]"
+close $channel
 
 # LOGIC NETLIST
 set channel [open $::env(ECO_LOGIC)]
@@ -96,7 +118,10 @@ proc register_name {name} {
 # NETS
 # Port bits of the logic map to the engine: X to register X's output, X_base to the net on register X's D pin and
 # X_next to a new net that the D pin takes instead.
+# An existing register that the logic reads feeds it through a buffer of its own beside the register, so that the
+# old net gains one pin and a short stub.
 set nets {}
+set taps {}
 set clock_pins {}
 set reset_pins {}
 set rewired {}
@@ -116,7 +141,11 @@ dict for {name cell} $cells {
     } elseif {[string match *_base $port]} {
       dict set nets $net [[[register $net] findITerm D] getNet]
     } else {
-      dict set nets $net [[[register $net] findITerm Q] getNet]
+      set tap [odb::dbInst_create $block [$db findMaster $eco_tap_buffer] "u_echo.eco_tap_[escaped $net]"]
+      [$tap findITerm A] connect [[[register $net] findITerm Q] getNet]
+      dict set nets $net [odb::dbNet_create $block "u_echo.eco_tapped_[escaped $net]"]
+      [$tap findITerm X] connect [dict get $nets $net]
+      dict set taps $tap [register $net]
     }
     if {[dict get $nets $net] ni {clk rst_n}} {
       dict set touched [[dict get $nets $net] getName] 1
@@ -154,6 +183,7 @@ foreach {pin net} $rewired {
   $pin disconnect
   $pin connect $net
 }
+lappend new_insts {*}[dict keys $taps]
 puts "ECO cells: [llength $new_insts], [llength $flops] of them flops; [expr {[llength $rewired] / 2}] D pins rewired"
 
 # PLACEMENT
@@ -172,6 +202,10 @@ foreach {pin net} $rewired {
       dict set anchored [$iterm getInst] 1
     }
   }
+}
+dict for {tap register} $taps {
+  dict set position $tap [center $register]
+  dict set anchored $tap 1
 }
 for {set round 0} {$round < 40} {incr round} {
   foreach inst $new_insts {
@@ -380,45 +414,6 @@ dict for {chain insts} $chains {
     [[lindex $insts 0] getName] [[lindex $insts end] getName]]
 }
 close $report
-
-# CHANGED NETS
-# The router keeps the wires that it finds, so every net that gained, lost or moved a pin loses its wires and is
-# routed again.
-proc clear_changed_wires {} {
-  set moved 0
-  set added 0
-  set names {}
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    dict set names $name 1
-    if {[dict exists $::existing $name]} {
-      lassign [dict get $::existing $name] location master
-      if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
-      incr moved
-    } else {
-      incr added
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-        dict set ::touched [$net getName] 1
-      }
-    }
-  }
-  set removed [llength [lmap name [dict keys $::existing] { expr {[dict exists $names $name] ? [continue] : $name} }]]
-  if {$removed} {
-    error "$removed existing cells were removed"
-  }
-  set cleared 0
-  foreach name [dict keys $::touched] {
-    set net [$::block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr cleared
-    }
-  }
-  puts "cells added: $added, existing cells moved or resized: $moved, nets cleared for routing: $cleared"
-}
 
 # REPAIR ON GLOBAL ROUTES
 # The old cells keep their sizes, and nets that the change left alone keep their wires, so repairs act only on what

@@ -8,7 +8,6 @@ set block [ord::get_db_block]
 # DETAILED ROUTE
 # The router keeps the wires of the unchanged nets and routes the nets that the change cleared.
 detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $build_dir/2_eco_drc.rpt -verbose 1
-write_db $build_dir/2_eco_route.odb
 
 # ANTENNAS
 # The old cells are still locked here, so a repair places only its diodes.
@@ -18,17 +17,4 @@ if {[check_antennas -report_file $build_dir/2_eco_antenna.rpt]} {
   detailed_route -bottom_routing_layer Metal1 -top_routing_layer Metal5 -output_drc $build_dir/2_eco_drc.rpt -verbose 1
   check_antennas -report_file $build_dir/2_eco_antenna.rpt
 }
-
-# FILL
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
-
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db $build_dir/2_eco_route.odb

@@ -3,7 +3,7 @@ set_thread_count $thread_count
 read_lef $tech_lef
 read_lef $cell_lef
 read_lef $sram_lef
-read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+read_liberty [lindex $slow_libs 0]
 read_liberty [lindex $slow_libs 1]
 read_db $build_dir/final.odb
 set spef $::env(SPEF)

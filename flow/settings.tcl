@@ -114,6 +114,14 @@ set antenna_margin 10              ;# percent under the antenna ratio
 # Plain fill only: the decap cells break the Metal1 spacing rule M1.b.
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# ECO
+set rc_scales {slow 1.12 fast 0.88}  ;# capacitance of the maximum and minimum RC corners over nominal
+set eco_watch_slack 0.5            ;# base paths under this setup slack at the slow corner
+set eco_watch_length 150.0         ;# of wire, from which a net on such a path is watched
+set eco_tap_buffer sg13g2_buf_2
+set eco_setup_floor 0.12           ;# on the flow's extraction, which reads up to 30 ps off sign-off's either way
+set eco_hold_target 0.05
+
 # A run may take other settings from a file of its own.
 if {[info exists ::env(FLOW_SETTINGS)]} {
   source $::env(FLOW_SETTINGS)

@@ -5,10 +5,10 @@ read_lef $cell_lef
 read_lef $sram_lef
 
 # LIBRARIES
-# Sign-off reads the platform's copy of the cell library (revision 0.1.3), where the flow and the views read the
-# kit's (0.1.4). LIBRARY=kit times the layout with the kit's.
+# The kit's cell library (revision 0.1.4), which sign-off, the flow and the views read. LIBRARY=platform times the
+# layout with the flow platform's copy (0.1.3), which sign-off read up to release 1.1.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
-set library [expr {[info exists ::env(LIBRARY)] ? $::env(LIBRARY) : "platform"}]
+set library [expr {[info exists ::env(LIBRARY)] ? $::env(LIBRARY) : "kit"}]
 set corner_names {slow slow_1p08V_125C fast fast_1p32V_m40C}
 if {$library eq "platform"} {
   read_liberty $platform/lib/sg13g2_stdcell_[dict get $corner_names $corner].lib
