@@ -10,11 +10,11 @@ stx,core_area_um2,4.60693e+06
 stx,die_area_um2,4.66441e+06
 stx,excepted_endpoints,18088
 stx,exceptions,26
-stx,hold_slack_ns,0.085187
+stx,hold_slack_ns,0.067638
 stx,max_delays_ns,77.5
 stx,period_ns,7.5
 stx,power_mw,69.4018
-stx,setup_slack_ns,0.226281
+stx,setup_slack_ns,0.075494
 stx,synth_cells,81504
 stx,timed_endpoints,89500
 stx,wire_length_um,7.33277e+06
@@ -29,11 +29,11 @@ stx_dpll3,core_area_um2,4.60693e+06
 stx_dpll3,die_area_um2,4.66441e+06
 stx_dpll3,excepted_endpoints,18988
 stx_dpll3,exceptions,26
-stx_dpll3,hold_slack_ns,0.08346
+stx_dpll3,hold_slack_ns,0.055702
 stx_dpll3,max_delays_ns,77.5
 stx_dpll3,period_ns,7.5
 stx_dpll3,power_mw,73.1274
-stx_dpll3,setup_slack_ns,0.783617
+stx_dpll3,setup_slack_ns,0.55558
 stx_dpll3,synth_cells,88312
 stx_dpll3,timed_endpoints,93223
 stx_dpll3,wire_length_um,7.64568e+06
@@ -48,11 +48,11 @@ stx_eco,core_area_um2,4.60693e+06
 stx_eco,die_area_um2,4.66441e+06
 stx_eco,excepted_endpoints,18104
 stx_eco,exceptions,26
-stx_eco,hold_slack_ns,0.080634
+stx_eco,hold_slack_ns,0.062823
 stx_eco,max_delays_ns,77.5
 stx_eco,period_ns,7.5
 stx_eco,power_mw,69.543
-stx_eco,setup_slack_ns,0.071279
+stx_eco,setup_slack_ns,0.160883
 stx_eco,synth_cells,81527
 stx_eco,timed_endpoints,89548
 stx_eco,wire_length_um,7.36338e+06
