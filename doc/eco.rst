@@ -18,8 +18,11 @@ File                           Contents
 eco/rtl.patch                  the ECO revision's RTL change to the echo engine
 eco/tb.patch                   the testbench and reference model for the rule, and test=echo_reject, the ECO's only run
 eco/stx_echo_reject.sv         the logic that the layout ECO inserts in front of the engine's registers
+flow/eco_base.tcl              the base's extracted timing, and the long nets of its near-critical paths
 flow/eco.tcl                   insertion, placement, clock, reset and scan hook-up, repair and global route
-flow/eco_route.tcl             detailed route, antenna check, fill and the written database
+flow/eco_route.tcl             detailed route and antenna check
+flow/eco_timing.tcl            timing on the routed ECO's own extraction, its repair, fill and the written database
+flow/eco_common.tcl            extraction at both corners, and the clearing of changed nets' wires
 signoff/stx_eco.toml           the ECO's sign-off at the base's limits, with the base layout frozen
 =============================  ==========================================================================
 
@@ -45,7 +48,15 @@ Layout
 The ECO starts from the routed base database and keeps the macros, the clock tree, the power grid and every existing
 cell in place:
 
+* The base is extracted and timed first, at the slow corner with maximum RC and the fast corner with minimum RC, with
+  the kit's cell library.
+  Every net of at least 150 um on a setup path under 0.5 ns of slack is watched (113 nets), and the global router
+  gets no capacity on the watched nets' long runs, on their own layers, so that the ECO's new and rerouted wires
+  keep off the tracks beside them.
 * All existing cells are locked and keep their sizes, and only nets that the change touches lose their wires.
+* Each existing register that the inserted logic reads feeds it through a ``buf_2`` of its own, placed beside the
+  register, so that the old net gains one pin and a short stub (86 taps, ``phase[0]``, ``bus_addr`` and the pick
+  registers among them).
 * Each new cell starts at the mean of the pins it joins and is legalized into free sites. A cell that drives a
   register's new D input is held at that register, because some of the registers sit at the SRAM channel mouths, far
   from the engine.
@@ -54,36 +65,42 @@ cell in place:
 * The eight flops go into scan chain 31, the only core_clk chain with room, after its flop nearest to them. The
   chain report that the scan flush reads is written again.
 * Repair then works on the touched nets only, and the incremental global route is followed by a detailed route of
-  the cleared nets, antenna repair and fill.
+  the cleared nets and the antenna repair.
+* The routed result is extracted and timed at both corners again. Where setup falls under the base's own worst
+  slack on that extraction (0.12 ns at least, since the flow's extraction reads up to 30 ps off the sign-off's), or
+  hold under 0.05 ns, the cells on those paths are resized in place, old ones included, with the clock tree held.
+  The nets of resized cells are routed again, and fill follows.
 
 Figures
 -------
 
-These figures are from run E4 (runs/), the ECO that ``make signoff`` laid on the base layout of R3 from a clean
-checkout of commit 0246fba, with clock gating throughout.
-E1 and E2 laid the same ECO on R2's layout, before clock gating, and added 516 cells.
+These figures are from the re-laid ECO at commit 3a0b391, on release 1.0's base layout, timed with the kit's cell
+library (Runs, Release 1.2).
+The released ECO of release 1.0 (run E4's layout, E7's sign-off) added 395 cells and moved none.
 
 ==============================  ========================  ========================
-Figure                          Base (R3)                 ECO (E4)
+Figure                          Base                      ECO
 ==============================  ========================  ========================
-Cells added                     -                         395 (356 logic, 8 flops)
-Existing cells moved            -                         0, none resized or removed
-Nets rerouted                   -                         883
+Cells added                     -                         469 (356 logic with 8 flops, 86 taps, 27 repair buffers and diodes)
+Existing cells resized          -                         20, 3 of them moved by legalization
+Existing cells removed          -                         0
+Nets rerouted                   -                         967
 Router DRC violations           0                         0
 Antenna violations              0                         0
-Setup WNS, slow, flow           +0.310 ns                 +0.142 ns
-Hold WNS, fast, flow            +0.067 ns                 +0.067 ns
+Setup WNS, slow, flow           +0.047 ns                 -0.016 ns routed, +0.138 ns repaired
+Hold WNS, fast, flow            +0.059 ns                 +0.059 ns
+Setup WNS, sign-off             +0.075 ns                 +0.161 ns
+Hold WNS, sign-off              +0.068 ns                 +0.063 ns
 Equivalence with the RTL        proved (CI, placed)       proved (routed netlist)
 Scan flush, routed netlist      32 chains pass            32 chains pass
 ==============================  ========================  ========================
 
-"flow" marks the flow's own extraction and timing.
-The sign-off gives the ECO setup +0.071 ns and hold +0.081 ns (run E7), against the base's +0.226 and +0.085 ns.
-The ECO's worst setup path is the base's, which it does not touch: wires that it routed beside two long nets of that
-path add 18.9 and 13.6 fF of coupling, which the flow's estimates do not see (Runs, ECO revision, Worst setup paths
-against the base).
-A later ECO would put its taps on near-critical nets behind buffers of their own, keep its wires off the tracks
-beside such nets, and time its routed result on sign-off's extraction.
+"flow" marks the flow's own extraction and timing, and "sign-off" the sign-off command's slack check.
+The resized cells are the repair's: ``rebuffer18496``, which drives the 993 um wire of the base's worst path
+between the SRAM clusters, went from ``buf_1`` to ``buf_2``, and the others lie on the bus-address decode ahead of
+the read-data register, on the DPLL's error word and on other near-critical paths of the echo engine.
+The ECO's worst setup path now gains on the base's, since the base's worst paths were among those repaired (Runs,
+Release 1.2, The ECO revision re-laid).
 The new flops hang on three ungated leaves of the echo engine: two of them now carry 8 sinks, the kit's fanout limit,
 and two reset nets and two scan-enable nets carry 8 loads.
 
@@ -94,3 +111,4 @@ Sign-off
 frozen start (placement, clock tree, ports, pins, pin order, outline and TopMetal1 kept; the counter's eight flops are
 the only new clock-tree sinks) and at most 300 moved cells as its own target.
 Run E2 ended in SIGNOFF PASS on R2's layout without the kit's extra DRC rules; run E7 passed with every rule set on R3's, byte for byte.
+The re-laid ECO's frozen table lists the three cells that legalization moved, beside the eight new flops.
