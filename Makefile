@@ -446,8 +446,12 @@ mutant-equiv-lane-tag: tests/cases/mutant_lane_tag_inverted.patch $(DESIGN_JSON)
 # inverting every lane is proved quad by quad (quad0 to quad3), the sign-off's own survivor in port 5 alone (port5).
 # The frozen tag, which does change the outputs, must be refuted by the same unit (frozen).
 # The unit is read with the design file's defines, and each channel's tag registers join the lanes' in the blacklist.
+# Each unit's proof runs as eight tasks: the relations with every pair in their cone by deep induction, and the other
+# pairs in seven groups by shallow induction. A unit is proved when all eight pass.
 TAG_PROOF_DIR = $(CHECK_DIR)/tag_proof
-TAG_PROOF_TASKS = quad0 quad1 quad2 quad3 port5
+TAG_PROOF_UNITS = quad0 quad1 quad2 quad3 port5
+TAG_PROOF_PARTS = relations filter time counters fields receivers transmitters rest
+TAG_PROOF_TASKS = $(foreach unit,$(TAG_PROOF_UNITS),$(addprefix $(unit)_,$(TAG_PROOF_PARTS)))
 TAG_DEFINES = $(shell python3 -c "import json; d = json.load(open('$(DESIGN_JSON)')).get('defines', {}); \
   print(' '.join('-D %s=%s' % item for item in d.items()))")
 TAG_CHANNELS = $(shell python3 -c "import json; \
@@ -475,10 +479,14 @@ mutant-prove-lane-tag: formal/stx_tag.sby $(wildcard formal/*.sv formal/*.v) for
 	  || exit 1; \
 	done
 	cd $(TAG_PROOF_DIR) && sby -j 6 -f stx_tag.sby $(TAG_PROOF_TASKS) frozen > sby.log 2>&1 || true
-	cd $(TAG_PROOF_DIR) && for task in $(TAG_PROOF_TASKS); do \
+	cd $(TAG_PROOF_DIR) && for task in $(TAG_PROOF_TASKS) frozen; do \
 	  echo "$$task: $$(cut -d' ' -f1 stx_tag_$$task/status 2>/dev/null || echo 'no status')"; \
+	done > parts.txt
+	cd $(TAG_PROOF_DIR) && for unit in $(TAG_PROOF_UNITS); do \
+	  unproved=$$(grep "^$${unit}_" parts.txt | grep -v ': PASS$$' | paste -sd ' ' -); \
+	  echo "$$unit: $${unproved:-PASS}"; \
 	done | tee verdicts.txt
-	cd $(TAG_PROOF_DIR) && echo "frozen: $$(cut -d' ' -f1 stx_tag_frozen/status 2>/dev/null || echo 'no status')" | tee -a verdicts.txt
+	cd $(TAG_PROOF_DIR) && grep '^frozen:' parts.txt | tee -a verdicts.txt
 	cd $(TAG_PROOF_DIR) && test "$$(grep -c ': PASS$$' verdicts.txt)" = 5 && grep -q '^frozen: FAIL$$' verdicts.txt
 
 # THIRD CHANNEL'S RESET
