@@ -49,6 +49,12 @@ D3     D1, bench of 3279fc4        sign-off, PASS           +0.784     0        
 B2     bench of 08d2f8c on D1, R6  function checks, PASS    -          -          -          -         -      -         Three-channel derivative
 RL1    clean checkout of 667fd70   released layouts, EQUAL  -          -          -          -         -      -         Three-channel derivative
 D4     clean checkout of 667fd70   sign-off, PASS           +0.784     0          +0.083     56        0      2.483     Three-channel derivative
+K1     R6's layout, kit's library  slack check only         +0.075     0          +0.068     72        0      2.333     Release 1.2
+K2     E8's layout, kit's library  slack check, FAIL        -0.075     -0.148     +0.063     -         0      2.338     Release 1.2
+K3     D4's layout, kit's library  slack check only         +0.556     0          +0.056     56        0      2.483     Release 1.2
+E9a    ECO re-laid, 7 resized      slack check only         +0.041     0          +0.063     -         0      2.338     Release 1.2
+E9     ECO re-laid at 3a0b391      own checks, slack        +0.161     0          +0.063     -         0      2.338     Release 1.2
+W2     K1's, K2's, E9's layouts    worst paths read         +0.160     0          +0.041     -         -      -         Release 1.2
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -95,5 +101,10 @@ checks (both draws) and in the base level's design, bench, coverage, mutant, pow
 RL1 and D4 are release 1.1's run from a clean checkout of its commit 667fd70: ``make check-released-layouts``, which
 found both released layouts equal to release 1.0's, and ``make signoff LEVELS=stx_dpll3``, whose layout is D1's byte
 for byte and whose record check compared its figures with D3's (Runs, Three-channel derivative, Release 1.1).
+K1 to K3 are the sign-off command's slack and electrical checks at aa5a289, whose corners read the kit's cell
+library, on the released layouts rebuilt byte for byte (K2's TNS sums W2's three failing endpoints); W2 reads the worst paths of the released and the re-laid ECO
+and of the base on those runs' extraction (Runs, Release 1.2).
+E9a and E9 are the re-laid ECO before and after its repair target was raised; E9's figures are its own checks and
+the sign-off's slack, electrical, placement and frozen checks at 3a0b391.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx, ME1's for
 stx_eco and D3's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.
