@@ -160,3 +160,85 @@ Path by path it still takes margin, which is listed as a weakness of the ECO scr
   which keeps no watch) was not traced.
 
 Hold reads +0.041 ns on this script and +0.063 ns on the sign-off's check, against the base's +0.055 and +0.068 ns.
+
+Tag proof at three channels
+---------------------------
+
+The tag mutant's proof at three channels (Runs, Three-channel derivative, Tag mutant at three channels) ended its
+port-5 task 10 s inside the 3,600 s budget, and once timed out beside a sign-off.
+port5 was not harder than the other units.
+Two things made it slow:
+
+* Each unit was one task, and each task runs two solver processes, for the base case and the induction step.
+  With six processes for five units, the tasks took turns, and a task's budget counts from its creation, so the
+  last one, port5, spent about half its time waiting.
+  This is read from the recorded times and the prover's scheduling; the old target was not run again as a whole.
+  Started together with four processes, port5 and quad1 alone took 1,575 s and 1,656 s.
+* Every task carried all 1,203 pairs of the two copies, the three channels' datapaths included, through the 12 steps
+  of induction that the tag relations need; the solver spent about 25 minutes on the last step alone.
+
+Commit ce28351 splits each unit into eight tasks.
+The relations, with every pair that they read through any number of registers (about 300: the lanes' frame logic,
+the gather and the channels' tag control), are proved from reset by induction at depth 16, as before.
+The other pairs are proved in seven groups (the DPLL's filter, its time, its counters, its record fields, the lane
+receivers, the lane transmitters, and the rest) by induction at depth 4.
+A group assumes the relations' pairs at every step, which the first task proves without them, and the other groups'
+pairs only one step late, so the first pair to differ after reset would fail its own group's proof; the rest group
+takes every pair that the named groups leave, so none is missed.
+A unit passes only when all eight tasks pass, and the frozen case, which runs the relations task, is still refuted.
+A group was seen to fail: with ``chan_time`` changed in a scratch copy of port5's sources, its time group ended
+UNKNOWN.
+
+Run T1 is ``make dpll3-mutant-prove-lane-tag`` and ``make mutant-prove-lane-tag`` at the same sources (commit
+a7a458c of a work branch, equal to ce28351 in formal/ and the Makefile), six processes, each time counted from the
+start of the run:
+
+======  ===============  =====================  ===============  =====================
+Unit    Three channels   Slowest task           Two channels     Slowest task
+======  ===============  =====================  ===============  =====================
+quad0   equal (8 of 8)   239 s                  equal            201 s
+quad1   equal (8 of 8)   227 s                  equal            217 s
+quad2   equal (8 of 8)   292 s                  equal            253 s
+quad3   equal (8 of 8)   338 s                  equal            302 s
+port5   equal (8 of 8)   392 s                  equal            351 s
+frozen  refuted          263 s                  refuted          205 s
+======  ===============  =====================  ===============  =====================
+
+The whole target took 6 min 34 s at three channels and 5 min 53 s at two, and the longest solver run of any task
+was 125 s, so the budget of 3,600 s a task now has ample headroom.
+The slowest task of every unit is its rest group.
+The groups are chosen by register name, so a renamed register falls into the rest group: the proof stays whole
+but may slow down.
+
+Release run
+-----------
+
+The release commit is b0cd504.
+Its run is split by level, each part from a clean checkout of b0cd504 at /work/release-1.2, beside the project's
+working folder, so that the lock check runs, with an empty build folder.
+
+* RL2, ``make check-released-layouts``: the base's and the derivative's DEF and GDS equal release 1.0's and 1.1's
+  digests, and the ECO revision's its new ones (``LAYOUTS EQUAL``), in 5 min 25 s; its case, ``make
+  test-check-released-layouts``, gave ``LAYOUTS DIFFER`` on the moved cell at 3a0b391.
+* T2, ``make dpll3-mutant-prove-lane-tag``: every unit equal and the frozen tag refuted, in 6 min 10 s, beside the
+  landing check of the same commit; the slowest tasks were port5's rest group (368 s), quad3's (318 s) and quad2's
+  (271 s), and the other units' slowest ended within 255 s.
+* CI, ``.ci/run`` from a second clean clone of b0cd504 with an empty HOME, beside RL2 and T2: passed in 11 min 37 s.
+
+.. code-block:: text
+
+   base.def   same  d7adc25e9c8f4e426b35896740b1113a  build/stx/final.def
+   base.gds   same  b5d19e312632475dbdbce1624326666907ea51824e09bd85368b884b8d3ab874  build/stx/final.gds
+   eco.def    same  8b7e6f3a17f636de41edc0274e603823  build/eco/final.def
+   dpll3.def  same  87420ba8cc460ae43c3dfe2a25461a4c  build/dpll3/final.def
+   eco.gds    same  b5e4f33c6a2a75edffc84bd7eafa48063ce7b483587811e7034dc9184da1dcee  build/eco/final.gds
+   dpll3.gds  same  0f8aab99b76a086b85fc134b6bb9bbe3379e895bde0b1a66528bfa35583f8af3  build/dpll3/final.gds
+   LAYOUTS EQUAL
+
+The derivative's final.def is D4's byte for byte, but its GDS digest on this machine,
+0f8aab99b76a086b85fc134b6bb9bbe3379e895bde0b1a66528bfa35583f8af3, is not the one recorded in D4
+(f4cd57f6350528fae5661d0cb4c8385312c562a889ecf0d185a2142a6548cd31).
+Two streams of the same DEF here give the same digest, the stream script and the digest script are unchanged since
+667fd70, and the base's and the released ECO's GDS digests reproduce release 1.0's.
+The cause of the difference was not found, the two GDS files were not compared shape by shape (D4's is gone with its
+machine), and release 1.2's digests carry this machine's value.
