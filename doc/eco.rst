@@ -89,8 +89,8 @@ Router DRC violations           0                         0
 Antenna violations              0                         0
 Setup WNS, slow, flow           +0.047 ns                 -0.016 ns routed, +0.138 ns repaired
 Hold WNS, fast, flow            +0.059 ns                 +0.059 ns
-Setup WNS, sign-off             +0.075 ns                 +0.161 ns
-Hold WNS, sign-off              +0.068 ns                 +0.063 ns
+Setup WNS, sign-off             +0.075 ns (K1)            +0.161 ns (E10)
+Hold WNS, sign-off              +0.068 ns (K1)            +0.063 ns (E10)
 Equivalence with the RTL        proved (CI, placed)       proved (routed netlist)
 Scan flush, routed netlist      32 chains pass            32 chains pass
 ==============================  ========================  ========================
@@ -112,3 +112,5 @@ frozen start (placement, clock tree, ports, pins, pin order, outline and TopMeta
 the only new clock-tree sinks) and at most 300 moved cells as its own target.
 Run E2 ended in SIGNOFF PASS on R2's layout without the kit's extra DRC rules; run E7 passed with every rule set on R3's, byte for byte.
 The re-laid ECO's frozen table lists the three cells that legalization moved, beside the eight new flops.
+Its whole sign-off E10, with the kit's cell library at every corner, ended in SIGNOFF PASS with every rule set in
+release 1.2's run (Runs, Release 1.2).

@@ -8,15 +8,17 @@ Its two clocks are ``core_clk`` (7.5 ns) and ``hclk`` (10 ns), and it holds eigh
 SRAMs in two clusters along the north edge.
 Every register group with a load enable is clocked through its own clock gate (specification, Clock gating).
 
-The block is handed over as release 1.0.1, two revisions that ``make signoff`` builds from a clean checkout of the
+The block is handed over as release 1.2, three levels that ``make signoff`` builds from a clean checkout of the
 release commit that the README names.
-Their layouts are those of release 1.0 (commit 1810760) byte for byte.
-Release 1.0.1 changes the Liberty views, which now carry the block's derates, and the documents.
-The two revisions are:
+Release 1.2 times every level with the kit's cell library (revision 0.1.4) at sign-off, as the views already were,
+and lays the ECO revision again so that it closes under that library; the base revision's and the derivative's
+layouts are those of release 1.0 (commit 1810760) and release 1.1 (commit 667fd70) byte for byte.
+The levels are:
 
 * the base revision, run R4, with its database, GDS and views,
-* the ECO revision, runs E7 and REL-E, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection),
-  with its views and its equivalence proof.
+* the ECO revision, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection), re-laid in release 1.2
+  (runs E9 and E10), with its views and its equivalence proof,
+* the three-channel derivative ``stx_dpll3`` (The three-channel derivative, below).
 
 Both share the outline, the pins, the SerDes-edge pin order and the power grid.
 The layouts of R4, E5 and E7 are those of R3 and E4 (commit 0246fba) byte for byte, so the figures below that name R3 or
@@ -126,15 +128,16 @@ If the chip's straps take another pitch or offset, the model and the drop below 
 Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
-========================================  ===========  ===========
-Figure                                    R3 (base)    E4 (ECO)
-========================================  ===========  ===========
-Power, workload, typical corner           69.4 mW      69.5 mW
-Static drop, VDD                          0.09%        0.09%
-Static drop, VSS                          0.12%        0.12%
-========================================  ===========  ===========
+========================================  ===========  ===========  ===========
+Figure                                    R3 (base)    E4 (ECO)     E10 (ECO)
+========================================  ===========  ===========  ===========
+Power, workload, typical corner           69.4 mW      69.5 mW      70.5 mW
+Static drop, VDD                          0.09%        0.09%        0.09%
+Static drop, VSS                          0.12%        0.12%        0.12%
+========================================  ===========  ===========  ===========
 
-The power is the sign-off's, from the activity of the testbench's workload run, without glitches.
+The power is the sign-off's, from the activity of the testbench's workload run, without glitches; R3's and E4's
+with the platform's copy of the cell library, E10's, the re-laid ECO in release 1.2, with the kit's.
 The drop is static, at that power, fed at the points above.
 The limit of 3% per rail covers the block and the chip together.
 The chip's own drop from its supply down to the crossings adds to the figures above, and the sum must stay within 3%.
@@ -289,26 +292,27 @@ SerDes, time bus and AHB-Lite pins           budgets above               bound o
 A bound limits the wire inside the block and asks nothing of the chip.
 Removal is not checked from ``core_rst_n``, nor from ``hresetn`` in shift.
 
-Worst slack from the sign-off timing, setup at the slow corner and hold at the fast one:
+Worst slack from the sign-off timing, setup at the slow corner and hold at the fast one, with the kit's cell
+library:
 
 ===============================================  ==============  ==============
-Check                                            Base, R4 (ns)   ECO, E7 (ns)
+Check                                            Base, K1 (ns)   ECO, E10 (ns)
 ===============================================  ==============  ==============
-Setup, functional                                +0.226          +0.071
-Hold, functional                                 +0.085          +0.081
-Setup, shift                                     +5.953          +5.953
-Hold, shift                                      +0.085          +0.081
-Setup, functional, with the kit's cell library   +0.075          -0.076
-Hold, functional, with the kit's cell library    +0.055          +0.051
+Setup, functional                                +0.075          +0.161        
+Hold, functional                                 +0.068          +0.063       
+Setup, shift                                     +5.946          +5.946         
+Hold, shift                                      +0.068          +0.063        
 ===============================================  ==============  ==============
 
-The last two rows time the same layouts and extraction with the kit's newer cell library (see Open points).
-The worst setup path of both revisions runs inside the echo engine (``u_echo.work_port[2]`` to
-``u_echo.old_sample[15]``), and the worst hold path ends at an SRAM's data input.
-It selects one of the eight banks' read data across the 1,100 um between the two SRAM clusters, through one X1
-buffer on 993 um of wire.
-The ECO made it 0.155 ns slower without touching it, through the coupling of wires it routed beside two of its nets
-(Runs, ECO revision, Worst setup paths against the base).
+Up to release 1.1 the sign-off read the platform's older copy of the library, which gave the base +0.226 ns of setup
+and +0.085 ns of hold (R4), and the released ECO +0.071 and +0.081 ns (E7); the released ECO missed setup by
+0.075 ns under the kit's library (K2) and was laid again.
+The base revision's worst setup path runs from the DPLL's ``count[5]`` to its ``error[39]``, and the one just behind it
+inside the echo engine (``u_echo.work_port[2]`` to ``u_echo.old_sample[15]``, +0.080 ns), which selects one of the
+eight banks' read data across the 1,100 um between the two SRAM clusters, through one X1 buffer on 993 um of wire.
+The re-laid ECO resized that buffer among others, and its worst setup path runs from ``u_echo.work_port[2]`` to
+``u_echo.old_sample[3]`` (Runs, Release 1.2).
+The worst hold path ends at an SRAM's data input.
 
 Test
 ----
@@ -360,20 +364,19 @@ The kit's density rules therefore belong to the chip and are checked after its f
 ==================================================  ==========================  ==========================
 Check                                               Base                        ECO
 ==================================================  ==========================  ==========================
-DRC, the kit's front-end and back-end decks         pass, no marker (R4)        pass, no marker (REL-E)
-DRC, well rules                                     pass, no marker (R4)        pass, no marker (REL-E)
-DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R4)        pass, no marker (E7)
-DRC, density rules                                  not run (R4)                not run (REL-E)
-LVS, SRAMs as black boxes                           pass (R4)                   pass (REL-E)
-Antenna                                             pass (R4)                   pass (REL-E)
-Router's own DRC                                    0 violations (R4)           0 violations (REL-E)
-Equivalence of the netlists with the RTL            pass (R4)                   pass (REL-E)
+DRC, the kit's front-end and back-end decks         pass, no marker (R4)        pass, no marker (E10)
+DRC, well rules                                     pass, no marker (R4)        pass, no marker (E10)
+DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R4)        pass, no marker (E10)
+DRC, density rules                                  not run (R4)                not run (E10)
+LVS, SRAMs as black boxes                           pass (R4)                   pass (E10)
+Antenna                                             pass (R4)                   pass (E10)
+Router's own DRC                                    0 violations (R4)           0 violations (E10)
+Equivalence of the netlists with the RTL            pass (R4)                   pass (E10)
 ==================================================  ==========================  ==========================
 
-R4 is the base revision's whole sign-off at the release commit, and REL-E the ECO revision's release run on the same
-build, which runs every check but the kit's extra DRC rules (Runs, Release 1.0).
-E7 is the ECO revision's whole sign-off with every rule set, on the same layout byte for byte (Runs, Closure of both
-revisions).
+R4 is the base revision's whole sign-off at release 1.0's commit.
+E10 is the re-laid ECO revision's whole sign-off in release 1.2's run, with every rule set of the kit's decks (862
+rules) and the kit's cell library (Runs, Release 1.2).
 The SRAMs are the kit's and are checked at their pins only.
 The sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0, and leave the scan
 outputs out.
@@ -424,7 +427,7 @@ Equivalence (ECO)      ``build/eco/equiv/report.json``     the proof of the rout
 Revision                        Views in                 Targets
 ==============================  =======================  ============================================================
 Base (R4)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
-ECO (E7, REL-E)                 ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
+ECO (E10)                       ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
                                                          ``make signoff-eco`` with the sign-off
 ==============================  =======================  ============================================================
 
@@ -443,9 +446,9 @@ Item                                      Base (R3)                   ECO (E4)
 ECHO_REJECTS (0x084)                      reserved, reads 0, writes   [7:0] rejected samples, saturating at
                                           ignored                     255, cleared by any write
 ID (0x000)                                0x5354_0001                 0x5354_0001
-Instances, fill aside                     100,769                     101,164 (395 added, none moved)
-Standard-cell area                        1.9371 mm2                  1.9417 mm2
-Nets rerouted by the ECO                                              883
+Instances, fill aside                     100,769                     101,238 (469 added, 20 resized, 3 moved)
+Standard-cell area                        1.9371 mm2                  1.9423 mm2
+Nets rerouted by the ECO                                              967
 Clock tree                                                            the same, with 8 new sinks on existing
                                                                       leaves
 ========================================  ==========================  ==========================================
@@ -453,11 +456,9 @@ Clock tree                                                            the same, 
 The ports are the same in both revisions.
 The two LEF views are identical to the byte, and so are the two revisions' SDC views.
 The pin-order table is the same for both layouts.
-The port arcs of the two revisions' Liberty views differ by under 1 ps on the SerDes and AHB-Lite pins.
-The time-bus arcs differ by up to 26 ps and the ``scan_out`` arcs by up to 177 ps at the slow corner (11 ps and
-72 ps at the fast one).
-The largest ``scan_out`` change is chain 27's, whose last flop (``u_echo.pick_sample[0]``) now also drives the ECO's
-compare logic.
+On the flat timing of the two layouts (``make check-views`` and ``make check-eco-views`` at 3a0b391), the SerDes and
+AHB-Lite ports differ by under 1 ps, the time-bus outputs by up to 45 ps and its inputs by up to 12 ps at the slow
+corner (18 and 5 ps at the fast one), and the clock arrivals at the registers by up to 1.3 ps.
 The ECO keeps the base's outline, pins, placement, clock tree and power grid, and its sign-off holds the ports, the
 pin order, the placement, the clock tree and TopMetal1 to the routed base.
 Software cannot tell the revisions apart by the ID register, only by ECHO_REJECTS (STX backplane timing transceiver:
@@ -500,9 +501,7 @@ Open points
 -----------
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
-* The sign-off times the block with the platform's copy of the cell library (revision 0.1.3), the flow and the views
-  with the kit's (revision 0.1.4).
-  With the kit's library and the sign-off's extraction the ECO revision's worst setup path misses by 0.076 ns at the
-  slow corner and the base revision's keeps +0.075 ns (Runs, Closure of both revisions, The kit's cell library).
+* Release 1.2's whole sign-offs of the base revision and the derivative under the kit's cell library have not run
+  yet; their slack checks under it pass (Runs, Release 1.2).
 * The SPEF view is extracted at nominal RC.
   The sign-off times the slow corner at 1.12 times and the fast corner at 0.88 times its capacitance.

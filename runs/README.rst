@@ -55,6 +55,10 @@ K3     D4's layout, kit's library  slack check only         +0.556     0        
 E9a    ECO re-laid, 7 resized      slack check only         +0.041     0          +0.063     -         0      2.338     Release 1.2
 E9     ECO re-laid at 3a0b391      own checks, slack        +0.161     0          +0.063     -         0      2.338     Release 1.2
 W2     K1's, K2's, E9's layouts    worst paths read         +0.160     0          +0.041     -         -      -         Release 1.2
+T1     tag proof split by cone     proofs, PASS             -          -          -          -         -      -         Release 1.2
+RL2    clean checkout of b0cd504   released layouts, EQUAL  -          -          -          -         -      -         Release 1.2
+T2     clean checkout of b0cd504   tag proof, PASS          -          -          -          -         -      -         Release 1.2
+E10    clean checkout of b0cd504   sign-off, PASS           +0.161     0          +0.063     -         0      2.338     Release 1.2
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -106,5 +110,9 @@ library, on the released layouts rebuilt byte for byte (K2's TNS sums W2's three
 and of the base on those runs' extraction (Runs, Release 1.2).
 E9a and E9 are the re-laid ECO before and after its repair target was raised; E9's figures are its own checks and
 the sign-off's slack, electrical, placement and frozen checks at 3a0b391.
+T1 is the tag mutant's proof at two and three channels after its split into tasks by cone, and RL2 and T2 the first
+parts of release 1.2's run from a clean checkout of its commit b0cd504: the layouts of the three levels against
+release 1.2's digests, and the tag proof at three channels; E10 is the re-laid ECO revision's whole sign-off in the
+same run, with ``--record``, whose figures runs/signoff.csv holds.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx, ME1's for
 stx_eco and D3's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -225,6 +225,11 @@ working folder, so that the lock check runs, with an empty build folder.
   (271 s), and the other units' slowest ended within 255 s.
 * CI, ``.ci/run`` from a second clean clone of b0cd504 with an empty HOME, beside RL2 and T2: passed in 11 min 37 s.
 
+* E10, ``make signoff LEVELS=stx_eco SIGNOFF_FLAGS=--record``: it built the base and the ECO revision, ran the ECO's
+  own checks (equivalence of the routed netlist, the echo engine's proof and its bad input, scan flush, four-state
+  reset, views written and read) and the whole sign-off, which ended in SIGNOFF PASS with DRC over every rule set of
+  the kit (862 rules, no marker), in 81 min 28 s, the sign-off itself 4,615 s of it, beside nothing else.
+
 .. code-block:: text
 
    base.def   same  d7adc25e9c8f4e426b35896740b1113a  build/stx/final.def
@@ -242,3 +247,27 @@ Two streams of the same DEF here give the same digest, the stream script and the
 667fd70, and the base's and the released ECO's GDS digests reproduce release 1.0's.
 The cause of the difference was not found, the two GDS files were not compared shape by shape (D4's is gone with its
 machine), and release 1.2's digests carry this machine's value.
+
+E10's sign-off report, from its log:
+
+.. code-block:: text
+
+   PASS  frozen       9 of 9 items passed, 411 s
+   PASS  power        4 of 4 items passed, 696 s
+   PASS  lvs          10 of 10 items passed, 1037 s
+   PASS  routing      6 of 6 items passed, 1093 s
+   PASS  ir           2 of 2 items passed, 1329 s
+   PASS  gatesim      24 of 24 items passed, 1378 s
+   PASS  mutants      2 of 2 items passed, 2510 s
+   PASS  drc          3 of 3 items passed, 4615 s
+   PASS  goals        7 of 7 items passed, 0 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   figures: ... synth_cells=81527 ... cell_area_um2=1.9423e+06 wire_length_um=7.3633e+06 power_mw=70.475
+            period_ns=7.5 setup_slack_ns=0.16088 hold_slack_ns=0.062823 ...
+   SIGNOFF PASS stx_eco: 30 passed; not applicable: rebuilt, levels, faults, record
+
+Its frozen check counted 469 cells added, 20 resized, 3 moved, none removed and 967 nets rerouted; the static drop
+was 0.09% on VDD and 0.12% on VSS.
+The power, 70.5 mW against E8's 69.5 mW, is the first with the kit's library; the re-laid ECO's 86 taps and 20 larger
+cells are in it as well, and the two parts were not separated.
+With ``--record`` the record check writes the figures in place of comparing them; runs/signoff.csv holds E10's.
