@@ -137,7 +137,8 @@ Static drop, VSS                          0.12%        0.12%        0.12%
 ========================================  ===========  ===========  ===========
 
 The power is the sign-off's, from the activity of the testbench's workload run, without glitches; R3's and E4's
-with the platform's copy of the cell library, E10's, the re-laid ECO in release 1.2, with the kit's.
+with the platform's copy of the cell library, E10's, the re-laid ECO in release 1.2, with the kit's; the base
+reads 70.3 mW with the kit's library (R7).
 The drop is static, at that power, fed at the points above.
 The limit of 3% per rail covers the block and the chip together.
 The chip's own drop from its supply down to the crossings adds to the figures above, and the sum must stay within 3%.
@@ -296,7 +297,7 @@ Worst slack from the sign-off timing, setup at the slow corner and hold at the f
 library:
 
 ===============================================  ==============  ==============
-Check                                            Base, K1 (ns)   ECO, E10 (ns)
+Check                                            Base, R7 (ns)   ECO, E10 (ns)
 ===============================================  ==============  ==============
 Setup, functional                                +0.075          +0.161        
 Hold, functional                                 +0.068          +0.063       
@@ -374,7 +375,8 @@ Router's own DRC                                    0 violations (R4)           
 Equivalence of the netlists with the RTL            pass (R4)                   pass (E10)
 ==================================================  ==========================  ==========================
 
-R4 is the base revision's whole sign-off at release 1.0's commit.
+R4 is the base revision's whole sign-off at release 1.0's commit; R7, its whole sign-off in release 1.2's run on the
+same layout with the kit's library, passed every rule set of the decks as well.
 E10 is the re-laid ECO revision's whole sign-off in release 1.2's run, with every rule set of the kit's decks (862
 rules) and the kit's cell library (Runs, Release 1.2).
 The SRAMs are the kit's and are checked at their pins only.
@@ -501,7 +503,7 @@ Open points
 -----------
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
-* Release 1.2's whole sign-offs of the base revision and the derivative under the kit's cell library have not run
-  yet; their slack checks under it pass (Runs, Release 1.2).
+* Release 1.2's whole sign-off of the derivative under the kit's cell library has not run yet; its slack check
+  under it passes (Runs, Release 1.2).
 * The SPEF view is extracted at nominal RC.
   The sign-off times the slow corner at 1.12 times and the fast corner at 0.88 times its capacitance.

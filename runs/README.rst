@@ -59,6 +59,7 @@ T1     tag proof split by cone     proofs, PASS             -          -        
 RL2    clean checkout of b0cd504   released layouts, EQUAL  -          -          -          -         -      -         Release 1.2
 T2     clean checkout of b0cd504   tag proof, PASS          -          -          -          -         -      -         Release 1.2
 E10    clean checkout of b0cd504   sign-off, PASS           +0.161     0          +0.063     -         0      2.338     Release 1.2
+R7     clean checkout of b0cd504   sign-off, PASS           +0.075     0          +0.068     72        0      2.333     Release 1.2
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -113,6 +114,7 @@ the sign-off's slack, electrical, placement and frozen checks at 3a0b391.
 T1 is the tag mutant's proof at two and three channels after its split into tasks by cone, and RL2 and T2 the first
 parts of release 1.2's run from a clean checkout of its commit b0cd504: the layouts of the three levels against
 release 1.2's digests, and the tag proof at three channels; E10 is the re-laid ECO revision's whole sign-off in the
-same run, with ``--record``, whose figures runs/signoff.csv holds.
+same run, with ``--record``, and R7 the base revision's, whose layout is release 1.0's; runs/signoff.csv holds their
+figures.
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx, ME1's for
 stx_eco and D3's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -230,6 +230,15 @@ working folder, so that the lock check runs, with an empty build folder.
   reset, views written and read) and the whole sign-off, which ended in SIGNOFF PASS with DRC over every rule set of
   the kit (862 rules, no marker), in 81 min 28 s, the sign-off itself 4,615 s of it, beside nothing else.
 
+* R7, ``make signoff LEVELS=stx SIGNOFF_FLAGS=--record``: the base revision's own checks and its whole sign-off on
+  release 1.0's layout, SIGNOFF PASS with DRC over every rule set (862 rules, no marker), in 79 min 6 s, the
+  sign-off itself 4,538 s of it, after E10 and beside nothing else.
+  Setup +0.075 ns and hold +0.068 ns equal K1's, shift setup +5.946 ns and hold +0.068 ns, power 70.3 mW against
+  69.4 mW with the platform's library, and static drop 0.09% on VDD and 0.12% on VSS.
+* D5, the derivative's whole sign-off from a clean checkout of b0cd504, is still to run.
+
+The lock check ran and passed in E10 and R7, whose checkout lies beside the project's working folder.
+
 .. code-block:: text
 
    base.def   same  d7adc25e9c8f4e426b35896740b1113a  build/stx/final.def
@@ -271,3 +280,11 @@ was 0.09% on VDD and 0.12% on VSS.
 The power, 70.5 mW against E8's 69.5 mW, is the first with the kit's library; the re-laid ECO's 86 taps and 20 larger
 cells are in it as well, and the two parts were not separated.
 With ``--record`` the record check writes the figures in place of comparing them; runs/signoff.csv holds E10's.
+
+R7's verdict line:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4538 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS stx: 29 passed; not applicable: frozen, rebuilt, levels, faults, record

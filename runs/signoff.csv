@@ -13,7 +13,7 @@ stx,exceptions,26
 stx,hold_slack_ns,0.067638
 stx,max_delays_ns,77.5
 stx,period_ns,7.5
-stx,power_mw,69.4018
+stx,power_mw,70.3323
 stx,setup_slack_ns,0.075494
 stx,synth_cells,81504
 stx,timed_endpoints,89500
