@@ -91,6 +91,13 @@ Hold, sign-off, kit's library      +0.063              +0.063
 Router DRC violations              0                   0
 =================================  ==================  ==================
 
+.. image:: eco_layout.png
+   :width: 560
+
+The re-laid ECO revision's routed layout (final.def of E9, equal to E10's), drawn by ``flow/layout_picture.tcl``
+with ``BUILD_DIR=build/eco``; the change is too small to show at this scale, and the picture equals the base's but
+for the added cells' wires.
+
 The 469 cells are the 356 cells of the ECO logic with its 8 flops, the 86 tap buffers, and 27 repair buffers and
 antenna diodes.
 ``make eco-gds`` after a change of the flow's settings, every ECO stage and the stream, took 1 min 39 s on eight
