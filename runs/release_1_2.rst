@@ -95,8 +95,7 @@ Router DRC violations              0                   0
    :width: 560
 
 The re-laid ECO revision's routed layout (final.def of E9, equal to E10's), drawn by ``flow/layout_picture.tcl``
-with ``BUILD_DIR=build/eco``; the change is too small to show at this scale, and the picture equals the base's but
-for the added cells' wires.
+with ``BUILD_DIR=build/eco``; the change is too small to tell apart from the base at this scale.
 
 The 469 cells are the 356 cells of the ECO logic with its 8 flops, the 86 tap buffers, and 27 repair buffers and
 antenna diodes.
