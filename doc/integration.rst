@@ -210,18 +210,20 @@ Resets
 Each domain has its own reset, active low.
 The behaviour below is the specification's (Local time, and Reset of one domain alone).
 
-==============  ==========  ====================  =============================================================
-Reset           Domain      Assertion             Release
-==============  ==========  ====================  =============================================================
-``core_rst_n``  core_clk    asynchronous, at any  asynchronous at the pin, taken through a two-flop
-                            time                  synchronizer on ``core_clk``
-``hresetn``     hclk        at any time           just after an ``hclk`` edge, as AHB-Lite requires
-==============  ==========  ====================  =============================================================
+==============  ==========  ======================  =============================================================
+Reset           Domain      Assertion               Release
+==============  ==========  ======================  =============================================================
+``core_rst_n``  core_clk    asynchronous, at any    asynchronous at the pin, taken through a two-flop
+                            time                    synchronizer on ``core_clk``
+``hresetn``     hclk        at any time, low for    just after an ``hclk`` edge, as AHB-Lite requires
+                            at least two ``hclk``
+                            edges
+==============  ==========  ======================  =============================================================
 
 ``core_rst_n`` needs no timing relation to either clock.
 Local time takes its first step at the second edge after the first edge that samples ``core_rst_n`` high.
-``hresetn`` is timed as an AHB-Lite input, with that interface's budget, because HREADYOUT and HRESP follow the pin
-itself.
+``hresetn`` is timed as an AHB-Lite input, with that interface's budget, because HREADYOUT and HRESP take it at
+``hclk`` edges.
 The rest of the bridge leaves reset through its own synchronizer.
 
 A core reset alone:
@@ -235,8 +237,8 @@ A core reset alone:
 A fabric reset alone:
 
 * leaves the core running with every register unchanged,
-* holds HREADYOUT high and HRESP low while ``hresetn`` is low,
-* makes the first transfer after it wait at least 24 ``hclk`` cycles,
+* holds HREADYOUT high and HRESP low from the first ``hclk`` edge that samples ``hresetn`` low,
+* makes the first transfer that it passes to the core after it wait at least 24 ``hclk`` cycles,
 * may or may not perform an access that it catches, so the master must write again.
 
 Port timing

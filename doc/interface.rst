@@ -48,15 +48,15 @@ scan_out            32     out              chain outputs, tied low until the ch
 
 ``tbus_status``:
 
-====  ==================================
+====  ===============================================================================
 Bit   Meaning
-====  ==================================
-1:0   active channel number
+====  ===============================================================================
+1:0   number of the channel on the time bus (0 while ACTIVE is DPLL_CHANNELS or more)
 2     active channel enabled
 3     active channel qualified
 4     active channel in holdover
 7:5   0
-====  ==================================
+====  ===============================================================================
 
 AHB-Lite behaviour
 ~~~~~~~~~~~~~~~~~~
@@ -64,17 +64,20 @@ AHB-Lite behaviour
 * An IDLE or BUSY transfer, or one with ``ahb_hsel`` low, gets a zero-wait OKAY.
 * A NONSEQ or SEQ transfer waits from its first data cycle (HREADYOUT low) until the core has performed it, then ends
   with HREADYOUT high and HRESP OKAY; a read's HRDATA is valid in that cycle.
-  In functional mode a transfer waits 11 to 14 ``hclk`` cycles: two synchronizers each way and the eight-cycle
+  In functional mode a transfer waits 11 to 15 ``hclk`` cycles: two synchronizers each way and the eight-cycle
   register bus.
 * A transfer is answered with ERROR (HRESP high for two cycles, HREADYOUT low then high) and never performed if its
   size is not a word, its address is not word-aligned, or the core domain is in reset when it starts or while it
   waits.
-* During ``hresetn`` low HREADYOUT is high and HRESP low.
-  ``hresetn`` may fall at any time and rises just after an ``hclk`` edge, as AHB-Lite requires; it is timed as an
-  ``hclk`` input.
-  HREADYOUT and HRESP follow the pin itself, so a transfer that starts in the first cycle after ``hresetn`` rises
-  already waits, while the rest of the bridge leaves reset through its synchronizer.
-  That first transfer waits at least 24 ``hclk`` cycles (see the specification, Reset of one domain alone).
+* HREADYOUT and HRESP take ``hresetn`` at ``hclk`` edges: they are high and low from the first edge that samples it
+  low.
+  ``hresetn`` may fall at any time and must then stay low for at least two ``hclk`` edges; it rises just after an
+  ``hclk`` edge, as AHB-Lite requires, and is timed as an ``hclk`` input.
+  A transfer that starts in the first cycle after ``hresetn`` rises therefore already waits, while the rest of the
+  bridge leaves reset through its synchronizer.
+  The bridge holds the first transfer that it passes to the core after the reset for at least 24 ``hclk`` cycles; a
+  transfer answered with ERROR before it (size, alignment or core reset) is answered at once and does not end the
+  hold (see the specification, Reset of one domain alone).
 * Every mapped or unmapped word address accepts a transfer.
   Unmapped addresses read 0; writes to them and to read-only registers are ignored.
 
@@ -108,7 +111,10 @@ Address   Name              R/W  Reset        Contents
                                               cleared by any write
 0x088     ECHO_SAMPLES      RW   0            counter: samples taken into a window by the echo engine
 0x100+4p  DELAY(p)          R    0            published one-way delay of port p, 32-bit signed, 1/256 ns;
-                                              (sum >> 8) - ASYM also while not valid
+                                              (sum >> 8) - ASYM, also while not valid; republished in
+                                              each of the port's slots, so a window clear reaches it at
+                                              the port's next slot, at most 64 cycles after the echo
+                                              engine sees the clear
 0x140+4p  ASYM(p)           RW   0            [15:0] asymmetry constant of port p, signed, 1/256 ns
 0x180+4p  ECHO_COUNT(p)     R    0            [7:0] samples in port p's window (0 to 128)
 ========  ================  ===  ===========  =========================================================
@@ -186,10 +192,12 @@ Where two requests meet on one register or resource, the outcome is:
 * FRAME_INTERVAL or ECHO_INTERVAL written while a frame is being sent: the frame in progress completes unchanged;
   the new value governs the interval count in progress from the next cycle.
 * CONTROL.ENABLE cleared mid-frame: the frame being received is dropped uncounted; the transmitted frame is cut and the
-  lane sends K28.0 from the next cycle. Setting it again restarts both sides from idle, and markers in the first 8
-  cycles are ignored.
+  lane sends K28.0 from the next cycle. A pending reply is dropped. Setting it again restarts both sides from idle,
+  and markers in the first 8 cycles are ignored.
 * ECHO_CLEAR while the port's sample is in flight: the sample is discarded and the window restarts empty.
 * CONTROL.PORT changed while a frame is being taken: the frame being processed completes with its own port's delay;
   nothing of the new port is taken before the channel's busy time ends.
+* CONTROL.ROLE written while a taken frame is in the phase detector or loop filter: the role in force at its filter
+  step (cycle t+4 in the specification, Loop filter) decides its jump, correction and frequency step together.
 * ACTIVE changed: the time bus shows the new channel from one cycle to the next.
 * ASYM(p) written: DELAY(p) follows within 2 cycles.

@@ -91,10 +91,11 @@ A marker's offset k is the position of its first bit within the word that holds 
   A marker at the current offset or one bit to either side (offset moved by 1 or 9, modulo 10) is consistent.
   This tracks a slot whose frequency differs from ``core_clk``: at 20 ppm the boundary moves one bit every 37.5 us.
 * Alignment is lost after four consecutive frames that are bad (a code or CRC error, or a marker that is not
-  consistent), or after 4096 cycles without a marker.
+  consistent), or after 4096 cycles without a marker (markers 4097 or more cycles apart).
   A good frame resets the count of bad ones.
 * A lane that loses alignment clears its echo window (see Echo engine), stops offering frames to the DPLL channels, and
-  aligns again at the next marker.
+  aligns again at the next marker; a marker that cuts the fourth bad frame does not align it.
+  A loss keeps a pending reply.
 
 Marker timestamp
 ~~~~~~~~~~~~~~~~
@@ -121,7 +122,8 @@ The next 22 symbols are decoded as data.
   The running disparity is then taken from the symbol's own count of ones (more than five positive, fewer negative,
   five unchanged).
 * A marker inside a frame ends it as bad and starts a new frame.
-* A frame with a code error, or cut short by a marker, is dropped and counted in RX_ERRORS.CODE.
+  For a marker that starts inside the frame's last data symbol, the frame may also complete first; either is allowed.
+* A frame with a code error, or cut short by a marker, is dropped and counted in RX_ERRORS.CODE, whatever its CRC.
   A frame whose CRC is wrong is dropped and counted in RX_ERRORS.CRC.
 * A good frame is counted in RX_GOOD_FRAMES.
   If its ToD is valid, its marker time M, ToD seconds [31:0] and nanoseconds form the lane's frame record, and a
@@ -145,8 +147,8 @@ The marker's pin time is LT(m), with no fine part.
   If the synthesizer's ToD advances 7.5 ns a cycle, the frame therefore carries the ToD of cycle m.
 * The echo field is decided in cycle m-4.
   A pending reply is sent first.
-  Otherwise a request is sent if ECHO_ENABLE is set and at least ECHO_INTERVAL cycles (values below 64 act as 64) have
-  passed since the marker of the last request, or if no request has been sent since the lane was enabled.
+  Otherwise a request is sent if ECHO_ENABLE is set and at least ECHO_INTERVAL cycles (values below 64 act as 64) lie
+  between the last request's marker and this frame's marker, or if no request has been sent since the lane was enabled.
 * A request carries t1 = LT(m)[39:8] and a zero turnaround.
 * A reply carries the t1 of the request it answers and the turnaround t3 - t2, where t2 is the request's marker time
   M[39:8] and t3 = LT(m)[39:8].
@@ -165,6 +167,7 @@ in 32-bit arithmetic modulo 2^32.
 It holds only the cable and line-card delay, in both directions, since every time is referenced to the pins.
 The sample enters the lane's two-entry queue; a sample that finds the queue full is dropped and counted in
 RX_ERRORS.DROPS.
+A sample that reaches the queue in the cycle of a clear is discarded and not counted.
 
 Echo engine
 -----------
@@ -257,8 +260,8 @@ It takes a frame from that port only if all of these hold:
 * the lane is aligned and the port's delay is valid (the port is qualified),
 * the channel is enabled and not busy with an earlier frame.
 
-After taking a frame a channel takes no other for 48 cycles, whatever the select does, so the phase detector and loop
-filter always work on one frame's fields.
+After taking a frame a channel takes its next frame no earlier than 48 cycles later, whatever the select does, so the
+phase detector and loop filter always work on one frame's fields.
 The delay used is that of the frame's own port number.
 
 Phase detector
@@ -291,6 +294,12 @@ Loop filter
   Truncation would under-correct every frame by about half a unit and leave F biased upward (about 0.5 ppm with a
   frame taken every 64 cycles), which holdover would then keep.
 * A monitor channel computes and records e, but changes neither F nor its accumulator.
+
+A channel takes a frame 29 to 28 + DPLL_CHANNELS cycles after its marker is at the pins.
+Counting from that cycle t, the offset A(n) - LT(n) is taken in cycle t+1, a jump is at the ``tbus_time`` pins from
+cycle t+8, a correction in cycles t+18 to t+49, and the new frequency word acts on the time at the pins from cycle t+27
+(on ``tbus_freq`` from t+25).
+Cycles in which the channel is stopped are not counted.
 
 KP and KI are 16-bit unsigned registers.
 Because the per-cycle correction is rounded, an error below 2^20/KP units (3.9 ps at KP = 4096) leaves the
@@ -374,9 +383,12 @@ Core reset (``core_rst_n`` low):
 Fabric reset (``hresetn`` low):
 
 * The core keeps running, with every register unchanged.
-* The bridge drops the request, answers nothing, and after the reset holds its first transfer in wait states for 24
-  ``hclk`` cycles, longer than the longest core access plus both synchronizers, and then until it sees acknowledge low.
+* The bridge drops the request, answers nothing, and holds the first transfer that it passes to the core after the
+  reset in wait states for 24 ``hclk`` cycles, longer than the longest core access plus both synchronizers, and then
+  until it sees acknowledge low.
   Only then is the held address reloaded and the request raised.
+  A transfer answered with ERROR before that first transfer (size, alignment or core reset) is answered at once and
+  does not end the hold.
   A low acknowledge alone does not show that the core is idle, since an access caught by the reset may still be running.
 * An access caught by an ``hclk`` reset is either performed or not; the specification leaves that free, and the master
   must write again.

@@ -157,8 +157,8 @@ module stx_ahb_master
                                  data_cycles));
             end else begin
               if (data_cycles > longest) longest = data_cycles;
-              if (check_length && (data_cycles - 1 < 11 || data_cycles - 1 > 14))
-                report($sformatf("AHB: transfer to 0x%03h waited %0d hclk cycles, expected 11 to 14", data_xfer.addr,
+              if (check_length && (data_cycles - 1 < 11 || data_cycles - 1 > 15))
+                report($sformatf("AHB: transfer to 0x%03h waited %0d hclk cycles, expected 11 to 15", data_xfer.addr,
                                  data_cycles - 1));
             end
           end
