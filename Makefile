@@ -25,7 +25,7 @@ ci:
 	echo "ci-released: $$released, ci-dpll3: $$derivative_status"; \
 	test $$released = 0 && test $$derivative_status = 0
 
-ci-released: ci-function ci-eco-function reset-x test-reset-x ci-place ci-early ci-equiv scan-shift test-scan-shift \
+ci-released: ci-function ci-eco-function reset-x test-reset-x marker-latency test-marker-latency ci-place ci-early ci-equiv scan-shift test-scan-shift \
   reset-x-gate clock-gates test-clock-gates check-pin-order check-feed-points
 
 # The derivative's function checks with the proofs of its second draw's survivors and the reset proof's case, and its
@@ -181,7 +181,7 @@ LEVELS ?= stx stx_eco stx_dpll3
 level_dir = $(if $(filter stx_eco,$(1)),$(ECO_DIR),$(if $(filter stx_dpll3,$(1)),$(DPLL3_DIR),$(BUILD_DIR)))
 level_checks = $(if $(filter stx_eco,$(1)),signoff-eco-checks digests,$(if $(filter stx_dpll3,$(1)),signoff-dpll3-checks,signoff-base-checks digests))
 
-signoff: $(sort $(foreach level,$(LEVELS),$(call level_checks,$(level))))
+signoff: marker-latency test-marker-latency $(sort $(foreach level,$(LEVELS),$(call level_checks,$(level))))
 	$(foreach level,$(LEVELS),signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) \
 	  > $(call level_dir,$(level))/signoff.log 2>&1 || true;)
 	tail -n 1 $(foreach level,$(LEVELS),$(call level_dir,$(level))/signoff.log)
@@ -387,6 +387,38 @@ reset-x-gate: $(BUILD_DIR)/4_global.odb
 test-reset-x: $(DESIGN_JSON) $(RTL)
 	! $(SIM_RESET_X) -p tests/cases/active_no_reset.patch $(DESIGN_JSON) $(CHECK_DIR)/reset_x_case
 	grep -q '^FAIL tbus_status unknown' $(CHECK_DIR)/reset_x_case/sim.log
+
+# MARKER LATENCY
+# The bench's workload run with a probe bound into it, on the RTL of each level. The probe pairs every marker of the
+# line card's model with the edge that loads its lane's stamp register, and every latency must be 3 cycles. The bench's
+# own figure comes from RX_CAPTURE, which the design rebuilds from the stamp, so the measured latency is the probe's.
+MARKER_LATENCY_LEVELS = stx:$(DESIGN_JSON):$(CHECK_DIR)/marker_latency \
+  stx_eco:$(ECO_DIR)/design.json:$(CHECK_DIR)/eco_marker_latency \
+  stx_dpll3:designs/stx_dpll3.json:$(DPLL3_DIR)/checks/marker_latency
+MARKER_LATENCY_CASE = tests/cases/marker_stamp_late.patch
+
+.PHONY: marker-latency test-marker-latency
+
+marker-latency: $(DESIGN_JSON) designs/stx_dpll3.json $(ECO_DIR)/design.json $(RTL) tb/stx_marker_probe.sv
+	status=0; \
+	for entry in $(MARKER_LATENCY_LEVELS); do \
+	  IFS=: read -r level design out <<< "$$entry"; \
+	  echo "$$level"; \
+	  $(SIM_MARKER_LATENCY) $$design $$out || status=1; \
+	done; \
+	for entry in $(MARKER_LATENCY_LEVELS); do \
+	  IFS=: read -r level design out <<< "$$entry"; \
+	  echo "$$level: $$(cat $$out/summary.txt 2>/dev/null || echo 'no result')"; \
+	done; \
+	exit $$status
+
+# The case loads the stamp one edge late with the same value, which the bench passes with its figure of 3. The probe
+# must fail it with a latency of 4.
+test-marker-latency: $(DESIGN_JSON) $(RTL) tb/stx_marker_probe.sv $(MARKER_LATENCY_CASE)
+	! $(SIM_MARKER_LATENCY) -p $(MARKER_LATENCY_CASE) $(DESIGN_JSON) $(CHECK_DIR)/marker_latency_case
+	grep -q '^marker latency: [1-9][0-9]* markers measured, largest 4 cycles' $(CHECK_DIR)/marker_latency_case/sim.log
+	grep -q '^MARKER LATENCY FAIL' $(CHECK_DIR)/marker_latency_case/sim.log
+	@echo "marker latency case: the probe fails on the late stamp load"
 
 # SURVIVING MUTANTS
 # A survivor of the sign-off's mutant check that changes no output from reset is kept as a patch of the RTL. The
