@@ -197,6 +197,8 @@ Where two requests meet on one register or resource, the outcome is:
 * ECHO_CLEAR while the port's sample is in flight: the sample is discarded and the window restarts empty.
 * CONTROL.PORT changed while a frame is being taken: the frame being processed completes with its own port's delay;
   nothing of the new port is taken before the channel's busy time ends.
+* KP or KI written while a taken frame is in the phase detector or loop filter: that frame uses the old or the new
+  value, whole.
 * CONTROL.ROLE written while a taken frame is in the phase detector or loop filter: the role in force at its filter
   step (cycle t+4 in the specification, Loop filter) decides its jump, correction and frequency step together.
 * ACTIVE changed: the time bus shows the new channel from one cycle to the next.

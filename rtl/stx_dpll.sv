@@ -360,6 +360,30 @@ module stx_dpll
   assign mult_kp       = count >= 6'(STEP_KP) && count < 6'(STEP_KP + MULT_DIGITS);
   assign mult_ki       = count >= 6'(STEP_KI) && count < 6'(STEP_KI + MULT_DIGITS);
 
+  // GAINS OF THE TAKEN FRAME
+  // The multiplier reads KP and KI two bits a cycle, so it takes copies made with the frame. A write while the
+  // frame is in the filter then reaches the next frame whole instead of changing the low digits of this one.
+  logic [15:0] frame_kp;
+  logic [15:0] frame_ki;
+  logic        gains_clk;
+
+  stx_clock_gate u_gains_gate (
+    .clk     (gclk),
+    .enable  (may_accept || !rst_n),
+    .test_en (test_en),
+    .gclk    (gains_clk)
+  );
+
+  always_ff @(posedge gains_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_kp <= 16'd0;
+      frame_ki <= 16'd0;
+    end else if (accept) begin
+      frame_kp <= kp;
+      frame_ki <= ki;
+    end
+  end
+
   // PHASE DETECTOR AND MULTIPLIER
   // One three-input adder serves every step. The error register holds the sum of the phase terms, then
   // the products e x KP and e x KI, formed two bits of gain a cycle with the most significant first.
@@ -383,7 +407,7 @@ module stx_dpll
   assign error_multiplicand = {{16{phase_error[31]}}, phase_error};
   assign digit_index        = mult_kp ? 3'(6'(STEP_KP + MULT_DIGITS - 1) - count)
                                       : 3'(6'(STEP_KI + MULT_DIGITS - 1) - count);
-  assign digit              = mult_kp ? kp[2*digit_index +: 2] : ki[2*digit_index +: 2];
+  assign digit              = mult_kp ? frame_kp[2*digit_index +: 2] : frame_ki[2*digit_index +: 2];
 
   always_comb begin
     addend_x     = '0;
