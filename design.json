@@ -65,6 +65,7 @@
       "+test=lane_errors",
       "+test=lane_enable",
       "+test=gating",
+      "+test=gains",
       "+test=dpll",
       "+test=relink",
       "+test=tx",

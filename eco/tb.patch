@@ -1,7 +1,11 @@
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -68,7 +68,8 @@
+@@ -65,11 +65,11 @@
+       "+test=lane_errors",
+       "+test=lane_enable",
+       "+test=gating",
+-      "+test=gains",
        "+test=dpll",
        "+test=relink",
        "+test=tx",

@@ -531,6 +531,7 @@ module stx_tb;
       "lane_enable": test_lane_enable();
       "gating":      test_gating();
       "dpll":        test_dpll();
+      "gains":       test_gains();
       "relink":      test_relink();
       "tx":          test_tx();
       "ports":       test_ports();

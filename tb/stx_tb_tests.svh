@@ -2982,3 +2982,535 @@ task automatic test_ports();
   end
   $display("%0d phase errors checked", phase_errors_checked);
 endtask
+
+// KP AND KI WRITTEN WHILE A FRAME IS FILTERED
+// Channel 0 steers on DPLL_PORT at 0 ppm and is on the time bus, so every step of tbus_freq ends one frame's sequence.
+// A frame's correction is read from the steps of tbus_time, its frequency step from tbus_freq and its phase error
+// from PHASE_ERROR. Both must come from one whole value of each gain, the value before a write or the one after it.
+localparam int     GAIN_CHANNEL = 0;
+localparam longint GAIN_TOD_NS = 64;
+localparam int     FREQ_LAG = 25;             // take to the step of tbus_freq at the pins
+localparam real    REQUEST_NS = 20.0;         // address phase to the bridge's request
+localparam int     WRITE_LAG = 4;             // first core edge after the request to the edge that loads the register
+localparam int     GAIN_MARGIN = 2;           // landing cycles swept before the take
+localparam real    GAIN_SHIFT_NS = 3.75;      // hclk moved between the two rounds of a sweep
+
+typedef struct {
+  longint      step_cycle;                    // pin cycle in which tbus_freq steps
+  logic [31:0] freq_before;
+  logic [31:0] freq_after;
+  bit          error_read;
+  logic [31:0] error;
+  int          landing;                       // cycles from the take to the trial's write or stop, if any
+  bit          trial;
+} gain_frame_t;
+
+typedef struct {
+  int          offset;                        // C_KP or C_KI
+  logic [15:0] new_value;
+  longint      first;                         // core cycles at the ends of the transfer
+  longint      last;
+} gain_write_t;
+
+gain_frame_t gain_frames [$];
+gain_write_t gain_writes [$];
+longint      gain_steps [longint];            // tbus_time step beyond 7.5 ns, by pin cycle
+logic [31:0] gain_freqs [longint];
+longint      gain_next = -1;
+logic [15:0] kp_value = 0;
+logic [15:0] ki_value = 0;
+int          gain_frames_checked = 0;
+int          gain_mix_visible = 0;
+
+function automatic real edge_ns(input longint n);
+  return (real'(n) - 0.5) * period_ns;
+endfunction
+
+// RECORDING
+// Every wait of the test goes through this, so that each pin cycle is recorded and the card's ToD moves in time for
+// the next frame.
+task automatic gain_cycle();
+  @(posedge core_clk);
+  while (gain_next >= 0 && gain_next <= cycle - 2) begin
+    longint n;
+    n = gain_next;
+    gain_freqs[n] = tbus_freq_hist[n & 255];
+    gain_steps[n] = sext48((longint'(tbus_hist[n & 255]) - longint'(tbus_hist[(n - 1) & 255])) & MASK48) - TIME_STEP;
+    if (gain_freqs.exists(n - 1) && gain_freqs[n] !== gain_freqs[n - 1]) begin
+      gain_frame_t f;
+      f.step_cycle = n;
+      f.freq_before = gain_freqs[n - 1];
+      f.freq_after = gain_freqs[n];
+      f.error_read = 0;
+      f.error = 0;
+      f.landing = 0;
+      f.trial = 0;
+      gain_frames.push_back(f);
+      move_card_tod(n);
+    end
+    gain_next++;
+  end
+endtask
+
+// At each step the card's ToD is moved so that the next frame's phase error is about GAIN_TOD_NS with the other sign,
+// whatever the gains. Without this a gain near 0 would leave every second error near 0, where no mix of two gains
+// shows. The error comes from the step and KI, and the correction of the frame, which has run for some cycles by
+// then, from the steps of tbus_time just before.
+function automatic void move_card_tod(input longint n);
+  longint error, rest, target, k;
+  real sum;
+  int count;
+  error = ki_value == 0 ? 0 : longint'(signed'(gain_freqs[n] - gain_freqs[n - 1])) * 256 / longint'(ki_value);
+  sum = 0.0;
+  count = 0;
+  k = n;
+  while (count < 5 && gain_steps.exists(k)) begin
+    if (gain_steps[k] != -TIME_STEP) begin
+      sum += real'(gain_steps[k]);
+      count++;
+    end
+    k--;
+  end
+  if (count > 0) rest = error - 32 * longint'($floor(sum / real'(count) + 0.5));
+  else rest = error;
+  target = (error > 0 ? -GAIN_TOD_NS : GAIN_TOD_NS) * 65536;
+  lc[DPLL_PORT].ns0 += 32'(longint'($floor(real'(target - rest) / 65536.0 + 0.5)));
+endfunction
+
+task automatic gain_cycles(input int n);
+  repeat (n) gain_cycle();
+endtask
+
+task automatic gain_access(input bit write, input int offset, input logic [31:0] data, output ahb_result_t r);
+  int id;
+  id = u_ahb.post(1, 2'b10, 12'(a_chan(GAIN_CHANNEL, offset)), write, 3'b010, data);
+  while (!u_ahb.results[id].done) gain_cycle();
+  u_ahb.wait_done(id, r);
+  if (r.error || r.aborted) fail($sformatf("AHB: access of channel %0d offset 0x%02h failed", GAIN_CHANNEL, offset));
+endtask
+
+task automatic gain_write(input int offset, input logic [15:0] value);
+  ahb_result_t r;
+  gain_write_t w;
+  w.offset = offset;
+  w.new_value = value;
+  gain_access(1, offset, {16'h0, value}, r);
+  w.first = r.start_cycle;
+  w.last = r.end_cycle;
+  gain_writes.push_back(w);
+  if (offset == C_KP) kp_value = value;
+  else ki_value = value;
+endtask
+
+// Waits for frame index n, the n-th step of tbus_freq recorded
+task automatic gain_frame(input int n, output bit seen);
+  longint limit;
+  limit = cycle + 600;
+  while (gain_frames.size() <= n && cycle < limit) gain_cycle();
+  seen = gain_frames.size() > n;
+  if (!seen) fail($sformatf("channel %0d: tbus_freq did not step in 600 cycles", GAIN_CHANNEL));
+endtask
+
+// PHASE_ERROR of frame n, read before the next take can load it
+task automatic gain_read_error(input int n);
+  ahb_result_t r;
+  gain_access(0, C_PHASE_ERROR, 0, r);
+  if (r.end_cycle > gain_frames[n].step_cycle - FREQ_LAG + 60)
+    fail($sformatf("PHASE_ERROR of the frame that stepped tbus_freq in cycle %0d read too late",
+                   gain_frames[n].step_cycle));
+  else begin
+    gain_frames[n].error_read = 1;
+    gain_frames[n].error = r.rdata;
+  end
+endtask
+
+// Waits until a transfer posted now has its address phase at the first hclk edge from lead_ns after edge E(take)
+task automatic gain_wait_edge(input longint take, input real lead_ns);
+  real target;
+  target = edge_ns(take) + lead_ns;
+  while ($realtime < target - 20.0) gain_cycle();
+  @(negedge hclk);
+  while ($realtime + 5.0 < target) @(negedge hclk);
+endtask
+
+// Cycle from which a write whose address phase began at address_ns holds in the register, counted from the take
+function automatic int gain_landing(input real address_ns, input longint take);
+  return int'($ceil((address_ns + REQUEST_NS - edge_ns(take)) / period_ns)) + WRITE_LAG;
+endfunction
+
+// Lead of the address phase over the take for a write that holds from about cycle landing - 1
+function automatic real gain_lead(input int landing);
+  return real'(landing - WRITE_LAG - 1) * period_ns - REQUEST_NS;
+endfunction
+
+// Take of the frame after frame n. Frames are taken 64 cycles apart, but with three channels a channel's turn comes
+// every third cycle, and the spacing repeats every third frame.
+function automatic longint gain_next_take(input int n);
+  longint spacing;
+  spacing = 64;
+  if (n >= 3) spacing = gain_take(n - 2) - gain_take(n - 3);
+  if (spacing < 60 || spacing > 68) spacing = 64;
+  return gain_take(n) + spacing;
+endfunction
+
+// ONE TRIAL
+// The write goes to the frame after the next step of tbus_freq, then PHASE_ERROR is read. A frame whose frequency step
+// came out as zero would leave no step of tbus_freq, so the step must follow the take that was aimed at.
+task automatic gain_trial(input int offset, input logic [15:0] value, input real lead_ns);
+  int n;
+  bit seen;
+  longint aim, take;
+  real address_ns;
+  n = gain_frames.size();
+  gain_frame(n, seen);
+  if (!seen) return;
+  aim = gain_next_take(n);
+  gain_wait_edge(aim, lead_ns);
+  address_ns = $realtime + 5.0;
+  gain_write(offset, value);
+  gain_frame(n + 1, seen);
+  if (!seen) return;
+  take = gain_take(n + 1);
+  if (take > aim + 8) begin
+    fail($sformatf("no step of tbus_freq for the frame taken about cycle %0d, the next in cycle %0d", aim,
+                   gain_frames[n + 1].step_cycle));
+    return;
+  end
+  gain_frames[n + 1].trial = 1;
+  gain_frames[n + 1].landing = gain_landing(address_ns, take);
+  gain_read_error(n + 1);
+endtask
+
+// STOP TRIAL
+// CONTROL.ENABLE cleared while the frame is filtered, KP and KI written while the channel stands, then set again.
+// The stop is found on the pins as the first cycle in which tbus_time stands, and counted in running cycles back from
+// the step of tbus_freq.
+task automatic gain_stop_trial(input real lead_ns);
+  int n, running;
+  bit seen;
+  longint k;
+  ahb_result_t r;
+  n = gain_frames.size();
+  gain_frame(n, seen);
+  if (!seen) return;
+  gain_wait_edge(gain_next_take(n), lead_ns);
+  gain_access(1, C_CONTROL, {24'h0, 4'(DPLL_PORT), 1'b0, 2'd1, 1'b0}, r);
+  gain_write(C_KP, kp_value == 16'hE00B ? 16'hACC1 : 16'hE00B);
+  gain_write(C_KI, ki_value == 16'd256 ? 16'd255 : 16'd256);
+  gain_access(1, C_CONTROL, {24'h0, 4'(DPLL_PORT), 1'b0, 2'd1, 1'b1}, r);
+  gain_frame(n + 1, seen);
+  if (!seen) return;
+  running = 0;
+  k = gain_frames[n + 1].step_cycle;
+  while (k > gain_frames[n].step_cycle && !(gain_steps[k] == -TIME_STEP && gain_steps[k - 1] != -TIME_STEP)) begin
+    if (gain_steps[k] != -TIME_STEP) running++;
+    k--;
+  end
+  if (k <= gain_frames[n].step_cycle || running > FREQ_LAG) begin
+    fail($sformatf("no step of tbus_freq for the frame stopped in cycle %0d, the next in cycle %0d", k,
+                   gain_frames[n + 1].step_cycle));
+    return;
+  end
+  gain_frames[n + 1].trial = 1;
+  gain_frames[n + 1].landing = FREQ_LAG - 2 - running;
+  gain_read_error(n + 1);
+
+  // three frames at the usual spacing before the next take is predicted
+  gain_frame(n + 4, seen);
+endtask
+
+// CHECKS OF ONE FRAME
+// Values the register may have held between two cycles, the one that stood before them first
+function automatic void gain_values(input int offset, input longint from_cycle, input longint to_cycle,
+                                    output logic [15:0] values [$]);
+  logic [15:0] v;
+  v = 16'h0;
+  values = {};
+  foreach (gain_writes[i])
+    if (gain_writes[i].offset == offset && gain_writes[i].last < from_cycle) v = gain_writes[i].new_value;
+  values.push_back(v);
+  foreach (gain_writes[i])
+    if (gain_writes[i].offset == offset && gain_writes[i].last >= from_cycle && gain_writes[i].first <= to_cycle &&
+        gain_writes[i].new_value != v)
+      values.push_back(gain_writes[i].new_value);
+endfunction
+
+function automatic longint gain_correction(input logic [31:0] e, input logic [15:0] k);
+  return (longint'(signed'(e)) * longint'(k) + (64'sd1 <<< 20)) >>> 21;
+endfunction
+
+// Gains that the old value's high digits and the new value's low ones make, two bits at a time
+function automatic void gain_mixes(input logic [15:0] a, input logic [15:0] b, output logic [15:0] mixes [$]);
+  mixes = {};
+  for (int k = 1; k < 8; k++) begin
+    logic [15:0] high;
+    high = 16'hFFFF << (16 - 2 * k);
+    mixes.push_back((a & high) | (b & ~high));
+    mixes.push_back((b & high) | (a & ~high));
+  end
+endfunction
+
+// The 32 cycles of a frame's correction are the steps of tbus_time that differ from 7.5 ns and the frequency word's
+// share by more than 2 units. Cycles in which the channel stood are skipped.
+task automatic gain_measure(input int i, output bit found, output longint per_cycle);
+  longint run [$];
+  longint n;
+  int first, count, last;
+  real rest, total;
+  n = gain_frames[i].step_cycle;
+  count = 0;
+  while (count < 36 && gain_steps.exists(n - 1)) begin
+    n--;
+    if (gain_steps[n] != -TIME_STEP) count++;
+  end
+  while (run.size() < 80 && gain_steps.exists(n)) begin
+    if (gain_steps[n] != -TIME_STEP) run.push_back(n);
+    n++;
+  end
+  found = 0;
+  per_cycle = 0;
+  first = -1;
+  last = -1;
+  count = 0;
+  total = 0.0;
+  for (int j = 2; j < run.size(); j++) begin
+    rest = real'(gain_steps[run[j]]) - real'(longint'(signed'(gain_freqs[run[j - 2]]))) / 16777216.0;
+    if (rest > 2.5 || rest < -2.5) begin
+      if (first < 0) first = j;
+      last = j;
+      count++;
+      total += rest;
+    end
+  end
+  if (count == 0) begin
+    found = 1;
+    return;
+  end
+  if (count != 32 || last - first != 31) begin
+    fail($sformatf("frame stepping tbus_freq in cycle %0d: %0d corrected cycles of tbus_time over %0d, not 32 in a row",
+                   gain_frames[i].step_cycle, count, last - first + 1));
+    return;
+  end
+  per_cycle = longint'($floor(total / 32.0 + 0.5));
+  for (int j = first; j <= last; j++) begin
+    rest = real'(gain_steps[run[j]]) - real'(longint'(signed'(gain_freqs[run[j - 2]]))) / 16777216.0 - real'(per_cycle);
+    if (rest > 2.5 || rest < -2.5) begin
+      fail($sformatf("frame stepping tbus_freq in cycle %0d: correction of %0d units in cycle %0d, %0d in the others",
+                     gain_frames[i].step_cycle, gain_steps[run[j]], run[j], per_cycle));
+      return;
+    end
+  end
+  found = 1;
+endtask
+
+// Take of frame i: FREQ_LAG running cycles before its step of tbus_freq
+function automatic longint gain_take(input int i);
+  longint n;
+  int count;
+  n = gain_frames[i].step_cycle;
+  count = 0;
+  while (count < FREQ_LAG && gain_steps.exists(n)) begin
+    if (gain_steps[n] != -TIME_STEP) count++;
+    n--;
+  end
+  return n;
+endfunction
+
+// Correction and frequency step of frame i against each value the gains may have had from its take to its step
+task automatic gain_check(input int i, inout int used [3]);
+  logic [15:0] kps [$];
+  logic [15:0] kis [$];
+  logic [15:0] mixes [$];
+  logic [31:0] e, f0, f1;
+  longint take, step, per_cycle;
+  bit found;
+  int match_kp, match_ki;
+  string s, where;
+  step = gain_frames[i].step_cycle;
+  take = gain_take(i);
+  e = gain_frames[i].error;
+  f0 = gain_frames[i].freq_before;
+  f1 = gain_frames[i].freq_after;
+  gain_values(C_KP, take - 1, step, kps);
+  gain_values(C_KI, take - 1, step, kis);
+  if (longint'(signed'(e)) < (64'sd1 <<< 20) && longint'(signed'(e)) > -(64'sd1 <<< 20)) begin
+    fail($sformatf("frame stepping tbus_freq in cycle %0d: phase error %0d units is too small to show a mix",
+                   step, signed'(e)));
+    return;
+  end
+  gain_frames_checked++;
+  where = $sformatf("frame stepping tbus_freq in cycle %0d, write or stop %0d cycles after the take", step,
+                    gain_frames[i].landing);
+
+  // correction
+  gain_measure(i, found, per_cycle);
+  match_kp = 0;
+  if (found) begin
+    s = "";
+    foreach (kps[k]) begin
+      if (gain_correction(e, kps[k]) == per_cycle) match_kp |= 1 << k;
+      s = {s, $sformatf(", KP 0x%04h gives %0d", kps[k], gain_correction(e, kps[k]))};
+    end
+    if (match_kp == 0)
+      fail({where, $sformatf(": correction %0d a cycle for phase error %0d%s", per_cycle, signed'(e), s)});
+  end
+
+  // frequency step
+  match_ki = 0;
+  s = "";
+  foreach (kis[k]) begin
+    if (integral_step(f0, e, kis[k]) === f1) match_ki |= 1 << k;
+    s = {s, $sformatf(", KI %0d gives %08h", kis[k], integral_step(f0, e, kis[k]))};
+  end
+  if (match_ki == 0)
+    fail({where, $sformatf(": FREQ %08h after %08h for phase error %0d%s", f1, f0, signed'(e), s)});
+
+  // old, new or either, for the gain that changed
+  begin
+    int m;
+    m = kps.size() > 1 ? match_kp : match_ki;
+    if (m == 1) used[0]++;
+    else if (m == 2) used[1]++;
+    else if (m == 3) used[2]++;
+  end
+
+  // a mix of the two values would have shown
+  if (kps.size() == 2) begin
+    gain_mixes(kps[0], kps[1], mixes);
+    foreach (mixes[k])
+      if (gain_correction(e, mixes[k]) != gain_correction(e, kps[0]) &&
+          gain_correction(e, mixes[k]) != gain_correction(e, kps[1])) begin
+        gain_mix_visible++;
+        break;
+      end
+  end else if (kis.size() == 2) begin
+    gain_mixes(kis[0], kis[1], mixes);
+    foreach (mixes[k])
+      if (integral_step(f0, e, mixes[k]) !== integral_step(f0, e, kis[0]) &&
+          integral_step(f0, e, mixes[k]) !== integral_step(f0, e, kis[1])) begin
+        gain_mix_visible++;
+        break;
+      end
+  end
+endtask
+
+// SWEEPS
+// Each round posts one write every second frame, its address phase 10 ns later against the take each time, so that
+// the writes land from GAIN_MARGIN cycles before the take to the cycle in which tbus_freq steps. With a fixed phase
+// a write never lands on one core cycle in four, so the second round runs with hclk moved by GAIN_SHIFT_NS.
+task automatic gain_sweep(input int offset, input logic [15:0] a, input logic [15:0] b);
+  int first, trials, used [3], missing, latest_new, earliest_old;
+  real shift;
+  bit covered [int];
+  string name, missed;
+  name = offset == C_KP ? $sformatf("KP 0x%04h and 0x%04h", a, b) : $sformatf("KI %0d and %0d", a, b);
+  if ((offset == C_KP ? kp_value : ki_value) != a) gain_write(offset, a);
+  first = gain_frames.size();
+  shift = GAIN_SHIFT_NS;
+  trials = int'($ceil(real'(FREQ_LAG + GAIN_MARGIN + 1) * period_ns / 10.0)) + 1;
+  for (int round = 0; round < 2; round++) begin
+    if (round == 1) begin
+      hclk_shift = GAIN_SHIFT_NS;
+      gain_cycles(8);
+    end
+    for (int k = 0; k < trials; k++) begin
+      logic [15:0] value;
+      value = (offset == C_KP ? kp_value : ki_value) == a ? b : a;
+      gain_trial(offset, value, gain_lead(-GAIN_MARGIN) + 10.0 * real'(k));
+    end
+  end
+
+  // With three channels the take moves against hclk from frame to frame, and the rounds can miss a landing. Each is
+  // aimed at again with hclk moved by 2.5 ns every time, so that one of three tries reaches it.
+  for (int attempt = 0; attempt < 24; attempt++) begin
+    covered.delete();
+    for (int i = first; i < gain_frames.size(); i++)
+      if (gain_frames[i].trial && gain_frames[i].error_read) covered[gain_frames[i].landing] = 1;
+    missing = 1000;
+    for (int k = FREQ_LAG; k >= -GAIN_MARGIN; k--) if (!covered.exists(k)) missing = k;
+    if (missing == 1000) break;
+    hclk_shift = 2.5;
+    shift += 2.5;
+    gain_cycles(4);
+    gain_trial(offset, (offset == C_KP ? kp_value : ki_value) == a ? b : a, gain_lead(missing));
+  end
+  hclk_shift = 30.0 * $ceil(shift / 30.0) - shift;
+  gain_cycles(80);
+
+  used = '{0, 0, 0};
+  latest_new = -100;
+  earliest_old = 100;
+  covered.delete();
+  for (int i = first; i < gain_frames.size(); i++)
+    if (gain_frames[i].trial && gain_frames[i].error_read) begin
+      int counted [3];
+      counted = used;
+      gain_check(i, used);
+      covered[gain_frames[i].landing] = 1;
+      if (used[1] != counted[1] && gain_frames[i].landing > latest_new) latest_new = gain_frames[i].landing;
+      if (used[0] != counted[0] && gain_frames[i].landing < earliest_old) earliest_old = gain_frames[i].landing;
+    end
+  missed = "";
+  for (int k = -GAIN_MARGIN; k <= FREQ_LAG; k++) if (!covered.exists(k)) missed = {missed, $sformatf(" %0d", k)};
+  if (missed != "") fail($sformatf("%s: no write landed%s cycles after a take", name, missed));
+  $display("%s: %0d frames, the old gain in %0d, the new in %0d, either in %0d", name, used[0] + used[1] + used[2],
+           used[0], used[1], used[2]);
+  $display("%s: the latest write to give the new gain holds from cycle %0d after the take, the earliest to give %s",
+           name, latest_new, $sformatf("the old from cycle %0d", earliest_old));
+endtask
+
+// The stops land from 2 to 22 cycles after the take, in steps of about three cycles
+task automatic gain_stop_sweep();
+  int first, used [3];
+  bit early, middle, late;
+  string s;
+  if (kp_value != 16'hE00B) gain_write(C_KP, 16'hE00B);
+  first = gain_frames.size();
+  for (int k = 0; k < 8; k++) gain_stop_trial(gain_lead(2) + 20.0 * real'(k));
+  gain_cycles(80);
+  used = '{0, 0, 0};
+  s = "";
+  early = 0;
+  middle = 0;
+  late = 0;
+  for (int i = first; i < gain_frames.size(); i++)
+    if (gain_frames[i].trial && gain_frames[i].error_read) begin
+      gain_check(i, used);
+      s = {s, $sformatf(" %0d", gain_frames[i].landing)};
+      if (gain_frames[i].landing >= 1 && gain_frames[i].landing <= 6) early = 1;
+      if (gain_frames[i].landing >= 8 && gain_frames[i].landing <= 14) middle = 1;
+      if (gain_frames[i].landing >= 16 && gain_frames[i].landing <= 22) late = 1;
+    end
+  if (!early || !middle || !late)
+    fail($sformatf("stops landed%s cycles after the take, not at the start, middle and end of the filter", s));
+  $display("stops with KP and KI written: %0d frames, stopped%s cycles after the take", used[0] + used[1] + used[2], s);
+endtask
+
+task automatic test_gains();
+  lc[DPLL_PORT].set_link(3, 50, ns_units(40.0), 0.0, cycle + 4);
+  lc[DPLL_PORT].fi_sym = 32;
+  lc[DPLL_PORT].next_frame = (lc[DPLL_PORT].nsym + 8) & ~64'd1;
+  enable_lane(DPLL_PORT, 1);
+  lc[DPLL_PORT].tx_on = 1;
+  gain_write(C_KP, 16'h8000);
+  gain_write(C_KI, 16'd256);
+  set_channel(GAIN_CHANNEL, 1, 1, DPLL_PORT);
+  set_active(GAIN_CHANNEL);
+
+  // the port's delay valid, then the first frame steps the channel onto the reference
+  while (rx[DPLL_PORT].samples.size() < 130) wait_cycles(100);
+  wait_cycles(300);
+  expect_reg(a_chan(GAIN_CHANNEL, C_JUMPS), 1, "JUMPS after the first frames");
+  gain_next = cycle;
+  lc[DPLL_PORT].ns0 += 32'(GAIN_TOD_NS);
+  gain_cycles(300);
+
+  gain_sweep(C_KP, 16'hE00B, 16'hACC1);
+  gain_sweep(C_KP, 16'h00FF, 16'hFF00);
+  gain_write(C_KP, 16'h8000);
+  gain_sweep(C_KI, 16'd256, 16'd255);
+  gain_stop_sweep();
+  expect_reg(a_chan(GAIN_CHANNEL, C_JUMPS), 1, "JUMPS after the gain sweeps");
+  $display("%0d frames checked, %0d of them with a phase error that shows a mix of the two gains", gain_frames_checked,
+           gain_mix_visible);
+endtask
