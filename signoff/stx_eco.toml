@@ -13,8 +13,8 @@ gds = "build/eco/final.gds"
 start = "build/stx/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["u_echo.echo_rejects[*]$_DFF_PP0_", "rebuffer15806", "rebuffer22275", "u_echo._04762_"]
-reason = "the reject counter's eight new flops hang on existing clock-tree leaves, as the ECO requires, and the repair on extracted wires resized two buffers of the bus address decode, which legalization moved with the gate beside them"
+except = ["u_echo.echo_rejects[*]$_DFF_PP0_", "rebuffer17065"]
+reason = "the reject counter's eight new flops hang on existing clock-tree leaves, as the ECO requires, and the repair on extracted wires resized eight cells, one of which (rebuffer17065) legalization moved by one site"
 
 # ECO TARGETS
 [[goal]]
