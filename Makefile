@@ -240,11 +240,11 @@ worst-paths: $(BUILD_DIR)/final.odb $(ECO_DIR)/final.odb
 	  $(BUILD_DIR)/path_loads.tsv $(BUILD_DIR)/path_ends.tsv | tee $(ECO_DIR)/path_loads.txt
 	tail -n 1 $(BUILD_DIR)/worst_paths_*.txt $(ECO_DIR)/worst_paths_*.txt
 
-# The three levels rebuilt to GDS against release 1.2's digests: each DEF byte for byte, and each GDS with its write
-# times set to zero, since a stream carries the time it was written. The base and the derivative are release 1.0's and
-# 1.1's layouts, the ECO revision its layout of release 1.2. The case moves one cell of the base layout by one site,
-# which must show in its DEF and its GDS.
-RELEASE_DIGESTS = tests/release_1_2.digests
+# The three levels rebuilt to GDS against release 1.3's digests: each DEF byte for byte, and each GDS with its write
+# times set to zero, since a stream carries the time it was written. tests/release_1_2.digests holds release 1.2's,
+# which a checkout of b0cd504 reproduces. The case moves one cell of the base layout by one site, which must show in
+# its DEF and its GDS.
+RELEASE_DIGESTS = tests/release_1_3.digests
 MOVED_DIR = $(CHECK_DIR)/moved_cell
 RELEASED_LAYOUTS = eco.def=$(ECO_DIR)/final.def dpll3.def=$(DPLL3_DIR)/final.def eco.gds=$(ECO_DIR)/final.gds \
   dpll3.gds=$(DPLL3_DIR)/final.gds
