@@ -505,7 +505,10 @@ Open points
 -----------
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
-* Release 1.2's whole sign-off of the derivative under the kit's cell library has not run yet; its slack check
-  under it passes (Runs, Release 1.2).
+* Release 1.2's derivative is signed off against the platform's copy of the cell library only; its slack check
+  under the kit's library passes (Runs, Release 1.2).
+* In release 1.2 a KP or KI write while a taken frame is in the DPLL channel's multiplier gives that frame a mix of
+  the old and new gain; write the gains only while the channel is disabled and STATUS reads it not busy.
+  Release 1.3, not yet signed off, mends it in every level (Runs, Release 1.3).
 * The SPEF view is extracted at nominal RC.
   The sign-off times the slow corner at 1.12 times and the fast corner at 0.88 times its capacitance.

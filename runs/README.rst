@@ -60,6 +60,12 @@ RL2    clean checkout of b0cd504   released layouts, EQUAL  -          -        
 T2     clean checkout of b0cd504   tag proof, PASS          -          -          -          -         -      -         Release 1.2
 E10    clean checkout of b0cd504   sign-off, PASS           +0.161     0          +0.063     -         0      2.338     Release 1.2
 R7     clean checkout of b0cd504   sign-off, PASS           +0.075     0          +0.068     72        0      2.333     Release 1.2
+G1     gains run, before, after    bench, FAIL then PASS    -          -          -          -         -      -         Release 1.3
+L1     base with gains copies      slack check only         +0.180     0          +0.055     60        0      2.362     Release 1.3
+L2     ECO on L1                   slack, frozen checks     +0.180     0          +0.055     -         0      2.368     Release 1.3
+L3     derivative, gains copies    slack check only         +0.325     0          +0.057     36        0      2.475     Release 1.3
+ML1    marker latency probe        three levels' RTL, PASS  -          -          -          -         -      -         Release 1.3
+TR1    L1's layout, old bench      sign-off, record FAIL    +0.180     0          +0.055     60        0      2.362     Release 1.3
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -116,5 +122,10 @@ parts of release 1.2's run from a clean checkout of its commit b0cd504: the layo
 release 1.2's digests, and the tag proof at three channels; E10 is the re-laid ECO revision's whole sign-off in the
 same run, with ``--record``, and R7 the base revision's, whose layout is release 1.0's; runs/signoff.csv holds their
 figures.
+G1 is the bench's design and bench checks at two and three channels on the RTL before and after the gains copies of
+46ea86f; L1 to L3 are the sign-off command's slack and electrical checks (L2 with its frozen and placement checks) on
+the three levels laid out again, whose layouts are aeded91's byte for byte; ML1 is ``make marker-latency`` on the
+three levels' RTL; TR1 is a whole sign-off of L1's layout with the bench before the gains run, not a run of record
+(Runs, Release 1.3).
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx, ME1's for
 stx_eco and D3's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.
