@@ -94,8 +94,10 @@ The own checks on these layouts:
 * ``make check-views`` and ``make check-eco-views``: 1,412 readings each within 0.01 ns, PASS.
 * ``make dpll3-check-views``: **FAIL** at the slow corner, where the derivative's model reads its earliest output
   (``serdes_tx_data[145]``), its worst input setup (``serdes_rx_phase[31]``) and its early clock tree 12.6, 12.8 and
-  13.9 ps later than flat timing, against the tolerance of 10 ps; the typical and fast corners were not read, since
-  the target stops at the first corner that fails.
+  13.9 ps later than flat timing, against the tolerance of 10 ps.
+  The target stops at the first corner that fails; read by hand with the same scripts, the typical corner fails by
+  less (input setup +10.1 ps, early clock tree +10.8 ps) and the fast corner passes (early clock tree +9.0 ps).
+  In each corner the model's early clock tree is about 1% later than flat timing.
   The cause was not traced, and it stays open for the derivative's hand-off.
 * ``make dpll3-mutant-equiv-dpll-reset`` and its case: the four tasks pass once the gains copy's clock gate, opened
   during reset like the channel's other gates, joins the proof's blacklist; its registers are still compared.
