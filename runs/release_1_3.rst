@@ -88,6 +88,24 @@ The ECO's own timing stage read +0.092 ns on the new base and +0.141 ns after it
 ECO revision's setup within 0.1 ps of the base's; the cell that legalization moved (``rebuffer17065``, one site)
 is the only entry besides the reject counter in the ECO's frozen table, whose check passed (9 of 9 items).
 
+The sign-off's verdict lines of L1 to L3, and of L2's frozen check after its table named the moved cell:
+
+.. code-block:: text
+
+   L1  PASS  slack        36 of 36 items passed, 447 s
+       figures: period_ns=7.5 setup_slack_ns=0.17968 hold_slack_ns=0.055266
+   L2  PASS  slack        36 of 36 items passed, 425 s
+       figures: ... setup_slack_ns=0.17966 hold_slack_ns=0.055265
+       PASS  placement    3 of 3 items passed, 58 s
+       PASS  frozen       9 of 9 items passed, 211 s
+   L3  PASS  slack        36 of 36 items passed, 462 s
+       figures: period_ns=7.5 setup_slack_ns=0.32476 hold_slack_ns=0.056826
+
+.. image:: layout_1_3.png
+   :width: 560
+
+The routed base layout of aeded91 (``make layout-picture``).
+
 The own checks on these layouts:
 
 * ``make eco-equiv``: the routed ECO netlist equal to the ECO revision's RTL (``EQUIV EQUAL``, 4 min 17 s).
