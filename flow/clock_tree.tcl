@@ -152,6 +152,47 @@ detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# CLOCK PORT BUFFERS
+# Where a level sets clock_port_buffer, each clock pin drives one buffer placed at the pin, and that buffer drives the
+# wire to the tree's root. The pin's own net is then a stub. A timing view lumps the load of a pin's net onto the
+# driver outside and counts the same wire again, with an ideal ramp, in its clock-tree arcs, so an unbuffered clock
+# wire of some hundred microns makes the view's clock tree late against flat timing. The buffers go in after the
+# repair, whose results they would otherwise change, and add the same delay to every register of their clock.
+if {[info exists clock_port_buffer]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set width [expr {[[[ord::get_db] findMaster $clock_port_buffer] getWidth] / double($dbu)}]
+  foreach clock {core_clk hclk} {
+    set bterm [$block findBTerm $clock]
+    if {$bterm eq "NULL"} {
+      error "no clock pin $clock"
+    }
+    set port_net [$bterm getNet]
+    set rule [$port_net getNonDefaultRule]
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu - $width / 2.0}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set x [expr {max([$core xMin] / double($dbu), min($x, [$core xMax] / double($dbu) - $width))}]
+    set y [expr {max([$core yMin] / double($dbu), min($y, [$core yMax] / double($dbu) - $row_height))}]
+    insert_buffer -net [$port_net getName] -buffer_cell $clock_port_buffer -location [list $x $y] \
+      -buffer_name ${clock}_pin_buf -net_name ${clock}_pin_out
+    set loads [$port_net getITerms]
+    if {[llength $loads] != 1} {
+      error "$clock: the pin's net has [llength $loads] loads after its buffer went in"
+    }
+    set buffer [[lindex $loads 0] getInst]
+    set tree_net [[lsearch -inline -not [lmap iterm [$buffer getITerms] { expr {[$iterm isOutputSignal] ? $iterm : "NULL"} }] NULL] getNet]
+    $tree_net setSigType CLOCK
+    if {$rule ne "NULL"} {
+      $tree_net setNonDefaultRule $rule
+    }
+    puts "$clock: pin buffer [$buffer getName] ($clock_port_buffer) at [format {%.1f %.1f} $x $y] drives\
+      [$tree_net getName], [loads $tree_net] loads"
+  }
+  detailed_placement
+}
+
 check_placement -verbose
 
 estimate_parasitics -placement
