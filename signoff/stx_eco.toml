@@ -8,6 +8,17 @@ synth = "build/eco/synth/synth.v"
 def = "build/eco/final.def"
 gds = "build/eco/final.gds"
 
+# THE GAINS RUN
+# A bench holds twelve runs at most, and the ECO's own run takes the place that the base bench gives the gains run, so
+# the gains run stands here as a second bench of the same patched sources. The sign-off counts it for coverage and
+# mutants, though not at a release.
+[[extra_bench]]
+top = "stx_tb"
+files = ["build/eco/source/tb/stx_model_pkg.sv", "build/eco/source/tb/stx_line_card.sv",
+  "build/eco/source/tb/stx_ahb_master.sv", "build/eco/source/tb/stx_tb.sv"]
+inc = ["build/eco/source/tb"]
+plusargs = ["+test=gains"]
+
 # The ECO starts from the routed base revision.
 [frozen]
 start = "build/stx/final.def"
