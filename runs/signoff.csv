@@ -5,19 +5,19 @@ stx,bench_echo_cycles_per_sample,4
 stx,bench_lane_words_per_cycle,16
 stx,bench_marker_latency_cycles,3
 stx,bench_marker_latency_spread_cycles,0
-stx,cell_area_um2,1.93707e+06
+stx,cell_area_um2,1.96633e+06
 stx,core_area_um2,4.60693e+06
 stx,die_area_um2,4.66441e+06
-stx,excepted_endpoints,18088
+stx,excepted_endpoints,18220
 stx,exceptions,26
-stx,hold_slack_ns,0.067638
+stx,hold_slack_ns,0.055266
 stx,max_delays_ns,77.5
 stx,period_ns,7.5
-stx,power_mw,70.3323
-stx,setup_slack_ns,0.075494
-stx,synth_cells,81504
-stx,timed_endpoints,89500
-stx,wire_length_um,7.33277e+06
+stx,power_mw,74.049
+stx,setup_slack_ns,0.179678
+stx,synth_cells,81521
+stx,timed_endpoints,89888
+stx,wire_length_um,7.3895e+06
 stx_dpll3,bench_ahb_transfer_cycles_max,13
 stx_dpll3,bench_dpll_channels,3
 stx_dpll3,bench_echo_cycles_per_sample,4
