@@ -43,16 +43,16 @@ stx_eco,bench_echo_cycles_per_sample,4
 stx_eco,bench_lane_words_per_cycle,16
 stx_eco,bench_marker_latency_cycles,3
 stx_eco,bench_marker_latency_spread_cycles,0
-stx_eco,cell_area_um2,1.94232e+06
+stx_eco,cell_area_um2,1.97208e+06
 stx_eco,core_area_um2,4.60693e+06
 stx_eco,die_area_um2,4.66441e+06
-stx_eco,excepted_endpoints,18104
+stx_eco,excepted_endpoints,18236
 stx_eco,exceptions,26
-stx_eco,hold_slack_ns,0.062823
+stx_eco,hold_slack_ns,0.055265
 stx_eco,max_delays_ns,77.5
 stx_eco,period_ns,7.5
-stx_eco,power_mw,70.4751
-stx_eco,setup_slack_ns,0.160883
-stx_eco,synth_cells,81527
-stx_eco,timed_endpoints,89548
-stx_eco,wire_length_um,7.36327e+06
+stx_eco,power_mw,74.2119
+stx_eco,setup_slack_ns,0.179665
+stx_eco,synth_cells,81799
+stx_eco,timed_endpoints,89936
+stx_eco,wire_length_um,7.42568e+06
