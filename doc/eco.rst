@@ -74,35 +74,35 @@ cell in place:
 Figures
 -------
 
-These figures are from the re-laid ECO at commit 3a0b391, on release 1.0's base layout, timed with the kit's cell
-library (Runs, Release 1.2).
-The released ECO of release 1.0 (run E4's layout, E7's sign-off) added 395 cells and moved none.
+These figures are from release 1.3, the ECO laid into release 1.3's base layout at commit 743764d and timed with
+the kit's cell library (Runs, Release 1.3).
+Release 1.2's re-laid ECO, on release 1.0's base, added 469 cells and resized 20, and the released ECO of release 1.0
+(run E4's layout, E7's sign-off) added 395 cells and moved none.
 
 ==============================  ========================  ========================
 Figure                          Base                      ECO
 ==============================  ========================  ========================
-Cells added                     -                         469 (356 logic with 8 flops, 86 taps, 27 repair buffers and diodes)
-Existing cells resized          -                         20, 3 of them moved by legalization
+Cells added                     -                         499 (356 logic with 8 flops, 86 taps, 57 repair buffers and diodes)
+Existing cells resized          -                         8, 1 of them moved by legalization
 Existing cells removed          -                         0
-Nets rerouted                   -                         967
+Nets rerouted                   -                         929
 Router DRC violations           0                         0
 Antenna violations              0                         0
-Setup WNS, slow, flow           +0.047 ns                 -0.016 ns routed, +0.138 ns repaired
-Hold WNS, fast, flow            +0.059 ns                 +0.059 ns
-Setup WNS, sign-off             +0.075 ns (K1)            +0.161 ns (E10)
-Hold WNS, sign-off              +0.068 ns (K1)            +0.063 ns (E10)
+Setup WNS, slow, flow           +0.092 ns                 -0.099 ns routed, +0.141 ns repaired
+Hold WNS, fast, flow            +0.054 ns                 +0.054 ns
+Setup WNS, sign-off             +0.180 ns (R8)            +0.180 ns (E11)
+Hold WNS, sign-off              +0.055 ns (R8)            +0.055 ns (E11)
 Equivalence with the RTL        proved (CI, placed)       proved (routed netlist)
 Scan flush, routed netlist      32 chains pass            32 chains pass
 ==============================  ========================  ========================
 
 "flow" marks the flow's own extraction and timing, and "sign-off" the sign-off command's slack check.
-The resized cells are the repair's: ``rebuffer18496``, which drives the 993 um wire of the base's worst path
-between the SRAM clusters, went from ``buf_1`` to ``buf_2``, and the others lie on the bus-address decode ahead of
-the read-data register, on the DPLL's error word and on other near-critical paths of the echo engine.
-The ECO's worst setup path now gains on the base's, since the base's worst paths were among those repaired (Runs,
-Release 1.2, The ECO revision re-laid).
-The new flops hang on three ungated leaves of the echo engine: two of them now carry 8 sinks, the kit's fanout limit,
-and two reset nets and two scan-enable nets carry 8 loads.
+The repair resized eight cells on the paths that the ECO's taps and new wires slowed, and legalization moved one of
+them (``rebuffer17065``) by one site.
+The base's worst path runs through the DPLL's multiply (``count[1]`` to ``error[35]``), which the ECO leaves alone, so
+the two revisions' setup slack agrees within 0.1 ps.
+The new flops hang on five ungated leaves of the echo engine, the fullest of which now carries 7 sinks, one under the
+kit's fanout limit of 8.
 
 Sign-off
 --------
@@ -111,6 +111,6 @@ Sign-off
 frozen start (placement, clock tree, ports, pins, pin order, outline and TopMetal1 kept; the counter's eight flops are
 the only new clock-tree sinks) and at most 300 moved cells as its own target.
 Run E2 ended in SIGNOFF PASS on R2's layout without the kit's extra DRC rules; run E7 passed with every rule set on R3's, byte for byte.
-The re-laid ECO's frozen table lists the three cells that legalization moved, beside the eight new flops.
-Its whole sign-off E10, with the kit's cell library at every corner, ended in SIGNOFF PASS with every rule set in
-release 1.2's run (Runs, Release 1.2).
+The frozen table lists the one cell that legalization moved, beside the eight new flops.
+Its whole sign-off E11, with the kit's cell library at every corner, ended in SIGNOFF PASS with every rule set in
+release 1.3's run (Runs, Release 1.3).

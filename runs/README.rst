@@ -66,6 +66,11 @@ L2     ECO on L1                   slack, frozen checks     +0.180     0        
 L3     derivative, gains copies    slack check only         +0.325     0          +0.057     36        0      2.475     Release 1.3
 ML1    marker latency probe        three levels' RTL, PASS  -          -          -          -         -      -         Release 1.3
 TR1    L1's layout, old bench      sign-off, record FAIL    +0.180     0          +0.055     60        0      2.362     Release 1.3
+L4     L3 with clock pin buffers   slack check only         +0.386     0          +0.049     66        0      2.475     Release 1.3
+PW1    release 1.2's base layout   power check only         -          -          -          -         -      -         Release 1.3
+PW2    release 1.3's base layout   power check only         -          -          -          -         -      -         Release 1.3
+R8     clean checkout of 2090b8c   sign-off, PASS           +0.180     0          +0.055     60        0      2.362     Release 1.3
+E11    clean checkout of 743764d   sign-off, PASS           +0.180     0          +0.055     -         0      2.368     Release 1.3
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those

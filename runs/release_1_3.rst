@@ -51,9 +51,11 @@ The bench's twelve runs now take 29 to 36 s together on a loaded machine, within
 
 What the gains run leaves out:
 
-* The ECO level: its bench would hold 13 runs, one over the sign-off command's limit, so the ECO's bench patch leaves
-  the gains run out (signoff/pending, row ``eco_gains_run``).
-  On the ECO's patched sources the 13 runs passed once outside the sign-off.
+* The ECO level's bench, which would hold 13 runs, one over the sign-off command's limit.
+  The ECO's bench patch leaves the gains run out, and signoff/stx_eco.toml gives it as a second bench of the same
+  patched sources, which the sign-off runs for coverage and mutants but not on the netlists, and not at a release
+  (signoff/pending, row ``eco_gains_run``).
+  In a coverage run of the ECO's configuration it passed with 0 errors.
 * Channels other than 0, jump frames, monitor and standby roles, and writes after the frequency step.
 * The frame between two trials, which has no PHASE_ERROR read.
 * Whether a write that lands well before the take reaches that frame: the specification asks only for one whole
@@ -110,13 +112,7 @@ The own checks on these layouts:
 
 * ``make eco-equiv``: the routed ECO netlist equal to the ECO revision's RTL (``EQUIV EQUAL``, 4 min 17 s).
 * ``make check-views`` and ``make check-eco-views``: 1,412 readings each within 0.01 ns, PASS.
-* ``make dpll3-check-views``: **FAIL** at the slow corner, where the derivative's model reads its earliest output
-  (``serdes_tx_data[145]``), its worst input setup (``serdes_rx_phase[31]``) and its early clock tree 12.6, 12.8 and
-  13.9 ps later than flat timing, against the tolerance of 10 ps.
-  The target stops at the first corner that fails; read by hand with the same scripts, the typical corner fails by
-  less (input setup +10.1 ps, early clock tree +10.8 ps) and the fast corner passes (early clock tree +9.0 ps).
-  In each corner the model's early clock tree is about 1% later than flat timing.
-  The cause was not traced, and it stays open for the derivative's hand-off.
+* ``make dpll3-check-views``: FAIL on L3, PASS on L4 (see The derivative's hand-off views).
 * ``make dpll3-mutant-equiv-dpll-reset`` and its case: the four tasks pass once the gains copy's clock gate, opened
   during reset like the channel's other gates, joins the proof's blacklist; its registers are still compared.
 * ``make dpll3-mutant-prove-lane-tag``: every unit equal and the frozen tag refuted in 9 min 39 s, beside other work;
@@ -139,8 +135,95 @@ and failed only the record check, which compares with release 1.2's figures:
    SIGNOFF FAIL stx (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
 The 132 more excepted endpoints, against 64 copy registers, were not traced.
-The workload power rose from 70.3 to 74.0 mW with the new layout, although the workload leaves the channels idle and
-the copies' gate closed; the cause (clock tree, placement or the new cells) was not traced.
+
+The workload power
+------------------
+
+PW1 and PW2 are the sign-off's power check alone (``--only power``) on the base layout rebuilt from clean clones of
+release 1.2 (3a0b391) and of 2090b8c, whose DEFs equal their releases' digests.
+The workload is the same in both (97,128 ns), and every pin has activity.
+
+=========================  ==========  ==========  ==========
+Power (mW)                 PW1 (1.2)   PW2 (1.3)   Change
+=========================  ==========  ==========  ==========
+Total                      70.332      74.049      +3.717
+Clock network              20.061      23.551      +3.490
+Sequential                 40.012      39.979      -0.033
+Combinational              10.043      10.303      +0.261
+Internal                   50.169      53.120      +2.952
+Switching                  20.139      20.904      +0.764
+=========================  ==========  ==========  ==========
+
+The rise is the clock tree's.
+Its cells draw 22.32 mW against 18.87 mW, and the 109,572 other instances that both layouts share differ by 0.06 mW in
+all.
+The new copy registers and their two gates draw about 0.01 uW each, since the gate opens only during reset.
+Release 1.2's tree held 3,546 inverters among its 5,828 cells, and release 1.3's has none.
+The tree builder chooses its cells from the netlist, and on release 1.3's 17,719 core_clk sinks it chose buffers alone
+(Tools, Clock tree cells).
+That tree is shallower, with less skew (104 ps against 145 ps), 6.1% more clock wire and larger drivers on the lanes'
+gated branches and the trunk, which add 1.8 and 0.9 mW.
+Clock-tree runs on the two placements showed that the placement is not the cause: release 1.3's gets its inverters
+back when the tree builder is given its cells, and release 1.2's builds the buffer-only tree when inverters are barred.
+Taking any one sink off the tree in release 1.3 also gave the inverter tree back.
+A flow with the tree's cells given explicitly was not laid out to the end, so the power that it would save is not
+measured.
+Release 1.3 keeps the layout that the tree builder gave, and its record holds the new figure.
+
+The derivative's hand-off views
+-------------------------------
+
+On L3, ``make dpll3-check-views`` failed at the slow corner, where the derivative's model read its earliest output
+(``serdes_tx_data[145]``), its worst input setup (``serdes_rx_phase[31]``) and its early clock tree 12.6, 12.8 and
+13.9 ps later than flat timing, against the tolerance of 10 ps.
+The typical corner failed by less (early clock tree +10.8 ps) and the fast corner passed (+9.0 ps).
+All three are the early clock tree, which launches the outputs and captures the inputs.
+
+The earliest sinks of core_clk are the SRAM clock pins of cluster 0.
+Along the path to one of them, the flat reading and the model writer's own session, with the pin's slew set to the
+flat reading's, agree stage by stage from the input of the root buffer ``clkbuf_0_core_clk`` on.
+The whole difference lies on the pin's own net, about 600 um of wire (66 fF) from the core_clk pin on the north edge to
+the root buffer near the middle of the block.
+In the model reading the outside driver sees that net's capacitance lumped on the pin (71 fF), so its delay already
+covers the wire, and the model's tree arc then starts with an ideal ramp at the pin and times the same wire again.
+That adds 7.4 ps of wire delay and raises the slew at the root buffer from 0.151 to 0.167 ns, which costs about 9 ps
+more in the buffer.
+The base's root stands about 260 um from its pin, and its model reads 8.0 ps late at the slow corner for the same
+reason, inside the tolerance (release 1.3's run R8).
+
+The derivative's settings now give each clock pin a buffer of its own (``clock_port_buffer``, an sg13g2_buf_8 at the
+pin), which drives the wire to the tree's root, so the pin's net is a stub and the wire belongs to the block in both
+readings (commit 5e5294e).
+A first try put the buffers in ahead of the tree.
+That changed the CTS stage's repair, and the new layout missed setup by 0.120 ns at sign-off on a multiply path of
+channel 1 (``count[4]`` to ``error[31]``), where two repair inverters of size 1 drove 57 and 66 fF; the flow's own
+report on extracted wires read +0.131 ns.
+The buffers now go in after that repair, where they add the same delay to every register of their clock, and the
+repair's results stay as they were.
+L4 is the sign-off's slack and electrical checks on the derivative laid out so:
+
+==============================  ==================  ==================
+Derivative                      L3                  L4
+==============================  ==================  ==================
+Views, worst reading, slow      +13.9 ps, FAIL      +3.3 ps, PASS
+Views, worst reading, typical   +10.8 ps, FAIL      -2.9 ps, PASS
+Views, worst reading, fast      +9.0 ps             -2.2 ps, PASS
+Setup slack, sign-off (ns)      +0.325              +0.386
+Hold slack, sign-off (ns)       +0.057              +0.049
+Setup slack, flow's report      +0.415              +0.474
+==============================  ==================  ==================
+
+.. code-block:: text
+
+   L4  PASS  slack        36 of 36 items passed, 306 s
+       figures: period_ns=7.5 setup_slack_ns=0.3857 hold_slack_ns=0.049286
+   slow  tree_early     core_clk                     1.6199      1.6232     +0.0033
+         1412 readings compared, tolerance 0.01 ns: PASS
+
+The derivative's own checks (``make signoff-dpll3-checks``) pass on L4, and its layout reproduces from a clean clone
+(tests/release_1_3.digests, DEF 6186e4b1).
+The base and the ECO revision keep their layouts, since a buffer at the base's pins would also move the ECO's frozen
+start.
 
 Marker timestamp latency
 ------------------------
