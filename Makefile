@@ -11,7 +11,7 @@ export BUILD_DIR
 
 .PHONY: release eco-source ci ci-released ci-function ci-eco-function ci-dpll3 synth floorplan scan pdn global place route power-grid ci-place ci-early ci-equiv \
   check-floorplan test-check-floorplan picture clean cts droute gds final-report \
-  layout-picture clock-check test-clock-check views check-views test-check-views check-eco-views worst-paths digests signoff signoff-base signoff-eco signoff-base-checks \
+  layout-picture clock-check test-clock-check routed-clock-check eco-routed-clock-check test-routed-clock-check views check-views test-check-views check-eco-views worst-paths digests signoff signoff-base signoff-eco signoff-base-checks \
   signoff-eco-checks
 
 # The landing check: the bench, its coverage and mutants on the RTL, then the flow through global placement with
@@ -119,6 +119,28 @@ test-clock-check: $(BUILD_DIR)/6_cts.odb
 	  | tee $(BUILD_DIR)/clock_check_case.log || true
 	grep -q '^FAIL core_clk: .* from the mean arrival' $(BUILD_DIR)/clock_check_case.log
 	grep -q '^CLOCK CHECK FAIL' $(BUILD_DIR)/clock_check_case.log
+
+# The clock check again on the routed layout, with the views' extraction, at both corners: the insertion delays and
+# port-register spread that the integration notes give. `make eco-routed-clock-check` reads the ECO's layout, and
+# `make dpll3-routed-clock-check` the derivative's.
+define routed_clock_check
+	for corner in slow fast; do \
+	  BUILD_DIR=$(1) CORNER=$$corner $(PNR) flow/routed_clock_check.tcl 2>&1 | tee $(1)/routed_clock_check_$$corner.log; \
+	  grep -q '^CLOCK CHECK PASS$$' $(1)/routed_clock_check_$$corner.log || exit 1; \
+	done
+endef
+
+routed-clock-check: views
+	$(call routed_clock_check,$(BUILD_DIR))
+
+eco-routed-clock-check: eco-views
+	$(call routed_clock_check,$(ECO_DIR))
+
+test-routed-clock-check: views
+	CHECK_CASE=tests/cases/port_register_late_clock.tcl CORNER=slow $(PNR) flow/routed_clock_check.tcl 2>&1 \
+	  | tee $(BUILD_DIR)/routed_clock_check_case.log || true
+	grep -q '^FAIL core_clk: .* from the mean arrival' $(BUILD_DIR)/routed_clock_check_case.log
+	grep -q '^CLOCK CHECK FAIL' $(BUILD_DIR)/routed_clock_check_case.log
 
 # Hand-off views. Each corner's timing model is written in a session of its own, since a model written with several
 # corners loaded takes the slow clock-to-output. The writer leaves the derates out of the delay arcs, so each model
