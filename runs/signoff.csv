@@ -24,19 +24,19 @@ stx_dpll3,bench_echo_cycles_per_sample,4
 stx_dpll3,bench_lane_words_per_cycle,16
 stx_dpll3,bench_marker_latency_cycles,3
 stx_dpll3,bench_marker_latency_spread_cycles,0
-stx_dpll3,cell_area_um2,2.08717e+06
+stx_dpll3,cell_area_um2,2.07947e+06
 stx_dpll3,core_area_um2,4.60693e+06
 stx_dpll3,die_area_um2,4.66441e+06
-stx_dpll3,excepted_endpoints,18988
+stx_dpll3,excepted_endpoints,19186
 stx_dpll3,exceptions,26
-stx_dpll3,hold_slack_ns,0.055702
+stx_dpll3,hold_slack_ns,0.049286
 stx_dpll3,max_delays_ns,77.5
 stx_dpll3,period_ns,7.5
-stx_dpll3,power_mw,73.1274
-stx_dpll3,setup_slack_ns,0.55558
-stx_dpll3,synth_cells,88312
-stx_dpll3,timed_endpoints,93223
-stx_dpll3,wire_length_um,7.64568e+06
+stx_dpll3,power_mw,72.5739
+stx_dpll3,setup_slack_ns,0.385704
+stx_dpll3,synth_cells,88191
+stx_dpll3,timed_endpoints,93805
+stx_dpll3,wire_length_um,7.64408e+06
 stx_eco,bench_ahb_transfer_cycles_max,13
 stx_eco,bench_dpll_channels,2
 stx_eco,bench_echo_cycles_per_sample,4
