@@ -8,22 +8,23 @@ Its two clocks are ``core_clk`` (7.5 ns) and ``hclk`` (10 ns), and it holds eigh
 SRAMs in two clusters along the north edge.
 Every register group with a load enable is clocked through its own clock gate (specification, Clock gating).
 
-The block is handed over as release 1.2, three levels that ``make signoff`` builds from a clean checkout of the
+The block is handed over as release 1.3, three levels that ``make signoff`` builds from a clean checkout of the
 release commit that the README names.
-Release 1.2 times every level with the kit's cell library (revision 0.1.4) at sign-off, as the views already were,
-and lays the ECO revision again so that it closes under that library; the base revision's and the derivative's
-layouts are those of release 1.0 (commit 1810760) and release 1.1 (commit 667fd70) byte for byte.
+In release 1.3 each DPLL channel copies KP and KI in the cycle that it takes a frame, and the loop filter reads the
+copies, so a frame is filtered with one value of each gain (STX backplane timing transceiver: specification, Loop
+filter).
+Every level is laid out again from that RTL, and the sign-off times each with the kit's cell library (revision
+0.1.4), which synthesis, the layout's repair stages and the hand-off views read as well.
 The levels are:
 
-* the base revision, run R4, with its database, GDS and views,
-* the ECO revision, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection), re-laid in release 1.2
-  (runs E9 and E10), with its views and its equivalence proof,
-* the three-channel derivative ``stx_dpll3`` (The three-channel derivative, below).
+* the base revision, run R8, with its database, GDS and views,
+* the ECO revision, which adds the ECHO_REJECTS register (STX ECO revision: echo rejection), laid into the routed
+  base (run E11), with its views and its equivalence proof,
+* the three-channel derivative ``stx_dpll3``, run D6 (The three-channel derivative, below).
 
-Both share the outline, the pins, the SerDes-edge pin order and the power grid.
-The layouts of R4, E5 and E7 are those of R3 and E4 (commit 0246fba) byte for byte, so the figures below that name R3 or
-E4 hold for the release; R3 and E4 themselves ended without a verdict (Runs, Closure of both revisions).
-R2 and E2 are the signed-off runs of the two revisions before clock gating, as named in the run table (Runs).
+All three share the outline, the SerDes-edge pin order and the power grid.
+Their layouts' digests are in tests/release_1_3.digests, and ``make check-released-layouts`` rebuilds the three and
+compares them.
 Power, cell counts, insertion delay and slack each stand in one table below, with the run that gave them.
 Positions are in um from the lower-left corner of the die, and pin positions are pin centres.
 
@@ -50,13 +51,25 @@ South   Metal2     448    ``serdes_rx_data``, ``serdes_rx_phase``,          x 7.
 North   Metal2     171    ``tbus_tod``, ``tbus_tod_valid``,                 x 1,123.68 to 1,600.80
                           ``core_rst_n``, ``core_clk``, ``tbus_time``,
                           ``tbus_freq``, ``tbus_status``
-West    Metal3     96     ``hclk``, ``hresetn``, ``ahb_*``                  y 921.06 to 1,369.62
-East    Metal3     66     ``scan_en``, ``test_mode``, ``scan_in``,          y 921.90 to 1,368.78
+West    Metal3     96     ``hclk``, ``hresetn``, ``ahb_*``                  y 924.84 to 1,369.62
+East    Metal3     66     ``scan_en``, ``test_mode``, ``scan_in``,          y 925.68 to 1,368.78
                           ``scan_out``
 ======  =========  =====  ================================================  ===============================
 
 The supply pins ``VDD`` and ``VSS`` are the block's TopMetal1 straps (see Power).
-Pin positions were read from the routed databases of R3 and E4, which agree.
+Pin positions were read from the routed databases of release 1.3, where the base and the ECO revision agree.
+The west and east rows start at the top of the south band, whose depth the floorplan derives from the lanes' cell
+area, so they differ by level:
+
+=========================  ==========================  ==========================
+Row                        Base and ECO revision       Derivative
+=========================  ==========================  ==========================
+West, ``hclk`` first       y 924.84 to 1,369.62        y 921.06 to 1,369.62
+East, ``scan_en`` first    y 925.68 to 1,368.78        y 921.90 to 1,368.78
+=========================  ==========================  ==========================
+
+Release 1.2 placed both revisions' rows as the derivative's, so a chip that takes release 1.3's base or ECO
+revision must take its LEF view again.
 
 SerDes-edge pin order
 ~~~~~~~~~~~~~~~~~~~~~
@@ -72,7 +85,7 @@ layer.
 It is generated from the layout by ``make pin-order``, never edited by hand.
 ``make ci`` generates it again from the placed layout and fails on any difference from the committed table, and the
 ECO's sign-off holds the pins and the pin order of the routed base.
-The pins of the routed databases of R3 and E4 match the committed table in order, position and layer.
+The SerDes pins of the routed databases of all three levels match the committed table in order, position and layer.
 
 Keep-outs
 ~~~~~~~~~
@@ -129,16 +142,19 @@ Power and static drop
 ~~~~~~~~~~~~~~~~~~~~~
 
 ========================================  ===========  ===========  ===========
-Figure                                    R3 (base)    E4 (ECO)     E10 (ECO)
+Figure                                    R8 (base)    E11 (ECO)    D6
+                                                                    (derivative)
 ========================================  ===========  ===========  ===========
-Power, workload, typical corner           69.4 mW      69.5 mW      70.5 mW
-Static drop, VDD                          0.09%        0.09%        0.09%
+Power, workload, typical corner           74.0 mW      74.2 mW      72.6 mW
+Static drop, VDD                          0.11%        0.11%        0.10%
 Static drop, VSS                          0.12%        0.12%        0.12%
 ========================================  ===========  ===========  ===========
 
-The power is the sign-off's, from the activity of the testbench's workload run, without glitches; R3's and E4's
-with the platform's copy of the cell library, E10's, the re-laid ECO in release 1.2, with the kit's; the base
-reads 70.3 mW with the kit's library (R7).
+The power is the sign-off's, from the activity of the testbench's workload run, without glitches, with the kit's
+cell library.
+The ECO revision's drop is from run F1, the sign-off's slack, power and drop checks alone on E11's layout, whose
+power they repeat to the last digit.
+The clock network draws 23.6 mW of the base's figure (run PW2).
 The drop is static, at that power, fed at the points above.
 The limit of 3% per rail covers the block and the chip together.
 The chip's own drop from its supply down to the crossings adds to the figures above, and the sum must stay within 3%.
@@ -147,7 +163,8 @@ Clocks
 ------
 
 ``core_clk`` enters at the centre of the north edge (x = 1,365.12 um, Metal2), beside ``core_rst_n``.
-``hclk`` enters at the bottom of the west pin row (y = 921.06 um, Metal3), beside ``hresetn``.
+``hclk`` enters at the bottom of the west pin row (y = 924.84 um in the base and ECO revision, 921.06 um in the
+derivative, Metal3), beside ``hresetn``.
 
 The two clocks are asynchronous, and the chip may take them from unrelated sources.
 No port is timed against both, and every crossing inside the block passes the register handshake or the core-reset
@@ -157,11 +174,11 @@ The crossing wires are bounded inside the block, so the chip needs no timing rel
 Clock gates
 ~~~~~~~~~~~
 
-Both revisions hold 433 clock gates (``sg13g2_slgcp_1``).
-Of these, 18 stop a disabled lane or DPLL channel, and 415 clock a register group only in the cycles in which it
-loads.
-In R3, 15,951 flops sit behind a gate, 13,201 of them behind a group gate, and the ECO's eight new flops sit on
-ungated leaves.
+The base and the ECO revision hold 435 clock gates (``sg13g2_slgcp_1``).
+Of these, 18 stop a disabled lane or DPLL channel, and 417 clock a register group only in the cycles in which it
+loads, two of them the channels' gain copies.
+In R8, 16,015 of the 17,827 flops sit behind a gate, 13,265 of them behind a group gate, and the ECO's eight new
+flops sit on ungated leaves.
 
 ``scan_en`` drives the test enable of each gate.
 It is 0 in functional mode and in a capture cycle, where each gate follows its enable, and 1 in a shift, where it
@@ -175,30 +192,32 @@ Insertion delay
 The port budgets count from the mean clock arrival at the registers (see Port timing), so the chip balances the
 block's clock pins against the SerDes bank, the clock synthesizer and the AHB-Lite fabric with these delays.
 Every port register sits on an ungated branch but the 32 AHB-Lite write-data registers (``u_bridge.req_wdata``),
-which sit behind the bridge's request gate and are counted in the ranges below.
+which sit behind the bridge's request gate and are counted in the figures below.
 
-=========  ======  ==============  ==================  ==============  ==================
-Clock      Corner  R3 mean, all    R3 port registers   E4 mean, all    E4 port registers
-                   registers (ns)  (ns)                registers (ns)  (ns)
-=========  ======  ==============  ==================  ==============  ==================
-core_clk   slow    2.103           2.044 to 2.178      2.104           2.045 to 2.178
-core_clk   fast    0.924           0.902 to 0.952      0.924           0.903 to 0.955
-hclk       slow    0.648           0.642 to 0.654      0.648           0.642 to 0.654
-hclk       fast    0.278           0.275 to 0.281      0.278           0.275 to 0.281
-=========  ======  ==============  ==================  ==============  ==================
+=========  ======  ==========  ============  ==========  ==========  ============  ==========
+Clock      Corner  Base mean   Port          Worst port  ECO mean    Port          Worst port
+                   (ns)        registers,    register    (ns)        registers,    register
+                               spread (ns)   (ns)                    spread (ns)   (ns)
+=========  ======  ==========  ============  ==========  ==========  ============  ==========
+core_clk   slow    2.040       0.111         -0.081      2.041       0.111         -0.081
+core_clk   fast    0.895       0.031         -0.025      0.895       0.033         -0.026
+hclk       slow    0.636       0.019         +0.012      0.636       0.019         +0.012
+hclk       fast    0.270       0.007         +0.004      0.270       0.007         +0.004
+=========  ======  ==========  ============  ==========  ==========  ============  ==========
 
 Each delay runs from the clock pin to a register's clock pin, taken midway between its early and late arrival, with
 the ports driven as in Port timing.
-They were measured on the routed database of each run with the flow's nominal extraction, at the slow
-(1.08 V, 125 C) and fast (1.32 V, -40 C) libraries.
-All registers are the 17,655 ``core_clk`` flops of R3 (17,663 in E4) and the 108 ``hclk`` flops, with the clock
-gates and SRAMs aside, as in the mean that the written SDC view refers to.
+The mean is over all registers, the 17,719 ``core_clk`` flops of the base (17,727 in the ECO revision) and the 108
+``hclk`` flops, with the clock gates and SRAMs aside, as in the mean that the written SDC view refers to.
 The port registers are the 617 ``core_clk`` and 84 ``hclk`` registers behind an input or in front of an output of
-the SerDes, time bus and AHB-Lite ports.
-The requirement puts them within 2% of the period of the mean (0.150 ns on ``core_clk``, 0.200 ns on ``hclk``).
-The flow's own clock check reads the tree before routing, with estimated wires, and gives a ``core_clk`` mean of
-2.280 ns at the slow corner and 1.086 ns at the fast one for R3.
-The routed figures above are the ones to balance against.
+the SerDes, time bus and AHB-Lite ports; the spread is the latest less the earliest of them, and the worst is the
+one farthest from the mean.
+The requirement puts each within 2% of the period of the mean (0.150 ns on ``core_clk``, 0.200 ns on ``hclk``).
+The figures are the project's clock check read on the routed database with the views' extraction, at the slow
+(1.08 V, 125 C) and fast (1.32 V, -40 C) libraries (``make routed-clock-check eco-routed-clock-check``, run CK1 on
+the layouts of tests/release_1_3.digests).
+The same check before routing, with estimated wires, gives a ``core_clk`` mean of 1.668 ns for the base with both
+corners loaded; the routed figures above are the ones to balance against.
 
 The Liberty views also carry the tree's shortest and longest insertion at each corner, as clock-tree path arcs.
 These arcs carry the 5% derates (see Port timing), and the shortest of them ends at an SRAM's clock pin, not at a
@@ -277,7 +296,11 @@ The Liberty views carry the derates on every arc.
 Their setup and hold arcs come derated from the model, and the clock-to-output and clock-tree path arcs are scaled by
 0.95 on the early arc and 1.05 on the late one.
 Read against the flat derated timing of the same layout at each corner, every output's arrival, every budgeted
-input's setup and hold and each clock's tree arcs agree within 7.4 ps (Runs, Derated hand-off views).
+input's setup and hold and each clock's tree arcs agree within 8.1 ps in the base and the ECO revision and within
+3.3 ps in the derivative, against the check's tolerance of 10 ps (``make check-views``, run CK1).
+In the base and the ECO revision the largest reading is the early ``core_clk`` tree arc at the slow corner, where
+the model times the wire from the clock pin to the tree's root once more than flat timing does; the derivative's
+clock pins drive a buffer at the pin, which keeps that wire out of the pin's net.
 A chip timing run therefore takes the views as they are, with no derate of its own on the block's instance.
 
 In each mode the pins are timed as follows:
@@ -296,26 +319,17 @@ A bound limits the wire inside the block and asks nothing of the chip.
 Removal is not checked from ``core_rst_n``, nor from ``hresetn`` in shift.
 
 Worst slack from the sign-off timing, setup at the slow corner and hold at the fast one, with the kit's cell
-library:
+library (the ECO revision's shift slack from F1):
 
-===============================================  ==============  ==============
-Check                                            Base, R7 (ns)   ECO, E10 (ns)
-===============================================  ==============  ==============
-Setup, functional                                +0.075          +0.161        
-Hold, functional                                 +0.068          +0.063       
-Setup, shift                                     +5.946          +5.946         
-Hold, shift                                      +0.068          +0.063        
-===============================================  ==============  ==============
-
-Up to release 1.1 the sign-off read the platform's older copy of the library, which gave the base +0.226 ns of setup
-and +0.085 ns of hold (R4), and the released ECO +0.071 and +0.081 ns (E7); the released ECO missed setup by
-0.075 ns under the kit's library (K2) and was laid again.
-The base revision's worst setup path runs from the DPLL's ``count[5]`` to its ``error[39]``, and the one just behind it
-inside the echo engine (``u_echo.work_port[2]`` to ``u_echo.old_sample[15]``, +0.080 ns), which selects one of the
-eight banks' read data across the 1,100 um between the two SRAM clusters, through one X1 buffer on 993 um of wire.
-The re-laid ECO resized that buffer among others, and its worst setup path runs from ``u_echo.work_port[2]`` to
-``u_echo.old_sample[3]`` (Runs, Release 1.2).
-The worst hold path ends at an SRAM's data input.
+===============================================  ==============  ==============  ==============
+Check                                            Base, R8 (ns)   ECO, E11 (ns)   Derivative,
+                                                                                 D6 (ns)
+===============================================  ==============  ==============  ==============
+Setup, functional                                +0.180          +0.180          +0.386
+Hold, functional                                 +0.055          +0.055          +0.049
+Setup, shift                                     +5.994          +5.994          +6.333
+Hold, shift                                      +0.055          +0.055          +0.049
+===============================================  ==============  ==============  ==============
 
 Test
 ----
@@ -339,20 +353,21 @@ A reset pin that falls during a shift clears its domain's flops directly, becaus
 The tester drives ``scan_in`` and strobes ``scan_out`` a quarter of the period (10 ns) from the clock edge.
 The functional inputs are not loaded in a shift, and the outputs are not strobed.
 
-==========  =========  ===========  ===========
-Chain       Clock      Flops, R3    Flops, E4
-==========  =========  ===========  ===========
-0           hclk       108          108
-1 to 30     core_clk   570 each     570 each
-31          core_clk   555          563
-Total                  17,763       17,771
-==========  =========  ===========  ===========
+==========  =========  ===========  ===========  ============
+Chain       Clock      Flops, R8    Flops, E11   Flops, D6
+==========  =========  ===========  ===========  ============
+0           hclk       108          108          108
+1 to 30     core_clk   572 each     572 each     596 each
+31          core_clk   559          567          575
+Total                  17,827       17,835       18,563
+==========  =========  ===========  ===========  ============
 
-The lengths were traced on the routed netlists of R3 and E4 and agree with each run's chain report.
+The lengths are the chain reports that the flow and the ECO write for each routed netlist.
 No chain crosses between the clocks, none inverts its data, and none ends on a synchronizer's first stage.
-A load takes 570 shift cycles, 22.8 us at 25 MHz.
+A load takes 572 shift cycles in the base and the ECO revision, 22.9 us at 25 MHz, and 596 in the derivative.
 The ECO's eight new flops join chain 31.
-The project's scan flush shifts every chain of each routed netlist at 40 ns and passes on both revisions.
+The project's scan flush shifts every chain of each routed netlist at 40 ns against its chain report, and passes on
+all three levels in their ``make signoff`` runs.
 
 The SRAMs' BIST ports are tied off, so the arrays are outside every chain and have no test access of their own.
 
@@ -364,23 +379,21 @@ decap cells, because they break the Metal1 spacing rule M1.b.
 It carries no metal fill, so the chip's fill is expected to cover the outline as well.
 The kit's density rules therefore belong to the chip and are checked after its fill.
 
-==================================================  ==========================  ==========================
-Check                                               Base                        ECO
-==================================================  ==========================  ==========================
-DRC, the kit's front-end and back-end decks         pass, no marker (R4)        pass, no marker (E10)
-DRC, well rules                                     pass, no marker (R4)        pass, no marker (E10)
-DRC, the kit's extra rules (parts 0 to 5)           pass, no marker (R4)        pass, no marker (E10)
-DRC, density rules                                  not run (R4)                not run (E10)
-LVS, SRAMs as black boxes                           pass (R4)                   pass (E10)
-Antenna                                             pass (R4)                   pass (E10)
-Router's own DRC                                    0 violations (R4)           0 violations (E10)
-Equivalence of the netlists with the RTL            pass (R4)                   pass (E10)
-==================================================  ==========================  ==========================
+==================================================  ================  ================  ================
+Check                                               Base (R8)         ECO (E11)         Derivative (D6)
+==================================================  ================  ================  ================
+DRC, the kit's front-end and back-end decks         pass, no marker   pass, no marker   pass, no marker
+DRC, well rules                                     pass, no marker   pass, no marker   pass, no marker
+DRC, the kit's extra rules (parts 0 to 5)           pass, no marker   pass, no marker   pass, no marker
+DRC, density rules                                  not run           not run           not run
+LVS, SRAMs as black boxes                           pass              pass              pass
+Antenna                                             pass              pass              pass
+Router's own DRC                                    0 violations      0 violations      0 violations
+Equivalence of the netlists with the RTL            pass              pass              pass
+==================================================  ================  ================  ================
 
-R4 is the base revision's whole sign-off at release 1.0's commit; R7, its whole sign-off in release 1.2's run on the
-same layout with the kit's library, passed every rule set of the decks as well.
-E10 is the re-laid ECO revision's whole sign-off in release 1.2's run, with every rule set of the kit's decks (862
-rules) and the kit's cell library (Runs, Release 1.2).
+R8, E11 and D6 are the three levels' whole sign-offs of release 1.3, each from a clean checkout with every rule set
+of the kit's decks (862 rules) and the kit's cell library (Runs, Release 1.3).
 The SRAMs are the kit's and are checked at their pins only.
 The sign-off's equivalence checks compare the netlists with ``scan_en`` and ``test_mode`` at 0, and leave the scan
 outputs out.
@@ -428,14 +441,15 @@ Equivalence (ECO)      ``build/eco/equiv/report.json``     the proof of the rout
 =====================  ==================================  =============================================================
 
 ==============================  =======================  ============================================================
-Revision                        Views in                 Targets
+Level                           Views in                 Targets
 ==============================  =======================  ============================================================
-Base (R4)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
-ECO (E10)                       ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
+Base (R8)                       ``build/stx/views``      ``make views``, or ``make signoff-base`` with the sign-off
+ECO (E11)                       ``build/eco/views``      ``make eco-views`` and ``make eco-equiv``, or
                                                          ``make signoff-eco`` with the sign-off
+Derivative (D6)                 ``build/dpll3/views``    ``make dpll3-views``, or ``make signoff LEVELS=stx_dpll3``
 ==============================  =======================  ============================================================
 
-``make signoff`` builds both from a clean checkout.
+``make signoff`` builds all three from a clean checkout.
 The ECO is laid into the routed base database, so ``make eco-views`` builds the base first.
 The ECO's own proof holds ``scan_en`` at 0, starts from a reset of both domains, compares the SRAMs at their pins
 and leaves the scan outputs out.
@@ -445,14 +459,14 @@ What differs between the revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ========================================  ==========================  ==========================================
-Item                                      Base (R3)                   ECO (E4)
+Item                                      Base (R8)                   ECO (E11)
 ========================================  ==========================  ==========================================
 ECHO_REJECTS (0x084)                      reserved, reads 0, writes   [7:0] rejected samples, saturating at
                                           ignored                     255, cleared by any write
 ID (0x000)                                0x5354_0001                 0x5354_0001
-Instances, fill aside                     100,769                     101,238 (469 added, 20 resized, 3 moved)
-Standard-cell area                        1.9371 mm2                  1.9423 mm2
-Nets rerouted by the ECO                                              967
+Instances, fill aside                     102,167                     102,666 (499 added, 8 resized, 1 moved)
+Standard-cell area                        1.9663 mm2                  1.9721 mm2
+Nets rerouted by the ECO                                              929
 Clock tree                                                            the same, with 8 new sinks on existing
                                                                       leaves
 ========================================  ==========================  ==========================================
@@ -460,9 +474,9 @@ Clock tree                                                            the same, 
 The ports are the same in both revisions.
 The two LEF views are identical to the byte, and so are the two revisions' SDC views.
 The pin-order table is the same for both layouts.
-On the flat timing of the two layouts (``make check-views`` and ``make check-eco-views`` at 3a0b391), the SerDes and
-AHB-Lite ports differ by under 1 ps, the time-bus outputs by up to 45 ps and its inputs by up to 12 ps at the slow
-corner (18 and 5 ps at the fast one), and the clock arrivals at the registers by up to 1.3 ps.
+On the flat timing of the two layouts (``make check-views`` and ``make check-eco-views``, run CK1), the AHB-Lite
+ports read the same, the SerDes ports differ by under 1 ps, the time-bus outputs by up to 38 ps and its inputs by up
+to 14 ps at the slow corner (14 and 6 ps at the fast one), and the clock arrivals at the registers by up to 2.8 ps.
 The ECO keeps the base's outline, pins, placement, clock tree and power grid, and its sign-off holds the ports, the
 pin order, the placement, the clock tree and TopMetal1 to the routed base.
 Software cannot tell the revisions apart by the ID register, only by ECHO_REJECTS (STX backplane timing transceiver:
@@ -473,25 +487,29 @@ The three-channel derivative
 
 The derivative ``stx_dpll3`` is the base revision with a third DPLL channel, so that one port can have an active, a
 standby and a monitor channel at once.
-Its outline, pins, pin order, supply straps, clocks, modes and port budgets are the base revision's, and its views
-have the same names and are written the same way (``make dpll3-views``, under build/dpll3/views).
-It is signed off in release 1.1: its whole sign-off D4, from a clean checkout of the release commit 667fd70, ended in
-SIGNOFF PASS with every DRC rule set of the kit on the layout of D1, byte for byte, its views read against that
-layout within 6.6 ps, and its bench locks all three channels (Runs, Three-channel derivative, Release 1.1).
+Its outline, pin order, supply straps, clocks, modes and port budgets are the base revision's, and its views have
+the same names and are written the same way (``make dpll3-views``, under build/dpll3/views).
+Its west and east pin rows start lower than the base's (Outline and pins).
+Each of its clock pins drives an ``sg13g2_buf_8`` at the pin, which drives the wire to the root of the tree.
+Its whole sign-off D6, from a clean checkout, ended in SIGNOFF PASS with every DRC rule set of the kit, and its
+bench locks all three channels (Runs, Release 1.3).
 
 ========================================  ==========================  ==========================================
-Item                                      Base (R6)                   Derivative (D4)
+Item                                      Base (R8)                   Derivative (D6)
 ========================================  ==========================  ==========================================
 CONFIG (0x004)                            0x0000_1002                 0x0000_1003
 Channel blocks                            0x200, 0x240                0x200, 0x240, 0x280 (channel 2)
 ACTIVE (0x010)                            0 or 1; 2 and 3 show        0 to 2; 3 shows channel 0
                                           channel 0
-Setup slack, slow corner                  +0.226 ns                   +0.784 ns
-Hold slack, fast corner                   +0.085 ns                   +0.083 ns
-Instances after synthesis                 81,512                      88,320
-Area, cells and SRAMs                     2.333 mm2                   2.483 mm2
-Power, workload run (channels idle)       69.40 mW                    73.13 mW
-Power, dpll run (every channel locked)    44.31 mW                    49.02 mW
+Setup slack, slow corner                  +0.180 ns                   +0.386 ns
+Hold slack, fast corner                   +0.055 ns                   +0.049 ns
+Instances after synthesis                 81,529                      88,199
+Area, cells and SRAMs                     2.362 mm2                   2.475 mm2
+Power, workload run (channels idle)       74.05 mW                    72.57 mW
+Power, dpll run (every channel locked)    47.47 mW                    49.79 mW
+core_clk mean arrival, slow, fast         2.040, 0.895 ns             2.287, 0.978 ns
+Worst core_clk port register              -0.081 ns                   -0.062 ns
+hclk mean arrival, slow, fast             0.636, 0.270 ns             0.709, 0.305 ns
 ========================================  ==========================  ==========================================
 
 The channel block past the last channel reads 0 and ignores writes in both.
@@ -499,16 +517,20 @@ The sign-off's power figure comes from the workload run, in which every channel 
 The project's own figure with every channel locked comes from the bench's dpll run (``make locked-power``, the
 sign-off's power check on that run's activity); that run carries less lane and echo traffic than the workload run,
 so its figure is lower and tells the channels' share, not a worst case.
-The derivative's dpll run, with its third channel locked as well, reads 4.7 mW more than the base revision's.
+The derivative's arrivals are its routed clock check's (``make dpll3-routed-clock-check``, run CK1), read as in
+Insertion delay; its pin buffers and larger tree put ``core_clk`` 0.247 ns later at the slow corner.
+Its workload power is 1.5 mW below the base's, although it holds more cells, because its clock network draws
+21.2 mW against the base's 23.6 mW (D6 and PW2); the tree builder's choice of cells there was not traced.
+The derivative's dpll run, with its third channel locked as well, reads 2.3 mW more than the base revision's (run LP3).
 
 Open points
 -----------
 
 * Only the functional and shift modes are timed, so a capture cycle with ``test_mode`` at 1 is not checked.
-* Release 1.2's derivative is signed off against the platform's copy of the cell library only; its slack check
-  under the kit's library passes (Runs, Release 1.2).
-* In release 1.2 a KP or KI write while a taken frame is in the DPLL channel's multiplier gives that frame a mix of
-  the old and new gain; write the gains only while the channel is disabled and STATUS reads it not busy.
-  Release 1.3, not yet signed off, mends it in every level (Runs, Release 1.3).
+* The base and the ECO revision's clock pins drive the wire to the tree's root directly, and their views read the
+  early ``core_clk`` tree arc 8.0 and 8.1 ps later than flat timing at the slow corner, inside the tolerance of
+  10 ps; the derivative buffers its clock pins.
+* The base revision's clock tree in release 1.3 is built of buffers alone, and its workload power is 3.7 mW above
+  release 1.2's (Runs, Release 1.3, The workload power).
 * The SPEF view is extracted at nominal RC.
   The sign-off times the slow corner at 1.12 times and the fast corner at 0.88 times its capacitance.

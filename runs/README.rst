@@ -71,6 +71,11 @@ PW1    release 1.2's base layout   power check only         -          -        
 PW2    release 1.3's base layout   power check only         -          -          -          -         -      -         Release 1.3
 R8     clean checkout of 2090b8c   sign-off, PASS           +0.180     0          +0.055     60        0      2.362     Release 1.3
 E11    clean checkout of 743764d   sign-off, PASS           +0.180     0          +0.055     -         0      2.368     Release 1.3
+D6     clean checkout of 010afdc   sign-off, PASS           +0.386     0          +0.049     66        0      2.475     Release 1.3
+CK1    released layouts, 3e109e5   own checks, PASS         -          -          -          -         -      -         Release 1.3
+F1     E11's layout                slack, power, drop       +0.180     0          +0.055     -         -      2.368     Release 1.3
+LP3    R8's and D6's layouts       power, dpll run          -          -          -          -         -      -         Release 1.3
+RL3    clean checkout of 3e109e5   released layouts, EQUAL  -          -          -          -         -      -         Release 1.3
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -132,5 +137,13 @@ G1 is the bench's design and bench checks at two and three channels on the RTL b
 the three levels laid out again, whose layouts are aeded91's byte for byte; ML1 is ``make marker-latency`` on the
 three levels' RTL; TR1 is a whole sign-off of L1's layout with the bench before the gains run, not a run of record
 (Runs, Release 1.3).
-runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, M1's for stx, ME1's for
-stx_eco and D3's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.
+L4 is the derivative laid out again with a buffer at each clock pin, timed by the sign-off's slack and electrical
+checks, and PW1 and PW2 the sign-off's power check alone on release 1.2's and release 1.3's base layouts.
+R8, E11 and D6 are release 1.3's whole sign-offs, each ``make signoff LEVELS=`` its level with ``--record`` from a
+clean checkout of the commit where that level last changed, one after the other.
+CK1, F1 and LP3 read the released layouts again in the working folder at 3e109e5: the project's own checks, the
+ECO's slack, power and drop, and the power of the dpll run with every channel locked.
+RL3 is ``make check-released-layouts`` from a clean checkout, which rebuilt the three layouts and found them equal
+to tests/release_1_3.digests (Runs, Release 1.3).
+runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, R8's for stx, E11's for
+stx_eco and D6's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -63,7 +63,8 @@ What the gains run leaves out:
 * Two cycle constants of the run (from a write's address phase to the register, and from the take to the frequency
   step at the pins) were read from a simulation with internal signals; they place the writes and the coverage of
   cycles, not the verdict on a frame.
-* Gate-level simulation of the run has not been run yet; it comes with each level's whole sign-off.
+* The ECO's netlists: the base's and the derivative's gate-level checks in R8 and D6 run the gains run on their
+  synthesized and final netlists, and the ECO's, in E11, does not.
 
 The three levels laid out again
 -------------------------------
@@ -278,13 +279,89 @@ What the probe does not cover:
   fail.
 * The workload gives each lane one bit offset and one phase code.
 
+Figures on the released layouts
+-------------------------------
+
+CK1, F1 and LP3 read the released layouts again for the integration notes, in the working folder at 3e109e5, after
+``make digests`` had found all three layouts equal to tests/release_1_3.digests.
+
+CK1 is the project's own checks on them: the clock check on the routed database with the views' extraction
+(``make routed-clock-check eco-routed-clock-check dpll3-routed-clock-check``, new at 3e109e5, whose case puts three
+delay cells ahead of a port register's clock pin and fails as it must), the views against flat timing at every
+corner, the SerDes pin order and the feed points.
+All of them pass:
+
+==========================================  ==============  ==============  ==============
+Reading                                     Base            ECO             Derivative
+==========================================  ==============  ==============  ==============
+core_clk mean arrival, slow, fast (ns)      2.040, 0.895    2.041, 0.895    2.287, 0.978
+Worst port register from the mean (ns)      -0.081          -0.081          -0.062
+hclk mean arrival, slow, fast (ns)          0.636, 0.270    0.636, 0.270    0.709, 0.305
+Views, worst reading, slow (ps)             +8.0            +8.1            +3.3
+Views, worst reading, typical (ps)          +6.2            +6.2            -2.9
+Views, worst reading, fast (ps)             +4.6            +4.6            -2.2
+==========================================  ==============  ==============  ==============
+
+.. code-block:: text
+
+   clock     corner      sinks  mean_ns   min_ns   max_ns  skew_ns  ports port_skew worst_ns limit_ns
+   core_clk  slow        17719    2.040    1.907    2.115    0.209    617     0.111   -0.081    0.150
+   hclk      slow          108    0.636    0.629    0.648    0.019     84     0.019    0.012    0.200
+   CLOCK CHECK PASS
+
+The west and east pin rows of the base and the ECO revision start at y = 924.84 and 925.68 um, where release 1.2
+and the derivative start them at 921.06 and 921.90 um.
+The floorplan starts those rows at the top of the south band, whose depth it derives from the lanes' cell area
+(914.76 um in release 1.3's base), so a netlist with other lane cells moves them.
+The pins of the other two edges are the same in all three levels, and the integration notes give each level's rows.
+
+F1 is the sign-off's slack, power and drop checks alone (``--only slack,power,ir``) on E11's layout, since E11's own
+report was not kept past its run: power 74.212 mW and setup +0.17966 ns as in E11, drop 0.1065% on VDD and 0.1155% on
+VSS, shift setup +5.9938 ns and hold +0.055273 ns.
+LP3 is ``make locked-power``, the sign-off's power check on the bench's dpll run, in which every channel is locked:
+47.467 mW for the base and 49.785 mW for the derivative (44.31 and 49.02 mW in release 1.1).
+
 Release run
 -----------
 
-The release commit of 1.3 is to be declared once each level's whole sign-off at it passes, from a clean checkout
-beside the working folder, with ``--record`` (each about three hours on this machine).
-None of them has run yet, so release 1.3 is not signed off, and the hand-off stays release 1.2, which carries the
-gains defect.
+Each level's whole sign-off ran with ``--record``, one after the other, from a clean checkout beside the working
+folder of the commit where that level last changed, with every DRC rule set of the kit (862 rules):
 
-The landing check (``.ci/run`` with an empty HOME) passed from a clean clone of aeded91 in 18 min 0 s, with the
-probe and its case, the gains run in the base's and the derivative's bench, and the ECO's twelve runs.
+=====  ==========  ========  =========================  ===========  =============  ==============
+Run    Level       Commit    Verdict                    Checks       DRC (s)        ``make signoff``
+=====  ==========  ========  =========================  ===========  =============  ==============
+R8     stx         2090b8c   SIGNOFF PASS               29 passed    6,609          1 h 59 min
+E11    stx_eco     743764d   SIGNOFF PASS               30 passed    6,520          1 h 58 min
+D6     stx_dpll3   010afdc   SIGNOFF PASS               29 passed    5,198          1 h 30 min
+=====  ==========  ========  =========================  ===========  =============  ==============
+
+D6 ran on a new machine, after the one of R8 and E11 was replaced, and its layout reproduced the digests there.
+Its record check wrote its figures to runs/signoff.csv instead of comparing them, as R8's and E11's did, so the
+three levels' rows there are release 1.3's.
+The ECO's frozen check is its thirtieth.
+
+.. code-block:: text
+
+   PASS  gatesim      24 of 24 items passed, 2668 s
+   PASS  ir           2 of 2 items passed, 2842 s
+   PASS  mutants      2 of 2 items passed, 3978 s
+           note: survivor 0 (all): rtl/stx_echo.sv:419: u_echo.refresh_pending is never reset
+           note: survivor 103 (control): rtl/stx_lane_rx.sv:455: ...u_rx.cut stuck at 1 in 'last || cut', ...
+   PASS  drc          3 of 3 items passed, 5198 s
+           note: density was not checked
+   figures: ... synth_cells=88191 ... power_mw=72.574 period_ns=7.5 setup_slack_ns=0.3857 hold_slack_ns=0.049286
+   SIGNOFF PASS stx_dpll3: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+D6 read setup +0.3857 ns and hold +0.049286 ns, as L4 on the same layout, shift setup +6.333 ns, drop 0.104% on VDD
+and 0.119% on VSS, and caught 29 of 30 mutants over all modules and 19 of 20 in control logic.
+Its gate-level check ran the bench's twelve runs, the gains run among them, on the synthesized and the final netlist
+(24 items), as R8's did on the base.
+The derivative draws 72.6 mW, 1.5 mW below the base, since its clock network draws 21.2 mW against 23.6 mW; its tree
+was not compared with the base's.
+
+RL3, ``make check-released-layouts`` from a clean checkout of 3e109e5, rebuilt the three layouts in 4 min 29 s and
+found each DEF and GDS equal to tests/release_1_3.digests, so the layouts that R8, E11 and D6 signed off are those
+that the later commits build.
+
+The landing check (``.ci/run`` with an empty HOME) passed from a clean clone of 3e109e5 in 16 min 44 s, with the
+marker probe and its case, the gains run in the base's and the derivative's bench, and the ECO's twelve runs.
