@@ -234,6 +234,8 @@ rebuilds from the stamp as LT(n+3) whatever edge loads the stamp register, so th
 The sign-off command's bench may not reach inside the design, so the measurement is a check of our own,
 ``make marker-latency``: the bench's workload run with a probe bound into it (tb/stx_marker_probe.sv), on the RTL of
 each level.
+The sign-off command's help was read again on 2026-12-24, at version 1.6d: its bench still may not reach inside the
+design, so signoff/pending keeps the row ``marker_latency_figure``.
 The probe counts the edges of each lane's gated stamp clock, pairs every load with the marker of the line card's
 model whose stamp it holds, and takes the latency as the cycle in which the new stamp is first visible minus the cycle
 n whose word at the pins holds the marker.
