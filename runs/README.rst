@@ -76,6 +76,7 @@ CK1    released layouts, 3e109e5   own checks, PASS         -          -        
 F1     E11's layout                slack, power, drop       +0.180     0          +0.055     -         -      2.368     Release 1.3
 LP3    R8's and D6's layouts       power, dpll run          -          -          -          -         -      -         Release 1.3
 RL3    clean checkout of 3e109e5   released layouts, EQUAL  -          -          -          -         -      -         Release 1.3
+LC1    clean clone of ed04d00      landing check, PASS      -          -          -          -         -      -         Release 1.3
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -145,5 +146,7 @@ CK1, F1 and LP3 read the released layouts again in the working folder at 3e109e5
 ECO's slack, power and drop, and the power of the dpll run with every channel locked.
 RL3 is ``make check-released-layouts`` from a clean checkout, which rebuilt the three layouts and found them equal
 to tests/release_1_3.digests (Runs, Release 1.3).
+LC1 is ``.ci/run`` with an empty HOME from a clean clone of ed04d00 on the machine that replaced D6's, with the
+base's and the derivative's synthesis, floorplan check and clock-gate report (Runs, Release 1.3).
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, R8's for stx, E11's for
 stx_eco and D6's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -367,3 +367,20 @@ that the later commits build.
 
 The landing check (``.ci/run`` with an empty HOME) passed from a clean clone of 3e109e5 in 16 min 44 s, with the
 marker probe and its case, the gains run in the base's and the derivative's bench, and the ECO's twelve runs.
+
+LC1, the same landing check from a clean clone of ed04d00 on the machine that replaced D6's, passed in 13 min 23 s.
+Its synthesis gave 81,529 cells for the base and 88,199 for the derivative, and its floorplan check read on the
+globally placed netlists:
+
+.. code-block:: text
+
+   utilization 0.498 (target 0.52)
+   scan chains 32, flops chained 17827 of 17827
+   FLOORPLAN CHECK PASS
+   utilization 0.520 (target 0.52)
+   scan chains 32, flops chained 18563 of 18563
+   FLOORPLAN CHECK PASS
+
+The clock-gate report on the same netlists counts 435 gates in the base, with 16,015 of its 17,827 flops behind a
+gate and 74.4% behind a group gate, and, run by hand on LC1's derivative build, 451 gates, with 16,665 of 18,563
+flops behind a gate and 74.1% behind a group gate.
