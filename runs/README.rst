@@ -77,6 +77,8 @@ F1     E11's layout                slack, power, drop       +0.180     0        
 LP3    R8's and D6's layouts       power, dpll run          -          -          -          -         -      -         Release 1.3
 RL3    clean checkout of 3e109e5   released layouts, EQUAL  -          -          -          -         -      -         Release 1.3
 LC1    clean clone of ed04d00      landing check, PASS      -          -          -          -         -      -         Release 1.3
+R9     clean clone of 8a1689f      sign-off, PASS           +0.180     0          +0.055     not read  0      2.362     Release 1.3
+E12    ECO on R9, same make        sign-off, PASS           +0.180     0          +0.055     -         0      2.368     Release 1.3
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -148,5 +150,8 @@ RL3 is ``make check-released-layouts`` from a clean checkout, which rebuilt the 
 to tests/release_1_3.digests (Runs, Release 1.3).
 LC1 is ``.ci/run`` with an empty HOME from a clean clone of ed04d00 on the machine that replaced D6's, with the
 base's and the derivative's synthesis, floorplan check and clock-gate report (Runs, Release 1.3).
+R9 and E12 are ``make signoff LEVELS="stx stx_eco"`` from a clean clone of 8a1689f on that machine, without
+``--record``, so that their record checks compared their figures with R8's and E11's, and both passed (Runs,
+Release 1.3, Release run).
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, R8's for stx, E11's for
 stx_eco and D6's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -368,6 +368,35 @@ that the later commits build.
 The landing check (``.ci/run`` with an empty HOME) passed from a clean clone of 3e109e5 in 16 min 44 s, with the
 marker probe and its case, the gains run in the base's and the derivative's bench, and the ECO's twelve runs.
 
+R9 and E12 are ``make signoff LEVELS="stx stx_eco"`` without ``--record`` from a clean clone of 8a1689f on the
+machine that replaced D6's, so that each record check compared the run's figures with R8's and E11's in
+runs/signoff.csv; the commits after 2090b8c leave the base and the ECO's layouts and sign-off inputs as R8 and E11
+had them, and ``make digests`` in the same make found all three layouts equal to tests/release_1_3.digests.
+The clone stood outside the project's working folder, so the sign-off's lock check had nothing to compare (N/A);
+``signoff lock`` in the working folder at the same commit printed LOCK PASS.
+The make took 2 h 45 min in all, the ECO's sign-off 1 h 15 min of it:
+
+.. code-block:: text
+
+   R9   PASS  slack        36 of 36 items passed, 318 s
+        PASS  gatesim      24 of 24 items passed, 888 s
+        PASS  ir           2 of 2 items passed, 1116 s
+        PASS  mutants      2 of 2 items passed, 1302 s
+        PASS  drc          3 of 3 items passed, 4825 s
+        PASS  record       21 of 21 items passed, 0 s
+        SIGNOFF PASS stx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   E12  PASS  frozen       9 of 9 items passed, 350 s
+        PASS  slack        36 of 36 items passed, 376 s
+        PASS  gatesim      24 of 24 items passed, 987 s
+        PASS  drc          3 of 3 items passed, 4462 s
+        PASS  record       21 of 21 items passed, 0 s
+        SIGNOFF PASS stx_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+R9 read setup +0.17968 ns, hold +0.055266 ns, 74.049 mW, drop 0.1155%, shift setup +5.9938 ns and hold
++0.055274 ns; E12 read setup +0.17967 ns, hold +0.055265 ns, 74.212 mW, drop 0.1155%, shift setup +5.9938 ns and
+hold +0.055273 ns, and its frozen check passed all 9 items.
+The ECO's chain report in the same make counts 17,835 flops, 567 of them on chain 31.
+
 LC1, the same landing check from a clean clone of ed04d00 on the machine that replaced D6's, passed in 13 min 23 s.
 Its synthesis gave 81,529 cells for the base and 88,199 for the derivative, and its floorplan check read on the
 globally placed netlists:
