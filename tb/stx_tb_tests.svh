@@ -2696,7 +2696,8 @@ task automatic test_gating();
 endtask
 
 // EVERY PORT: FRAME RECORDS, COUNTER CLEARS, MARKER TIME-OUT
-// Phase error of a monitor channel's last frame, for any delay the port published around it
+// Phase error of a monitor channel's last frame, for any delay the port published around it. The channel's KP, KI and
+// FREQ are 0, so its time advances by exactly 7.5 ns a cycle and the frame's phase error is predicted to the unit.
 task automatic check_monitor_phase_error(input int c, input int port, input logic [31:0] pe, input logic [31:0] d0,
                                          input logic [31:0] d1);
   longint dly_lo, dly_hi, best;
@@ -2726,12 +2727,12 @@ task automatic check_monitor_phase_error(input int c, input int port, input logi
       d = e - longint'(signed'(pe));
       if (d < 0) d = -d;
       if (d < best) best = d;
-      if (d <= 64) hit = 1;
+      if (d == 0) hit = 1;
     end
   end
   if (!hit)
-    fail($sformatf("channel %0d PHASE_ERROR %0d units on port %0d, no recent frame predicts it (closest %0d off)", c,
-                   signed'(pe), port, best));
+    fail($sformatf("channel %0d PHASE_ERROR %0d units on port %0d, no recent frame predicts it exactly (closest %0d off)",
+                   c, signed'(pe), port, best));
   if (pe == 32'h7FFF_FFFF || pe == 32'h8000_0000)
     fail($sformatf("channel %0d PHASE_ERROR on port %0d saturated, the sweep judges nothing", c, port));
   phase_errors_checked++;
@@ -2894,13 +2895,16 @@ task automatic test_ports();
   end
 
   // Writes with bit 2 set to the lane's other registers leave its window alone, since only CONTROL has ECHO_CLEAR.
-  // Both intervals are written below their minimums, so the lanes keep sending as before.
+  // Both intervals are written below their minimums, so the lanes keep sending as before. CONTROL is written again
+  // with ENABLE and ECHO_ENABLE set and ECHO_CLEAR clear, which leaves the window alone too.
   for (int l = 0; l < PORTS; l++) begin
     set_intervals(l, 4, 60);
     wr(a_lane(l, L_STATUS), 32'hFFFF_FFFF);
+    wr(a_lane(l, L_CONTROL), 32'h3);
   end
   rd(A_ECHO_VALID, v);
-  if (v !== 32'h0000_FFFF) fail($sformatf("ECHO_VALID %08h after writes with bit 2 set, expected 0000ffff", v));
+  if (v !== 32'h0000_FFFF)
+    fail($sformatf("ECHO_VALID %08h after writes with bit 2 set and CONTROL writes without it, expected 0000ffff", v));
   for (int l = 0; l < PORTS; l++) begin
     check_echo_counts(l);
     check_delay(l, 1);
