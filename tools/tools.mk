@@ -6,3 +6,4 @@ EQUIV_RUN = tools/equiv.sh
 SIM_SCAN = tools/sim_scan.sh
 SIM_RESET_X = tools/sim_reset_x.sh
 SIM_MARKER_LATENCY = tools/sim_marker_latency.sh
+SIM_BENCH = tools/sim_bench.sh
