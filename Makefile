@@ -25,7 +25,7 @@ ci:
 	echo "ci-released: $$released, ci-dpll3: $$derivative_status"; \
 	test $$released = 0 && test $$derivative_status = 0
 
-ci-released: ci-function ci-eco-function reset-x test-reset-x marker-latency test-marker-latency ci-place ci-early ci-equiv scan-shift test-scan-shift \
+ci-released: ci-function ci-eco-function reset-x test-reset-x marker-latency test-marker-latency test-bench-faults ci-place ci-early ci-equiv scan-shift test-scan-shift \
   reset-x-gate clock-gates test-clock-gates check-pin-order check-feed-points
 
 # The derivative's function checks with the proofs of its second draw's survivors and the reset proof's case, and its
@@ -441,6 +441,24 @@ test-marker-latency: $(DESIGN_JSON) $(RTL) tb/stx_marker_probe.sv $(MARKER_LATEN
 	grep -q '^marker latency: [1-9][0-9]* markers measured, largest 4 cycles' $(CHECK_DIR)/marker_latency_case/sim.log
 	grep -q '^MARKER LATENCY FAIL' $(CHECK_DIR)/marker_latency_case/sim.log
 	@echo "marker latency case: the probe fails on the late stamp load"
+
+# BENCH FAULTS
+# One-line faults of the RTL that passed every run of the bench before its run test=ports checked for them. The run
+# must pass on the RTL and fail on each fault with the error of the check that catches it.
+BENCH_FAULT_DIR = $(CHECK_DIR)/bench_faults
+BENCH_FAULT_DPLL = tests/cases/mutant_dpll_addend_z_ones.patch
+BENCH_FAULT_LANE = tests/cases/mutant_lane_clear_bit1.patch
+
+.PHONY: test-bench-faults
+
+test-bench-faults: $(DESIGN_JSON) $(RTL) $(wildcard tb/*) $(BENCH_FAULT_DPLL) $(BENCH_FAULT_LANE)
+	$(SIM_BENCH) $(DESIGN_JSON) $(BENCH_FAULT_DIR)/rtl +test=ports
+	! $(SIM_BENCH) -p $(BENCH_FAULT_DPLL) $(DESIGN_JSON) $(BENCH_FAULT_DIR)/dpll_addend_z_ones +test=ports
+	grep -q '^ERROR .*PHASE_ERROR .* no recent frame predicts it exactly' $(BENCH_FAULT_DIR)/dpll_addend_z_ones/sim.log
+	! $(SIM_BENCH) -p $(BENCH_FAULT_LANE) $(DESIGN_JSON) $(BENCH_FAULT_DIR)/lane_clear_bit1 +test=ports
+	grep -q '^ERROR .*ECHO_VALID 00000000 after writes with bit 2 set and CONTROL writes without it' \
+	  $(BENCH_FAULT_DIR)/lane_clear_bit1/sim.log
+	@echo "bench faults: test=ports passes on the RTL and fails on both faults"
 
 # SURVIVING MUTANTS
 # A survivor of the sign-off's mutant check that changes no output from reset is kept as a patch of the RTL. The
