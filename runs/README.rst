@@ -79,6 +79,12 @@ RL3    clean checkout of 3e109e5   released layouts, EQUAL  -          -        
 LC1    clean clone of ed04d00      landing check, PASS      -          -          -          -         -      -         Release 1.3
 R9     clean clone of 8a1689f      sign-off, PASS           +0.180     0          +0.055     not read  0      2.362     Release 1.3
 E12    ECO on R9, same make        sign-off, PASS           +0.180     0          +0.055     -         0      2.368     Release 1.3
+BF1    3a2f172's bench, 2 faults   bench, both pass         -          -          -          -         -      -         Two faults that passed the bench
+BF2    2e37bd6, test-bench-faults  bench, PASS then FAIL    -          -          -          -         -      -         Two faults that passed the bench
+RL4    working folder, 3a2f172     released layouts, EQUAL  -          -          -          -         -      -         Two faults that passed the bench
+B3     new bench, stx, RL4         function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
+B4     new bench, stx_dpll3, RL4   function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
+B5     new bench, stx_eco, RL4     function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -153,5 +159,10 @@ base's and the derivative's synthesis, floorplan check and clock-gate report (Ru
 R9 and E12 are ``make signoff LEVELS="stx stx_eco"`` from a clean clone of 8a1689f on that machine, without
 ``--record``, so that their record checks compared their figures with R8's and E11's, and both passed (Runs,
 Release 1.3, Release run).
+BF1 is the bench's twelve runs in the simulator on each of two one-line faults of the RTL at 3a2f172, all of which
+passed; BF2 is ``make test-bench-faults`` with the bench of 912ec57, whose run ``+test=ports`` passes on the RTL and
+fails on both faults; RL4 is ``make check-released-layouts`` in the working folder, and B3 to B5 the sign-off
+command's design, bench, gate-level, coverage and mutant checks with that bench on RL4's netlists (Runs, Two faults
+that passed the bench).
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, R8's for stx, E11's for
 stx_eco and D6's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.
