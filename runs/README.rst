@@ -85,6 +85,7 @@ RL4    working folder, 3a2f172     released layouts, EQUAL  -          -        
 B3     new bench, stx, RL4         function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
 B4     new bench, stx_dpll3, RL4   function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
 B5     new bench, stx_eco, RL4     function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
+LC2    clean clone of b1fec15      landing check, PASS      -          -          -          -         -      -         Two faults that passed the bench
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -162,7 +163,7 @@ Release 1.3, Release run).
 BF1 is the bench's twelve runs in the simulator on each of two one-line faults of the RTL at 3a2f172, all of which
 passed; BF2 is ``make test-bench-faults`` with the bench of 912ec57, whose run ``+test=ports`` passes on the RTL and
 fails on both faults; RL4 is ``make check-released-layouts`` in the working folder, and B3 to B5 the sign-off
-command's design, bench, gate-level, coverage and mutant checks with that bench on RL4's netlists (Runs, Two faults
-that passed the bench).
+command's design, bench, gate-level, coverage and mutant checks with that bench on RL4's netlists; LC2 is
+``.ci/run`` with an empty HOME from a clean clone of b1fec15 (Runs, Two faults that passed the bench).
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, R8's for stx, E11's for
 stx_eco and D6's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

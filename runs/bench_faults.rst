@@ -91,12 +91,17 @@ B3 took 7 min 13 s and B4 7 min 39 s side by side on 7 processes each, and B5 7 
 The base bench's twelve runs took 15.2 s of simulation together in a bench check alone at 912ec57, within the
 sign-off's 40 s.
 
+The landing check (``.ci/run`` with an empty HOME, run LC2) passed from a clean clone of b1fec15 in 15 min 53 s, with
+``make test-bench-faults`` among its targets (16 and 49 errors on the faults, as in BF2).
+Its lock check had nothing to compare outside the working folder (N/A); ``signoff lock`` in the working folder
+printed LOCK PASS.
+
 What stays open
 ---------------
 
 * The whole sign-offs of release 1.3 (R8, E11, D6, and R9 and E12) ran the bench of 3a2f172.
-  The new bench has been through the function checks B3 to B5 and the landing check, not through a whole sign-off;
-  the layouts and every other input of those sign-offs are unchanged.
+  The new bench has been through the function checks B3 to B5 and the landing check LC2, not through a whole
+  sign-off; the layouts and every other input of those sign-offs are unchanged.
 * In the run ``+test=dpll`` the phase error is still checked within 64 units, so a fault that moves it by a few units
   only while a channel steers or carries a frequency word goes unseen; the exact check is the monitor sweep of
   ``+test=ports``, at KP, KI and FREQ 0 on channel 0.
