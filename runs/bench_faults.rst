@@ -81,6 +81,33 @@ B4     stx_dpll3  16 of 16, 24 of 24                       3 of 3               
 B5     stx_eco    16 of 16, 24 of 24                       3 of 3                       27 of 30, 19 of 20
 =====  =========  ======================================  ===========================  =========================
 
+The sign-off command's lines for B3 and B5 (survivors' notes shortened):
+
+.. code-block:: text
+
+   signoff 1.6d: stx (block, ihp-sg13g2)
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        16 of 16 items passed, 77 s
+   PASS  coverage     3 of 3 items passed, 78 s
+   PASS  gatesim      24 of 24 items passed, 246 s
+   PASS  mutants      2 of 2 items passed, 432 s
+           note: survivor 0 (all): rtl/stx_echo.sv:419: u_echo.refresh_pending is never reset
+           note: survivor 13 (all): rtl/stx_echo_bank.sv:40: ...u_bank.read_done is never reset
+           note: survivor 29 (all): rtl/stx_lane_rx.sv:375: ...u_rx.tag[0] inverted (Yosys's $aldff, pin Q, bit 0 of 4)
+           note: survivor 103 (control): rtl/stx_lane_rx.sv:455: ...u_rx.cut stuck at 1 in 'last || cut', ...
+   figures: bench_lane_words_per_cycle=16 bench_echo_cycles_per_sample=4 bench_marker_latency_cycles=3
+     bench_marker_latency_spread_cycles=0 bench_ahb_transfer_cycles_max=13 bench_dpll_channels=2
+
+   signoff 1.6d: stx_eco (block, ihp-sg13g2)
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  bench        16 of 16 items passed, 105 s
+   PASS  coverage     3 of 3 items passed, 119 s
+   PASS  gatesim      24 of 24 items passed, 334 s
+   PASS  mutants      2 of 2 items passed, 461 s
+
+B4 gave the same bench figures with bench_dpll_channels=3, and B3 to B5 give the same bench figures as R8, E11 and
+D6 (the targets table in the README).
+
 B3's and B5's survivors are the four that the project's own proofs take up (README, Own checks; the tag
 mutant's whole-block proof is a listed miss): the echo engine's
 refresh flag and read flag without reset, the tag bit inverted, and the frame end's cut stuck at 1; B4's are the
