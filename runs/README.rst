@@ -86,6 +86,8 @@ B3     new bench, stx, RL4         function checks, PASS    -          -        
 B4     new bench, stx_dpll3, RL4   function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
 B5     new bench, stx_eco, RL4     function checks, PASS    -          -          -          -         -      -         Two faults that passed the bench
 LC2    clean clone of b1fec15      landing check, PASS      -          -          -          -         -      -         Two faults that passed the bench
+R10    clean clone of b6eb967      sign-off, PASS           +0.180     0          +0.055     not read  0      2.362     Two faults that passed the bench
+E13    ECO on R10, same make       sign-off, PASS           +0.180     0          +0.055     -         0      2.368     Two faults that passed the bench
 =====  ==========================  =======================  =========  =========  =========  ========  =====  ========  ====================================
 
 "est" marks the synthesis tool's own timing, with ideal clocks and wires estimated by fan-out; the totals of those
@@ -164,6 +166,7 @@ BF1 is the bench's twelve runs in the simulator on each of two one-line faults o
 passed; BF2 is ``make test-bench-faults`` with the bench of 912ec57, whose run ``+test=ports`` passes on the RTL and
 fails on both faults; RL4 is ``make check-released-layouts`` in the working folder, and B3 to B5 the sign-off
 command's design, bench, gate-level, coverage and mutant checks with that bench on RL4's netlists; LC2 is
-``.ci/run`` with an empty HOME from a clean clone of b1fec15 (Runs, Two faults that passed the bench).
+``.ci/run`` with an empty HOME from a clean clone of b1fec15; R10 and E13 are ``make signoff LEVELS="stx stx_eco"``
+with that bench from a clean clone of b6eb967, without ``--record`` (Runs, Two faults that passed the bench).
 runs/signoff.csv holds the figures that the sign-off command wrote with ``--record``, R8's for stx, E11's for
 stx_eco and D6's for stx_dpll3; it is generated, and is renewed by ``make signoff SIGNOFF_FLAGS=--record``.

@@ -123,12 +123,42 @@ The landing check (``.ci/run`` with an empty HOME, run LC2) passed from a clean 
 Its lock check had nothing to compare outside the working folder (N/A); ``signoff lock`` in the working folder
 printed LOCK PASS.
 
+Whole sign-off with the new bench
+---------------------------------
+
+R10 and E13 are ``make signoff LEVELS="stx stx_eco"`` without ``--record`` from a clean clone of b6eb967, so that
+each record check compared the run's figures with R8's and E11's in runs/signoff.csv.
+Both ended SIGNOFF PASS, and the make took 2 h 50 min; ``make digests`` in it found the three layouts equal to
+tests/release_1_3.digests, and its base layout picture is byte for byte runs/layout_1_3.png.
+The clone stood outside the working folder, so the lock check had nothing to compare (N/A).
+
+.. code-block:: text
+
+   R10 (stx):
+   PASS  bench        16 of 16 items passed, 329 s
+   PASS  gatesim      24 of 24 items passed, 2063 s
+   PASS  mutants      2 of 2 items passed, 2775 s
+   PASS  drc          3 of 3 items passed, 4722 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS stx: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+   E13 (stx_eco):
+   PASS  frozen       9 of 9 items passed, 313 s
+   PASS  bench        16 of 16 items passed, 631 s
+   PASS  gatesim      24 of 24 items passed, 1737 s
+   PASS  mutants      2 of 2 items passed, 2960 s
+   PASS  drc          3 of 3 items passed, 4816 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS stx_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+R10 read setup +0.179678 ns, hold +0.055266 ns and 74.049 mW, and E13 setup +0.179665 ns, hold +0.055265 ns and
+74.212 mW, the figures of R9 and E12.
+
 What stays open
 ---------------
 
-* The whole sign-offs of release 1.3 (R8, E11, D6, and R9 and E12) ran the bench of 3a2f172.
-  The new bench has been through the function checks B3 to B5 and the landing check LC2, not through a whole
-  sign-off; the layouts and every other input of those sign-offs are unchanged.
+* The derivative's whole sign-off (D6) ran the bench of 3a2f172; with the new bench it has had the function checks
+  B4 and the landing check LC2, not a whole sign-off, and its layout and every other input of D6 are unchanged.
 * In the run ``+test=dpll`` the phase error is still checked within 64 units, so a fault that moves it by a few units
   only while a channel steers or carries a frequency word goes unseen; the exact check is the monitor sweep of
   ``+test=ports``, at KP, KI and FREQ 0 on channel 0.
